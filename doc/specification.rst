@@ -81,17 +81,25 @@ sub-errors      4x17  Error of each sub-predictor, plus the error of the sample
 =============== ===== ==========================================================
 
 An entry is 104 bits. Each slot keeps a circular window of the last five
-entries of its row, indexed by ``x mod 5``. A separate band window of five
-entries holds the previous band's row 9 for slot 0, and two sample buffers
-hold the previous band's rows 8 and 9 for the NN reads of slots 0 and 1.
-That is about 5,900 bits a lane.
+entries of its row. The window position of sample (x, y) is
+``(128 b + x) mod 5``, which equals ``(round - 2 s) mod 5``. Indexing by
+``x mod 5`` alone would fail at a band change, since 128 is not a multiple
+of 5, and would show only when the lane stalls. A band window of five entries
+holds the previous band's row 9 for slot 0, and slot 1 takes its NN sample
+(row 9 of the previous band) from the same window before that entry is
+replaced. One further buffer holds the previous band's row-8 samples for the
+NN reads of slot 0. That is about 5,900 bits a lane.
 
 Five read ports serve N, NE, NW, NN and the pair W and WW. Two write ports
 serve the new entry and the NE accumulation. The NE accumulation adds the
-new sub-errors of ``(x, y)`` to the sub-errors of entry ``(x+1, y-1)``. It is
-suppressed at ``x = 127``, where the entry does not exist. Above row 0 the
-previous row is taken as an all-zero row, which still receives the NE
-accumulation, as in JPEG XL.
+new sub-errors of ``(x, y)`` to the sub-errors of entry ``(x+1, y-1)``. The
+old sub-errors of that entry are the ones read at stage 1 and carried down
+the pipeline. The accumulation is suppressed at ``x = 127``, where the entry
+does not exist. Above row 0 the previous row is an all-zero row that still
+receives the NE accumulation, as in JPEG XL. Row 0 reads it as zeros and its
+accumulation writes instead of adding, so nothing needs clearing at the start
+of a group. Stage 10 also reads the row-8 sample of slot 8 for the row-buffer
+store.
 
 Row buffer
 ~~~~~~~~~~
@@ -181,7 +189,9 @@ neighbours.
 Properties
 ~~~~~~~~~~
 
-After stage 9 each sample gets the sixteen JPEG XL properties:
+Each sample gets the sixteen JPEG XL properties. They depend only on the
+stage-1 reads, so they are computed at stage 2 and the context at stage 3,
+outside the loop, and carried beside the predictor:
 
 ====== ================================ ======================================
 Index  Property                         Note
@@ -232,6 +242,15 @@ otherwise. The hybrid-uint configuration (4, 2, 0) then gives:
 
 The learner's class of the sample is 0 for ``u = 0`` and otherwise
 ``min(FloorLog2(u) + 1, 15)``.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output FIFO holds 36 tokens as six rows of six, so a row is one token
+beat. A row is offered to the packer when it is full or holds the group's
+last token. The scheduler issues only while the free places, less the
+tokens in flight, cover the new sample. The group's last sample reserves
+three places, which relies on every group having exactly 16,384 tokens.
 
 Tree learner
 ------------
