@@ -1,0 +1,5 @@
+rtl/wpe_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
+rtl/wpe_skid.sv
+rtl/wpe_dispatch.sv
+tb/unit/dispatch_tb.sv
