@@ -133,25 +133,30 @@ current group. A stream id is bound while its group is open.
 ====================================== ============================================ ==============
 Beat                                   Action                                       Counter
 ====================================== ============================================ ==============
+First, frame closing, unbound id,      Dropped, id stays unbound                    ``DROP_EARLY``
+a group open
+First, frame closing, unbound id,      Held (``s_px_tready`` low) until the frame
+no group open                          boundary ends, then taken as a first beat
+First, bound id                        Dropped. A draining id (below) stays bound   ``DROP_REBIND``
 First, unbound id, a lane free         Binds the id to the lowest free lane         none
 First, unbound id, no lane free        Dropped. The id stays unbound, so the        ``DROP_NOLANE``
                                        group's later beats are dropped as unbound
-First, bound id                        Dropped                                      ``DROP_REBIND``
 Not first, unbound id                  Dropped                                      ``DROP_UNBOUND``
-First, frame closing, a group open     Dropped, id stays unbound                    ``DROP_EARLY``
-First, frame closing, no group open    Held (``s_px_tready`` low) until the frame
-                                       boundary ends, then taken as a first beat
-Bound id, 2,048th beat, no ``tlast``   Ends the group in its lane. Later beats of   ``BEAT_LONG``
-                                       the id up to ``tlast`` are dropped and       per dropped
-                                       counted, and the lane stays bound until then beat
+Bound id, 2,048th beat, no ``tlast``   Ends the group in its lane. The id drains:   ``BEAT_LONG``
+                                       its later beats up to ``tlast`` are dropped  per dropped
+                                       and counted, and the lane stays bound        beat
+                                       until then
 Bound id, ``tlast`` before beat 2,048  The group is padded with zero samples to     ``BEAT_SHORT``
                                        2,048 beats                                  per group
 ====================================== ============================================ ==============
 
 Rows are tried from the top. A frame is closing from the cycle in which the
-first beat of a group with ``frame_last`` set is taken, until the frame
+first beat of a group with ``frame_last`` set binds to a lane, until the frame
 boundary ends. A dropped beat is accepted (``s_px_tready`` high) and has no
-other effect. While pad beats are inserted, ``s_px_tready`` is low.
+other effect, so a dropped first beat never starts the closing. While pad
+beats are inserted or a first beat is held, ``s_px_tready`` is low from the
+next cycle, so one more beat may be accepted into the input skid buffer
+behind it.
 
 The lane that takes a group is a function of the beat order alone, never of
 timing. A stream id is free for reuse in the beat after its last beat.
@@ -195,7 +200,7 @@ The port is a four-phase handshake on cfg_clk. You raise ``cfg_req`` with
 ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid and stable while
 ``cfg_ack`` is high. You then lower ``cfg_req``, and the block lowers
 ``cfg_ack``. Raise the next request only after ``cfg_ack`` has fallen. An
-access takes about 12 cfg_clk cycles. Every register lives in the core
+access takes about 6 cfg_clk cycles. Every register lives in the core
 clock domain, so every access needs a running core_clk and a core out of
 reset.
 
@@ -286,7 +291,8 @@ frame is taken in the cycle after the update.
 
 Writes to ``STAGED`` while a commit is pending are ignored and set
 ``STATUS.rejected``. Write all seven nodes, then write ``CTRL`` with bit 1
-set. The commit then applies at the next boundary as a whole. A commit that
+set. Writing 0 to bit 1 does not cancel a pending commit, and every
+``CTRL`` write sets learn enable from bit 0. The commit then applies at the next boundary as a whole. A commit that
 meets the boundary's update cycle applies at this boundary or at the next
 one, and the order is free. ``FRAME`` tells you which. Reads of
 ``ACTIVE`` and ``FRAME`` in any cycle give one consistent tree.
@@ -334,8 +340,10 @@ Request while the core is   The request waits. It is carried out after the core 
 in reset                    and acknowledged then. No ``cfg_ack`` rises while
                             ``core_rst_n`` is low
 Core reset during an access The access is carried out again after the reset ends and then
-                            acknowledged. A read returns the value after the reset. A write
+before ``cfg_ack`` rises    acknowledged. A read returns the value after the reset. A write
                             takes effect once, after the reset
+Core reset after an         The access has finished and is not repeated. The reset clears
+acknowledge                 what a write wrote
 ``cfg_rst_n`` during an     ``cfg_ack`` falls, and the access is abandoned at the port. The
 access                      core may have carried it out completely with the registered
                             command, or not at all, never in part
