@@ -1,0 +1,250 @@
+# Floorplan
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the kit and the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $netlist
+link_design $design_top
+read_sdc $func_sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the area with every flop at its scan size
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr cell_count
+}
+puts [format "floorplan: %d cells, %d flops, cell area %.0f um2 at scan size, macro area %.0f um2" \
+    $cell_count $flop_count $cell_area $macro_area]
+
+# Size the die from the starting utilisation
+# The die keeps the aspect ratio, so the core height comes from
+# (aspect * H - 2 mx) (H - 2 my) = core area, rounded to whole rows and sites.
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_master [$lib findSite $site]
+    }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+set linear [expr {2.0 * $die_aspect * $core_margin_y + 2.0 * $core_margin_x}]
+set constant [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $die_aspect * $constant)) / (2.0 * $die_aspect)}]
+set rows [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
+set sites [expr {round(($die_aspect * $die_height - 2.0 * $core_margin_x) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2.0 * $core_margin_x}]
+set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: die %.2f x %.2f um (aspect %.3f), core %.2f x %.2f um, %d rows, utilisation %.1f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Lay tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Find the macros by master, in name order
+set row_buffer_names {}
+set histogram_names {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] \
+        $row_buffer_master {lappend row_buffer_names [$inst getName]} \
+        $histogram_master {lappend histogram_names [$inst getName]}
+}
+set row_buffers [lmap name [lsort -dictionary $row_buffer_names] {$block findInst $name}]
+set histograms [lmap name [lsort -dictionary $histogram_names] {$block findInst $name}]
+if {[llength $row_buffers] != $lane_count || [llength $histograms] != 7} {
+    error "floorplan: expected $lane_count row buffers and 7 histograms, found [llength $row_buffers] and [llength $histograms]"
+}
+set row_buffer_width [expr {[[[lindex $row_buffers 0] getMaster] getWidth] / double($dbu)}]
+set row_buffer_height [expr {[[[lindex $row_buffers 0] getMaster] getHeight] / double($dbu)}]
+set histogram_width [expr {[[[lindex $histograms 0] getMaster] getWidth] / double($dbu)}]
+set histogram_height [expr {[[[lindex $histograms 0] getMaster] getHeight] / double($dbu)}]
+
+proc snap_to_site {x} {
+    global site_width
+    expr {floor($x / $site_width + 1e-6) * $site_width}
+}
+
+# Spread the channels of the north row evenly
+set channel [expr {($core_width - 4 * $histogram_width) / 5.0}]
+if {$channel < $macro_channel} {
+    error [format "floorplan: north row leaves %.1f um channels, under %.1f" $channel $macro_channel]
+}
+puts [format "floorplan: histogram channels %.1f um" $channel]
+
+# Place H0 to H3 along the north edge, pins facing south
+set north_y [expr {$core_y1 - $histogram_height}]
+for {set node 0} {$node < 4} {incr node} {
+    set x [snap_to_site [expr {$core_x0 + $channel + $node * ($histogram_width + $channel)}]]
+    place_macro -macro_name [[lindex $histograms $node] getName] -location [list $x $north_y] -orientation R0 -exact
+}
+
+# Place H4 to H6 along the east part of the south edge, pins facing north
+for {set node 4} {$node < 7} {incr node} {
+    set x [snap_to_site [expr {$core_x1 - (7 - $node) * ($histogram_width + $channel)}]]
+    place_macro -macro_name [[lindex $histograms $node] getName] -location [list $x $core_y0] -orientation MX -exact
+}
+set south_row_x0 [snap_to_site [expr {$core_x1 - 3 * ($histogram_width + $channel)}]]
+
+# Cut the lane bands between the histogram rows on whole rows
+set bands_y0 [expr {$core_y0 + ceil(($histogram_height + $learner_strip) / $row_height) * $row_height}]
+set bands_y1 [expr {$core_y0 + floor(($north_y - $learner_strip - $core_y0) / $row_height) * $row_height}]
+set band_rows [expr {int(round(($bands_y1 - $bands_y0) / $row_height)) / $lane_count}]
+set band_height [expr {$band_rows * $row_height}]
+set bands_y1 [expr {$bands_y0 + $lane_count * $band_height}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set band_y0($lane) [expr {$bands_y0 + $lane * $band_height}]
+    set band_y1($lane) [expr {$band_y0($lane) + $band_height}]
+    puts [format "floorplan: lane %d band y %.2f to %.2f" $lane $band_y0($lane) $band_y1($lane)]
+}
+
+# Place the row buffers back to back between lanes 0 and 1 and between lanes 2 and 3
+# The even lane's buffer sits at the top of its band with pins facing south, and the odd
+# lane's buffer above it with pins facing north.
+set row_buffer_x [snap_to_site [expr {$core_x0 + $west_strip}]]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set name [[lindex $row_buffers $lane] getName]
+    if {$lane % 2 == 0} {
+        set y [expr {$band_y1($lane) - $row_buffer_height}]
+        place_macro -macro_name $name -location [list $row_buffer_x $y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $name -location [list $row_buffer_x $band_y0($lane)] -orientation MX -exact
+    }
+}
+
+# Fix the macros and keep rows clear of their halos
+foreach inst [concat $row_buffers $histograms] {
+    $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Block the channel mouths for standard cells but not for buffers
+# Each channel lies between one macro's east edge and the next one's west edge. The west end of
+# the south row opens onto the control corner and stays free.
+set mouths {}
+set north_edges [list $core_x0]
+for {set node 0} {$node < 4} {incr node} {
+    set box [[lindex $histograms $node] getBBox]
+    lappend north_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend north_edges $core_x1
+foreach {x0 x1} $north_edges {
+    lappend mouths [list $x0 [expr {$north_y - $channel_mouth}] $x1 $core_y1]
+}
+set south_edges {}
+for {set node 4} {$node < 7} {incr node} {
+    set box [[lindex $histograms $node] getBBox]
+    lappend south_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend south_edges $core_x1
+foreach {x0 x1} [lrange $south_edges 1 end] {
+    lappend mouths [list $x0 $core_y0 $x1 [expr {$core_y0 + $histogram_height + $channel_mouth}]]
+}
+foreach mouth $mouths {
+    create_blockage -region $mouth -soft
+}
+puts "floorplan: [llength $mouths] soft blockages at channel mouths"
+
+# Fence each lane's register file east of its row buffer
+# The width holds the lane's register-file cells, flops at scan size, at the fence density over
+# the full band height.
+set fence_x0 [expr {ceil(($row_buffer_x + $row_buffer_width + $macro_channel) / $site_width - 1e-6) * $site_width}]
+foreach inst [get_cells -hierarchical $regfile_pattern] {
+    set odb_inst [sta::sta_to_db_inst $inst]
+    set master [$odb_inst getMaster]
+    if {![regexp $lane_regexp [$odb_inst getName] -> lane]} {
+        error "floorplan: no lane index in [$odb_inst getName]"
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    lappend fence_members($lane) $odb_inst
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set fence_area($lane) [expr {[info exists fence_area($lane)] ? $fence_area($lane) + $area : $area}]
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![info exists fence_members($lane)]} {
+        error "floorplan: no register-file cells match $regfile_pattern in lane $lane"
+    }
+    set width [expr {ceil($fence_area($lane) / ($fence_density * $band_height) / $site_width) * $site_width}]
+    set fence_x1 [expr {$fence_x0 + $width}]
+    if {$fence_x1 > $core_x1 - $macro_channel} {
+        error [format "floorplan: lane %d register file needs %.1f um, past the core" $lane $width]
+    }
+    set region [odb::dbRegion_create $block "regfile_lane$lane"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($band_y0($lane) * $dbu)}] \
+        [expr {round($fence_x1 * $dbu)}] [expr {round($band_y1($lane) * $dbu)}]
+    set group [odb::dbGroup_create $region "regfile_lane$lane"]
+    foreach inst $fence_members($lane) {
+        $group addInst $inst
+    }
+    puts [format "floorplan: lane %d register file fence x %.2f to %.2f, y %.2f to %.2f, %d cells, %.0f um2, density %.2f" \
+        $lane $fence_x0 $fence_x1 $band_y0($lane) $band_y1($lane) [llength $fence_members($lane)] $fence_area($lane) \
+        [expr {$fence_area($lane) / ($width * $band_height)}]]
+}
+
+# Place pins by edge
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+set south_names [lsearch -all -inline -not -exact [port_names $south_ports] $clock_entry_port]
+set_io_pin_constraint -pin_names [port_names $west_ports] -region [format "left:%.2f-%.2f" $bands_y0 $bands_y1]
+set_io_pin_constraint -pin_names [port_names $east_ports] -region [format "right:%.2f-%.2f" $bands_y0 $bands_y1]
+set_io_pin_constraint -pin_names $south_names \
+    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 2 * $clock_entry_offset}] [expr {$south_row_x0 - $macro_channel}]]
+place_pin -pin_name $clock_entry_port -layer $vertical_pin_layer \
+    -location [list [snap_to_site [expr {$core_x0 + $clock_entry_offset}]] 0] -force_to_die_boundary
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
+puts "floorplan: wrote $build_dir/1_floorplan.def"

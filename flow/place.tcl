@@ -1,0 +1,17 @@
+# Global placement
+
+source flow/settings.tcl
+set_thread_count $threads
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build_dir/3_scan_swap.odb
+read_sdc $func_sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db $build_dir/4_global.odb
+write_def $build_dir/4_global.def
+puts "place: wrote $build_dir/4_global.def"

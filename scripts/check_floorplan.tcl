@@ -1,0 +1,413 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+set def_file $build_dir/6_placed.def
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+    set def_file $::env(FLOORPLAN_DEF)
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $def_file
+puts "check_floorplan: $def_file"
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc report {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "check_floorplan: pass  $name: $detail"
+    } else {
+        puts "check_floorplan: FAIL  $name: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+proc box_microns {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# Collect macros and cells
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# Check utilisation and aspect
+# Placement repair adds buffers and upsizes cells on top of the starting 62%, so the placed
+# design may lie up to 6 points above it.
+set utilisation [expr {($cell_area + $macro_area) / $core_area}]
+report utilisation [expr {$start_utilization == 0.62 && $utilisation >= 0.61 && $utilisation <= 0.68}] \
+    [format "%.1f%% placed, start set to %.0f%%, allowed 61%% to 68%%" [expr {100 * $utilisation}] \
+    [expr {100 * $start_utilization}]]
+set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+report aspect [expr {$die_aspect == 1.6 && abs($aspect - 1.6) <= 0.01}] \
+    [format "die %.2f x %.2f um, aspect %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
+
+# Check macro placement and grid
+set grid [$tech getManufacturingGrid]
+set off_grid {}
+set outside {}
+foreach inst $macros {
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend off_grid [$inst getName]
+    }
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+        lappend outside [$inst getName]
+    }
+}
+report macro_count [expr {[llength $macros] == 11}] "[llength $macros] macros"
+report macro_grid [expr {![llength $off_grid]}] "[llength $off_grid] off the manufacturing grid $off_grid"
+report macro_core [expr {![llength $outside]}] "[llength $outside] outside the core $outside"
+
+# Check channels between macros
+# Macros either abut back to back or leave a channel of the full width.
+set narrow {}
+set narrowest 1e9
+foreach first $macros {
+    lassign [box_microns [$first getBBox]] ax0 ay0 ax1 ay1
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} {
+            continue
+        }
+        lassign [box_microns [$second getBBox]] bx0 by0 bx1 by1
+        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        if {$gap_x < 0 && $gap_y < 0} {
+            lappend narrow "[$first getName]/[$second getName] overlap"
+            continue
+        }
+        set gap [expr {max($gap_x, $gap_y)}]
+        if {$gap > 1e-3} {
+            set narrowest [expr {min($narrowest, $gap)}]
+        }
+        if {$gap > 1e-3 && $gap < $macro_channel - 1e-3} {
+            lappend narrow [format "%s/%s %.1f um" [$first getName] [$second getName] $gap]
+        }
+    }
+}
+report macro_channels [expr {![llength $narrow]}] \
+    [format "narrowest %.1f um, %d under %.0f um %s" $narrowest [llength $narrow] $macro_channel $narrow]
+
+# Check the keep-out round each macro
+set intruders 0
+foreach inst $macros {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set keep [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+        [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    foreach cell $cells {
+        lassign [box_microns [$cell getBBox]] cx0 cy0 cx1 cy1
+        if {$cx1 > [lindex $keep 0] && $cx0 < [lindex $keep 2] && $cy1 > [lindex $keep 1] && $cy0 < [lindex $keep 3]} {
+            incr intruders
+        }
+    }
+}
+report macro_keepout [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# Check that macro pins face their logic
+# Histograms in the north half face south and those in the south half face north. Row buffers of
+# even lanes face south to their lane, and those of odd lanes face north.
+set facing {}
+set row_buffers {}
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros] {
+    set orient [$inst getOrient]
+    set pins [expr {$orient eq "R0" ? "south" : ($orient eq "MX" ? "north" : "sideways")}]
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {[[$inst getMaster] getName] eq $row_buffer_master} {
+        set wanted [expr {[llength $row_buffers] % 2 ? "north" : "south"}]
+        lappend row_buffers $inst
+    } else {
+        set wanted [expr {($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2 ? "south" : "north"}]
+    }
+    if {$pins ne $wanted} {
+        lappend facing "[$inst getName] $orient faces $pins, not $wanted"
+    }
+}
+report macro_orientation [expr {![llength $facing]}] "[llength $facing] facing away $facing"
+
+# Check pin edges
+proc edge_of {bterm} {
+    global die_x0 die_y0 die_x1 die_y1
+    set box [$bterm getBBox]
+    lassign [box_microns $box] x0 y0 x1 y1
+    if {abs($x0 - $die_x0) < 1e-3} { return west }
+    if {abs($x1 - $die_x1) < 1e-3} { return east }
+    if {abs($y0 - $die_y0) < 1e-3} { return south }
+    if {abs($y1 - $die_y1) < 1e-3} { return north }
+    return inside
+}
+set misplaced {}
+set south_x {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set wanted ""
+    foreach {edge patterns} [list west $west_ports east $east_ports south $south_ports] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set wanted $edge
+            }
+        }
+    }
+    set edge [edge_of $bterm]
+    if {$edge ne $wanted} {
+        lappend misplaced "$name $edge"
+    }
+    if {$edge eq "south"} {
+        lappend south_x [list $name [microns [[$bterm getBBox] xMin]]]
+    }
+}
+report pin_edges [expr {![llength $misplaced]}] "[llength $misplaced] on the wrong edge [lrange $misplaced 0 9]"
+set westmost [lindex [lsort -real -index 1 $south_x] 0 0]
+report clock_entry [expr {$westmost eq $clock_entry_port}] "westmost south pin is $westmost"
+
+# Check the register-file fences
+set fences {}
+foreach region [$block getRegions] {
+    if {[string match regfile_lane* [$region getName]]} {
+        lappend fences $region
+    }
+}
+report fence_count [expr {[llength $fences] == $lane_count}] "[llength $fences] register-file fences"
+set row_buffer_east 0.0
+foreach inst $row_buffers {
+    set row_buffer_east [expr {max($row_buffer_east, [microns [[$inst getBBox] xMax]])}]
+}
+foreach region [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fences] {
+    set box [lindex [$region getBoundaries] 0]
+    lassign [box_microns $box] x0 y0 x1 y1
+    set members 0
+    set area 0.0
+    set strays 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            incr members
+            lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+            set area [expr {$area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+            if {$cx0 < $x0 - 1e-3 || $cy0 < $y0 - 1e-3 || $cx1 > $x1 + 1e-3 || $cy1 > $y1 + 1e-3} {
+                incr strays
+            }
+        }
+    }
+    set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
+    set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 \
+        && $density <= $fence_density + 0.03 && $x0 >= $row_buffer_east + $macro_channel - 1e-3}]
+    report fence_[$region getName] $ok [format "%s x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, density %.2f" \
+        [$region getRegionType] $x0 $x1 $y0 $y1 $members $strays $density]
+}
+
+# Trace the clock port of a pin through buffers and clock gates
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 500} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Find the scan inputs and scan outputs that a net reaches through buffers
+proc scan_loads {net} {
+    global scan_out_port
+    set loads {}
+    set ports {}
+    set work [list $net]
+    while {[llength $work]} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend loads $inst
+            } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend work [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $loads $ports
+}
+
+# Walk the chains
+set scan_masters [dict values $scan_twins]
+set on_chain [dict create]
+set chain_faults {}
+set chain_count 0
+for {set chain 0} {$chain <= $cfg_chain} {incr chain} {
+    set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
+    set wanted_clock [expr {$chain == $cfg_chain ? "cfg_clk" : "core_clk"}]
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+        lappend chain_faults "chain $chain has no input"
+        continue
+    }
+    set net [$in_port getNet]
+    set length 0
+    set last ""
+    while 1 {
+        lassign [scan_loads $net] loads ports
+        if {[llength $ports]} {
+            if {$ports ne [list "$scan_out_port\[$chain\]"] || [llength $loads]} {
+                lappend chain_faults "chain $chain ends at $ports"
+            }
+            break
+        }
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain forks or stops after $length flops"
+            break
+        }
+        set inst [lindex $loads 0]
+        if {[dict exists $on_chain [$inst getName]]} {
+            lappend chain_faults "chain $chain meets [$inst getName] again"
+            break
+        }
+        dict set on_chain [$inst getName] $chain
+        set clock [clock_port [$inst findITerm CLK]]
+        if {$clock ne $wanted_clock} {
+            lappend chain_faults "chain $chain holds [$inst getName] on $clock"
+        }
+        incr length
+        set last $inst
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $chain stops at [$inst getName]"
+            break
+        }
+    }
+    if {$last ne "" && [regexp $sync_first_stage_regexp [$last getName]]} {
+        lappend chain_faults "chain $chain ends on synchroniser stage [$last getName]"
+    }
+    if {$length > 0} {
+        incr chain_count
+    }
+    puts "check_floorplan: chain $chain, $length flops"
+}
+set flops 0
+set plain 0
+set unchained 0
+set loose_enables 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $master]} {
+        incr plain
+    }
+    if {$master in $scan_masters} {
+        incr flops
+        if {![dict exists $on_chain [$inst getName]]} {
+            incr unchained
+        }
+        if {[clock_port [$inst findITerm SCE]] ne $scan_enable_port} {
+            incr loose_enables
+        }
+    }
+}
+report scan_chains [expr {$chain_count == $cfg_chain + 1 && ![llength $chain_faults]}] \
+    "$chain_count chains [lrange $chain_faults 0 4]"
+report scan_coverage [expr {$flops > 0 && $unchained == 0 && $plain == 0}] \
+    "$flops scan flops, $unchained off every chain, $plain flops without scan"
+report scan_enable [expr {$loose_enables == 0}] "$loose_enables scan flops not on $scan_enable_port"
+
+# Check routing layers
+set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+lassign [split $signal_layers -] low high
+set layer_ok [expr {[[$tech findLayer $high] getRoutingLevel] <= 5 && [[$tech findLayer $low] getRoutingLevel] >= 1}]
+set high_signals 0
+set top_metal2 0
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+                incr top_metal2
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && !$supply} {
+        foreach shape [$wire getShapes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                incr high_signals
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr top_metal2
+            }
+            if {!$supply && $level > $top_level} {
+                incr high_signals
+            }
+        }
+    }
+}
+report routing_layers [expr {$layer_ok && $high_signals == 0}] \
+    "signals on $signal_layers, $high_signals signal shapes above $signal_top_layer"
+report top_metal2 [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
