@@ -1,0 +1,106 @@
+# Synthesis, layout and equivalence recipes
+
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR ?= $(FLOW_BUILD)/synth
+FLOW_NETLIST ?= $(SYNTH_DIR)/wpe.v
+export FLOW_BUILD FLOW_NETLIST
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+LAYPNR := laypnr -no_splash -threads 4 -exit
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+TEE = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
+comma := ,
+space := $(subst ,, )
+FLOW_SETTINGS := flow/settings.tcl constraints/func.sdc
+
+.PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
+	check-floorplan check-floorplan-bad equiv
+
+# Synthesis
+synth: $(FLOW_NETLIST)
+
+$(SYNTH_DIR)/wpe.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call TEE,gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES),$(SYNTH_DIR)/synth.log)
+
+# Layout stages up to placement
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+scan-swap: $(FLOW_BUILD)/3_scan_swap.odb
+place: $(FLOW_BUILD)/4_global.odb
+scan-stitch: $(FLOW_BUILD)/5_scan_stitch.odb
+detail: $(FLOW_BUILD)/6_placed.odb
+layout: detail picture check-floorplan
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+	mkdir -p $(FLOW_BUILD)
+	$(LAYPNR) -log $(FLOW_BUILD)/1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/2_pdn.log flow/pdn.tcl
+
+$(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/3_scan_swap.log flow/scan_swap.tcl
+
+$(FLOW_BUILD)/4_global.odb: $(FLOW_BUILD)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/4_global.log flow/place.tcl
+
+$(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/4_global.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/5_scan_stitch.log flow/scan_stitch.tcl
+
+$(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_scan_stitch.odb flow/detail.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/6_placed.log flow/detail.tcl
+
+# Picture of the placed layout
+picture: $(FLOW_BUILD)/6_placed.png
+
+$(FLOW_BUILD)/6_placed.png: $(FLOW_BUILD)/6_placed.odb flow/picture.tcl
+	$(PICTURE) flow/picture.tcl
+
+# Floorplan and scan check, and one bad floorplan that it must refuse
+check-floorplan: $(FLOW_BUILD)/6_placed.odb
+	$(LAYPNR) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_BUILD)/6_placed.odb
+	$(LAYPNR) tests/cases/flip_macro.tcl
+	if FLOORPLAN_DEF=$(FLOW_BUILD)/cases/flipped_macro.def $(LAYPNR) scripts/check_floorplan.tcl; then \
+		echo "check-floorplan-bad: the flipped macro passed"; exit 1; \
+	else \
+		echo "check-floorplan-bad: the flipped macro was refused, as it must be"; \
+	fi
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so the job runs in the
+# real folder with its inputs one level below.
+EQUIV_DIR = $(SYNTH_DIR)/equiv
+
+equiv: $(SYNTH_DIR)/wpe.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/wpe.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	gatesyn ref --top wpe $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+		--findings $(EQUIV_DIR)/findings.txt $(RTL_FILES)
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: wpe" \
+		"verilog_design2_top: wpe" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [core_clk, cfg_clk]" \
+		"reset: {core_rst_n: 0, cfg_rst_n: 0}" \
+		"reset_cycles: 4" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: 4" \
+		"budget_wall_s: 2400" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
