@@ -220,17 +220,17 @@ Address     Name             Access Reset      Content
                                                to request, reads the pending flag)
 0x00C       ``STATUS``       RO/W1C 0          See below
 0x010       ``FRAME``        RO     0          Frame counter, the tag of the active tree
-0x014       ``DROP_UNBOUND`` RC     0          Beats dropped on an unbound id
-0x018       ``DROP_REBIND``  RC     0          First beats dropped on a bound id
-0x01C       ``DROP_NOLANE``  RC     0          First beats dropped with no free lane
-0x020       ``DROP_EARLY``   RC     0          First beats dropped while the frame is closing
-0x024       ``BEAT_LONG``    RC     0          Beats dropped after a group's 2,048th
-0x028       ``BEAT_SHORT``   RC     0          Groups padded to 2,048 beats
+0x014       ``DROP_UNBOUND`` WC     0          Beats dropped on an unbound id
+0x018       ``DROP_REBIND``  WC     0          First beats dropped on a bound id
+0x01C       ``DROP_NOLANE``  WC     0          First beats dropped with no free lane
+0x020       ``DROP_EARLY``   WC     0          First beats dropped while the frame is closing
+0x024       ``BEAT_LONG``    WC     0          Beats dropped after a group's 2,048th
+0x028       ``BEAT_SHORT``   WC     0          Groups padded to 2,048 beats
 0x100+4n    ``STAGED[n]``    RW     default    Staged tree node ``n``, 0 to 6
 0x200+4n    ``ACTIVE[n]``    RO     default    Active tree node ``n``, 0 to 6
 =========== ================ ====== ========== ===============================================
 
-RC counters are 32-bit and saturate. Any write to one clears it. If an
+WC counters are 32-bit and saturate. A read leaves them unchanged, and any write clears them. If an
 increment and the clearing write fall in the same core cycle, the write wins.
 
 ``STATUS`` bits:

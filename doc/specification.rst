@@ -184,7 +184,13 @@ and fails a run if a true error, a sub-error or a residual leaves the
 hardware's range, so any image that would need wider fields is reported, not
 coded wrongly in silence. The bound on these values rests on the clamp: a
 sample whose true errors differ in sign is clamped into the range of its
-neighbours.
+neighbours. It is observed, not proven. A search over 24,595 adversarial
+groups (checkerboards, stripes, noise, impulses, ramps and a hill-climbing
+search on the largest values) reached a true error of 262,128 (limit
+2,097,151), a stored sub-error of 75,683 (limit 131,071), an error sum of
+188,422 (limit 524,287) and a residual of 32,766. The sub-error field has the
+least margin. The class totals of the learner reach at most 36 bits for one
+class and 40 bits over all classes.
 
 Properties
 ~~~~~~~~~~

@@ -1,0 +1,2 @@
+model/wpe_model_pkg.sv
+tb/unit/model_tb.sv
