@@ -25,8 +25,8 @@ Lane (x LANES)   Input FIFO, issue scheduler, register file, row buffer,
                  weighted predictor, properties, context tree, tokenizer,
                  output FIFO
 Token packer     Six tokens a beat, lanes round robin, output skid buffer
-Tree learner     Seven node units and histograms, sample queues, threshold
-                 choice at the frame boundary
+Tree learner     Sample queues, seven node histograms with their increment
+                 pipelines, one threshold engine for the frame boundary
 Control          cfg_clk handshake, synchronisers, register file, trees
 ================ ===============================================================
 
@@ -304,11 +304,11 @@ Properties          Bounds ``B_p[k]``
 Threshold choice
 ~~~~~~~~~~~~~~~~
 
-At the frame boundary each node unit reads its histogram twice. The first
-pass sums the counts of each class over all bins, ``T[c]``. The second pass
-walks the bins in order, accumulates ``Lk[c]``, the counts of bins 0 to k,
-and clears each word. For each split ``k`` from 0 to 14, with
-``Rk[c] = T[c] - Lk[c]``:
+At the frame boundary one threshold engine takes the nodes in turn, from
+node 0 to node 6, and reads each histogram twice. The first pass sums the
+counts of each class over all bins, ``T[c]``. The second pass walks the bins
+in order, accumulates ``Lk[c]``, the counts of bins 0 to k, and clears each
+word. For each split ``k`` from 0 to 14, with ``Rk[c] = T[c] - Lk[c]``:
 
 .. code-block:: text
 
@@ -322,6 +322,14 @@ and clears each word. For each split ``k`` from 0 to 14, with
 takes threshold ``B_p[k]`` for the ``k`` of lowest cost, the smallest ``k``
 on a tie. A node that counted no sample keeps its threshold. Costs are
 computed in 48-bit signed arithmetic.
+
+The engine holds one set of class totals and left counts and has one
+multiplier. A node takes 1,067 cycles: 256 reads for the first pass, 16 reads
+for each bin of the second, and after each of bins 0 to 14 three cycles for
+the bin's last word to arrive and 34 cycles of cost terms (the sum term and
+the 16 class terms of each side). The learner raises ``done`` 7,471 cycles
+after ``start``, seven nodes and two closing cycles, and every frame boundary
+lasts at least that long.
 
 Clocks and resets
 -----------------

@@ -6,7 +6,8 @@ module wpe_learn_control (
   output logic       ready,
   output logic       busy,
   output logic       done,
-  output logic       finish,
+  output logic [2:0] node,
+  output logic       node_done,
   output logic [7:0] hist_addr,
   output logic       clear_write,
   output logic       sweep_read,
@@ -14,7 +15,7 @@ module wpe_learn_control (
   output logic       term_valid,
   output logic       term_right,
   output logic       term_class,
-  output logic [3:0] term_index
+  output logic       term_last
 );
 
   typedef enum logic [2:0] {
@@ -24,19 +25,20 @@ module wpe_learn_control (
     BIN,
     SETTLE,
     TERMS,
-    DRAIN,
     FINISH
   } state_t;
 
-  state_t state;
-  logic   waiting;
+  state_t     state;
+  logic [1:0] waiting;
+  logic [3:0] term_index;
 
-  // Step through the clear, both passes and the split terms
+  // Step through the clear, then both passes and the split terms of each node in turn
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= CLEAR;
+      node       <= 3'd0;
       hist_addr  <= 8'd0;
-      waiting    <= 1'b0;
+      waiting    <= 2'd0;
       term_right <= 1'b0;
       term_class <= 1'b0;
       term_index <= 4'd0;
@@ -55,6 +57,7 @@ module wpe_learn_control (
         end
 
         IDLE: begin
+          node <= 3'd0;
           if (start) begin
             state <= TOTAL;
           end
@@ -67,21 +70,25 @@ module wpe_learn_control (
           end
         end
 
+        // Go on to the next node after the last bin, whose clearing writes are still in flight
         BIN: begin
           hist_addr <= hist_addr + 8'd1;
-          waiting   <= 1'b1;
-          if (hist_addr[3:0] == 4'd15) begin
-            state <= hist_addr[7:4] == 4'd15 ? DRAIN : SETTLE;
+          waiting   <= 2'd0;
+          if (hist_addr == 8'd255) begin
+            node  <= node + 3'd1;
+            state <= node == 3'd6 ? FINISH : TOTAL;
+          end else if (hist_addr[3:0] == 4'd15) begin
+            state <= SETTLE;
           end
         end
 
-        // Wait two cycles for the last word of the bin to reach the class banks
+        // Wait three cycles for the last word of the bin to reach the class banks
         SETTLE: begin
-          waiting    <= 1'b0;
+          waiting    <= waiting + 2'd1;
           term_right <= 1'b0;
           term_class <= 1'b0;
           term_index <= 4'd0;
-          if (!waiting) begin
+          if (waiting == 2'd2) begin
             state <= TERMS;
           end
         end
@@ -101,14 +108,6 @@ module wpe_learn_control (
           end
         end
 
-        // Let the last clearing writes land
-        DRAIN: begin
-          waiting <= 1'b0;
-          if (!waiting) begin
-            state <= FINISH;
-          end
-        end
-
         default: begin
           state <= IDLE;
         end
@@ -120,8 +119,9 @@ module wpe_learn_control (
   assign clear_write  = state == CLEAR;
   assign sweep_read   = state == TOTAL || state == BIN;
   assign sweep_second = state == BIN;
+  assign node_done    = state == BIN && hist_addr == 8'd255;
   assign term_valid   = state == TERMS;
-  assign finish       = state == FINISH;
+  assign term_last    = term_right && term_class && term_index == 4'd15;
   assign busy         = state != CLEAR && state != IDLE;
 
   a_start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> state == IDLE)

@@ -17,7 +17,18 @@ module wpe_learner #(parameter int LANES = 4) (
   output logic                 ready
 );
 
-  localparam int WIDTH = 78;
+  localparam int VALUE = 15;
+  localparam int WIDTH = 3 * VALUE + 6;
+
+  // Clamp a property value to 15 bits
+  // Every bound lies within -16384 to 16382, so the clamp never moves a value across one.
+  function automatic logic [VALUE-1:0] clamp(input logic [23:0] value);
+    if (value[23:VALUE-1] == {(25 - VALUE){value[23]}}) begin
+      clamp = value[VALUE-1:0];
+    end else begin
+      clamp = {value[23], {(VALUE - 1){!value[23]}}};
+    end
+  endfunction
 
   logic [LANES-1:0] filled;
   logic [LANES-1:0] grant;
@@ -26,12 +37,22 @@ module wpe_learner #(parameter int LANES = 4) (
 
   // Queue each lane's offers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [WIDTH-1:0] push_data;
+
+    assign push_data = {
+      clamp(smp_props[72 * lane + 48 +: 24]),
+      clamp(smp_props[72 * lane + 24 +: 24]),
+      clamp(smp_props[72 * lane +: 24]),
+      smp_context[3 * lane + 1 +: 2],
+      smp_class[4 * lane +: 4]
+    };
+
     wpe_learn_queue #(.WIDTH(WIDTH)) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .push      (smp_valid[lane]),
-      .push_data ({smp_props[72*lane +: 72], smp_context[3*lane+1 +: 2], smp_class[4*lane +: 4]}),
+      .push_data (push_data),
       .pop       (grant[lane]),
       .filled    (filled[lane]),
       .head      (heads[lane])
@@ -91,11 +112,9 @@ module wpe_learner #(parameter int LANES = 4) (
 
   // Take the granted sample
   always_comb begin
-    a_next = heads[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (grant[lane]) begin
-        a_next = heads[lane];
-      end
+    a_next = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_next = a_next | (heads[lane] & {WIDTH{grant[lane]}});
     end
   end
 
@@ -108,21 +127,18 @@ module wpe_learner #(parameter int LANES = 4) (
     a_props[2] <= tree_prop[4 * (3 + a_next[5:4]) +: 4];
   end
 
-  logic [3:0]         a_class;
-  logic [1:0]         a_branch;
-  logic signed [23:0] a_values [3];
-  logic [3:0]         a_bins [3];
+  logic [3:0] a_class;
+  logic [1:0] a_branch;
+  logic [3:0] a_bins [3];
 
-  assign a_class   = a_sample[3:0];
-  assign a_branch  = a_sample[5:4];
+  assign a_class  = a_sample[3:0];
+  assign a_branch = a_sample[5:4];
 
   // Bin the value of each level
-  for (genvar level = 0; level < 3; level++) begin : g_level
-    assign a_values[level] = a_sample[6 + 24 * level +: 24];
-
+  for (genvar level = 0; level < 3; level++) begin : g_bin
     wpe_learn_bin u_bin (
       .prop  (a_props[level]),
-      .value (a_values[level]),
+      .value (a_sample[6 + VALUE * level +: VALUE]),
       .bin   (a_bins[level])
     );
   end
@@ -145,15 +161,16 @@ module wpe_learner #(parameter int LANES = 4) (
     end
   end
 
-  logic               hist_clear;
-  logic [7:0]         hist_addr;
-  logic               sweep_read;
-  logic               sweep_second;
-  logic               term_valid;
-  logic               term_right;
-  logic               term_class;
-  logic [3:0]         term_index;
-  logic               finish;
+  logic       hist_clear;
+  logic [7:0] hist_addr;
+  logic       sweep_read;
+  logic       sweep_second;
+  logic       term_valid;
+  logic       term_right;
+  logic       term_class;
+  logic       term_last;
+  logic [2:0] node;
+  logic       node_done;
 
   wpe_learn_control u_control (
     .clk          (clk),
@@ -162,7 +179,8 @@ module wpe_learner #(parameter int LANES = 4) (
     .ready        (ready),
     .busy         (busy),
     .done         (done),
-    .finish       (finish),
+    .node         (node),
+    .node_done    (node_done),
     .hist_addr    (hist_addr),
     .clear_write  (hist_clear),
     .sweep_read   (sweep_read),
@@ -170,57 +188,84 @@ module wpe_learner #(parameter int LANES = 4) (
     .term_valid   (term_valid),
     .term_right   (term_right),
     .term_class   (term_class),
-    .term_index   (term_index)
+    .term_last    (term_last)
   );
 
-  logic [6:0]         on_path;
-  logic [6:0]         node_idle;
-  logic signed [23:0] thresholds [7];
+  logic [6:0]   on_path;
+  logic [6:0]   node_idle;
+  logic [223:0] rdata;
 
   // Root, then node 1 + c[2], then node 3 + 2 c[2] + c[1]
   assign on_path[0]   = 1'b1;
   assign on_path[2:1] = b_branch[1] ? 2'b10 : 2'b01;
   assign on_path[6:3] = 4'b0001 << b_branch;
 
-  for (genvar node = 0; node < 7; node++) begin : g_node
-    localparam int LEVEL = node == 0 ? 0 : (node < 3 ? 1 : 2);
+  // Count each sample in the histograms of its path
+  for (genvar n = 0; n < 7; n++) begin : g_node
+    localparam int LEVEL = n == 0 ? 0 : (n < 3 ? 1 : 2);
 
     wpe_learn_node u_node (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .inc_valid    (b_valid && on_path[node]),
-      .inc_addr     (b_addr[LEVEL]),
-      .busy         (busy),
-      .hist_addr    (hist_addr),
-      .clear_write  (hist_clear),
-      .sweep_read   (sweep_read),
-      .sweep_second (sweep_second),
-      .term_valid   (term_valid),
-      .term_right   (term_right),
-      .term_class   (term_class),
-      .term_index   (term_index),
-      .prop         (tree_prop[4 * node +: 4]),
-      .current      (tree_thr[24 * node +: 24]),
-      .threshold    (thresholds[node]),
-      .idle         (node_idle[node])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .inc_valid   (b_valid && on_path[n]),
+      .inc_addr    (b_addr[LEVEL]),
+      .sweep_read  (sweep_read && node == 3'(n)),
+      .sweep_clear (sweep_second && node == 3'(n)),
+      .hist_addr   (hist_addr),
+      .clear_write (hist_clear),
+      .rdata       (rdata[32 * n +: 32]),
+      .idle        (node_idle[n])
     );
   end
+
+  logic [3:0]         node_prop;
+  logic signed [23:0] node_current;
+  logic signed [23:0] threshold;
+
+  // Select the swept node's entry of the active tree
+  always_comb begin
+    node_prop    = tree_prop[3:0];
+    node_current = tree_thr[23:0];
+    for (int n = 1; n < 7; n++) begin
+      if (node == 3'(n)) begin
+        node_prop    = tree_prop[4 * n +: 4];
+        node_current = tree_thr[24 * n +: 24];
+      end
+    end
+  end
+
+  wpe_learn_engine u_engine (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .busy         (busy),
+    .rdata        (rdata),
+    .node         (node),
+    .hist_addr    (hist_addr),
+    .sweep_read   (sweep_read),
+    .sweep_second (sweep_second),
+    .term_valid   (term_valid),
+    .term_right   (term_right),
+    .term_class   (term_class),
+    .term_last    (term_last),
+    .prop         (node_prop),
+    .current      (node_current),
+    .threshold    (threshold)
+  );
 
   logic result_clk;
 
   wpe_clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (finish),
+    .enable  (node_done),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );
 
-  // Hold the learned thresholds from done on
+  // Shift in each node's threshold as its sweep ends, so node 0 lands in the lowest place
   always_ff @(posedge result_clk) begin
-    for (int node = 0; node < 7; node++) begin
-      learned_thr[24 * node +: 24] <= thresholds[node];
-    end
+    learned_thr <= {threshold, learned_thr[167:24]};
   end
 
   // Count an offer in this cycle as a sample in flight

@@ -9,6 +9,7 @@ rtl/wpe_learn_bin.sv
 rtl/wpe_learn_queue.sv
 rtl/wpe_learn_control.sv
 rtl/wpe_learn_node.sv
+rtl/wpe_learn_engine.sv
 rtl/wpe_learner.sv
 model/wpe_model_pkg.sv
 tb/unit/learner_tb.sv

@@ -8,6 +8,9 @@ module learner_tb;
 
   localparam longint unsigned COUNT_MAX = 64'hFFFF_FFFF;
 
+  // Cycles from start to done: seven nodes of 1,067 cycles, then the closing cycle and done
+  localparam int BOUNDARY_CYCLES = 7 * 1067 + 2;
+
   // Feed patterns
   localparam int ALIGNED   = 0;
   localparam int STAGGERED = 1;
@@ -76,6 +79,7 @@ module learner_tb;
       0:       return sign24(longint'($urandom()));
       1:       return $urandom_range(0, 1) != 0 ? 8388607 : -8388608;
       2:       return int'($urandom_range(0, 3)) - 1;
+      3:       return ($urandom_range(0, 1) != 0 ? 16384 : -16384) + int'($urandom_range(0, 3)) - 2;
       default: begin
         k = $urandom_range(0, 14);
         return bin_bound(prop, k) + int'($urandom_range(0, 2)) - 1;
@@ -202,9 +206,9 @@ module learner_tb;
     end
 
     checks++;
-    if (length > 2500) begin
+    if (length != BOUNDARY_CYCLES) begin
       errors++;
-      $error("%s: boundary took %0d cycles", name, length);
+      $error("%s: boundary took %0d cycles, expected %0d", name, length, BOUNDARY_CYCLES);
     end
 
     for (int n = 0; n < NODES; n++) begin
@@ -343,6 +347,31 @@ module learner_tb;
 
     random_tree();
     frame("left half only", RANDOM, 0, 3);
+
+    // Send the same word to sibling nodes back to back
+    // With one property on every node, samples that differ only in context hit the same address in
+    // both nodes of a level, which must not be taken for a repeat of one word.
+    random_tree();
+    for (int n = 1; n < NODES; n++) begin
+      tree[n].prop = tree[0].prop;
+    end
+    apply_tree();
+    fill_pool(7);
+    for (int p = 1; p < 4; p++) begin
+      pool[p].cls    = pool[0].cls;
+      pool[p].values = pool[0].values;
+    end
+    pool[0].ctx = 0;
+    pool[1].ctx = 7;
+    pool[2].ctx = 2;
+    pool[3].ctx = 5;
+    $display("[%0t] sibling nodes: feeding %0d samples a lane", $time, OFFERS);
+    feed(OFFERS, STAGGERED, 4, 7);
+    while (!queues_empty) begin
+      @(negedge clk);
+    end
+    check_counts("sibling nodes");
+    boundary("sibling nodes");
 
     // Preload large counts so that totals and costs need their full widths
     random_tree();
