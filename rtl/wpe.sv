@@ -1,6 +1,6 @@
 // Weighted predictor encoder
 module wpe #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -264,11 +264,12 @@ module top_tb;
     end
 
     // Wait for the last boundary
+    // The learner alone takes 7,471 core cycles of it, far more than 200 register reads.
     waited = 0;
     do begin
       read_reg(12'h010, data);
       waited++;
-    end while (data != FRAMES && waited < 200);
+    end while (data != FRAMES && waited < 2000);
     expect_reg(12'h010, 32'(FRAMES), "FRAME");
     for (int index = 0; index < 6; index++) expect_reg(12'h014 + 12'(4 * index), '0, "counter");
     $display("[%0t] %0d tokens a lane in %0d cycles, %0.1f samples a lane per kcycle", $time,
