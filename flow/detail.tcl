@@ -1,6 +1,7 @@
 # Detailed placement and placed timing
 
 source flow/settings.tcl
+source flow/helpers.tcl
 set_thread_count $threads
 foreach lib $slow_libs {
     read_liberty $lib
@@ -9,36 +10,6 @@ read_db $build_dir/5_scan_stitch.odb
 read_sdc $func_sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
-
-# Hand the repairs' new cells inside a fence to its group
-# A new buffer joins no group, so the legaliser would push one that lands in a register-file fence
-# out of it, up to the fence's far edge.
-proc join_fences {} {
-    set block [ord::get_db_block]
-    set boxes {}
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-        }
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1 group
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "detail: $joined cells joined a fence"
-}
 
 # Repair slew and load
 estimate_parasitics -placement

@@ -25,6 +25,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
 set cell_count 0
+set part_area {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -35,11 +36,20 @@ foreach inst [$block getInsts] {
         set master [$db findMaster [dict get $scan_twins [$master getName]]]
         incr flop_count
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    set part shared
+    if {[regexp $lane_regexp [$inst getName] -> lane]} {
+        set part "lane $lane"
+    }
+    dict incr part_area $part [expr {round($area)}]
 }
 puts [format "floorplan: %d cells, %d flops, cell area %.0f um2 at scan size, macro area %.0f um2" \
     $cell_count $flop_count $cell_area $macro_area]
+foreach part [lsort [dict keys $part_area]] {
+    puts [format "floorplan: %s cells %.0f um2 at scan size" $part [dict get $part_area $part]]
+}
 
 # Size the die from the starting utilisation
 # The die keeps the aspect ratio, so the core height comes from
@@ -91,11 +101,30 @@ foreach inst [$block getInsts] {
 }
 set row_buffers [lmap name [lsort -dictionary $row_buffer_names] {$block findInst $name}]
 set histograms [lmap name [lsort -dictionary $histogram_names] {$block findInst $name}]
-if {[llength $row_buffers] != $lane_count || [llength $histograms] != 7} {
-    error "floorplan: expected $lane_count row buffers and 7 histograms, found [llength $row_buffers] and [llength $histograms]"
+
+# Take the lane count from the row buffers
+# Each lane owns one row buffer, so the lane index in each buffer's name must run from 0 up
+# without a gap.
+set lane_count [llength $row_buffers]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set row_buffer($lane) ""
 }
-set row_buffer_width [expr {[[[lindex $row_buffers 0] getMaster] getWidth] / double($dbu)}]
-set row_buffer_height [expr {[[[lindex $row_buffers 0] getMaster] getHeight] / double($dbu)}]
+foreach inst $row_buffers {
+    if {![regexp $lane_regexp [$inst getName] -> lane] || ![info exists row_buffer($lane)] || $row_buffer($lane) ne ""} {
+        error "floorplan: row buffer [$inst getName] has no lane of its own among 0 to [expr {$lane_count - 1}]"
+    }
+    set row_buffer($lane) $inst
+}
+if {$lane_count == 0} {
+    error "floorplan: no $row_buffer_master in the netlist"
+}
+if {[llength $histograms] != $histogram_count} {
+    error "floorplan: expected $histogram_count histograms, found [llength $histograms]"
+}
+puts "floorplan: $lane_count lanes from the row buffers, [llength $histograms] histograms"
+
+set row_buffer_width [expr {[[$row_buffer(0) getMaster] getWidth] / double($dbu)}]
+set row_buffer_height [expr {[[$row_buffer(0) getMaster] getHeight] / double($dbu)}]
 set histogram_width [expr {[[[lindex $histograms 0] getMaster] getWidth] / double($dbu)}]
 set histogram_height [expr {[[[lindex $histograms 0] getMaster] getHeight] / double($dbu)}]
 
@@ -105,25 +134,33 @@ proc snap_to_site {x} {
 }
 
 # Spread the channels of the north row evenly
+# The row leaves a gap at each end as well when the core is wide enough, and else stands flush
+# with both ends of the core.
+set end_gaps 2
 set channel [expr {($core_width - 4 * $histogram_width) / 5.0}]
+if {$channel < $macro_channel} {
+    set end_gaps 0
+    set channel [expr {($core_width - 4 * $histogram_width) / 3.0}]
+}
 if {$channel < $macro_channel} {
     error [format "floorplan: north row leaves %.1f um channels, under %.1f" $channel $macro_channel]
 }
-puts [format "floorplan: histogram channels %.1f um" $channel]
+set end_gap [expr {$end_gaps ? $channel : 0.0}]
+puts [format "floorplan: histogram channels %.1f um, %.1f um at the ends of the rows" $channel $end_gap]
 
 # Place H0 to H3 along the north edge, pins facing south
 set north_y [expr {$core_y1 - $histogram_height}]
 for {set node 0} {$node < 4} {incr node} {
-    set x [snap_to_site [expr {$core_x0 + $channel + $node * ($histogram_width + $channel)}]]
+    set x [snap_to_site [expr {$core_x0 + $end_gap + $node * ($histogram_width + $channel)}]]
     place_macro -macro_name [[lindex $histograms $node] getName] -location [list $x $north_y] -orientation R0 -exact
 }
 
 # Place H4 to H6 along the east part of the south edge, pins facing north
 for {set node 4} {$node < 7} {incr node} {
-    set x [snap_to_site [expr {$core_x1 - (7 - $node) * ($histogram_width + $channel)}]]
+    set x [snap_to_site [expr {$core_x1 - $end_gap - (7 - $node) * $histogram_width - (6 - $node) * $channel}]]
     place_macro -macro_name [[lindex $histograms $node] getName] -location [list $x $core_y0] -orientation MX -exact
 }
-set south_row_x0 [snap_to_site [expr {$core_x1 - 3 * ($histogram_width + $channel)}]]
+set south_row_x0 [expr {[[[lindex $histograms 4] getBBox] xMin] / double($dbu)}]
 
 # Cut the lane bands between the histogram rows on whole rows
 set bands_y0 [expr {$core_y0 + ceil(($histogram_height + $learner_strip) / $row_height) * $row_height}]
@@ -137,18 +174,23 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     puts [format "floorplan: lane %d band y %.2f to %.2f" $lane $band_y0($lane) $band_y1($lane)]
 }
 
-# Place the row buffers back to back between lanes 0 and 1 and between lanes 2 and 3
-# The even lane's buffer sits at the top of its band with pins facing south, and the odd
-# lane's buffer above it with pins facing north.
+# Place the row buffers back to back in pairs of lanes
+# An even lane's buffer sits at the top of its band with pins facing south, and the next odd lane's
+# buffer just above it at the bottom of its band with pins facing north.
 set row_buffer_x [snap_to_site [expr {$core_x0 + $west_strip}]]
+if {$band_height < $row_buffer_height + $macro_channel} {
+    error [format "floorplan: bands of %.1f um leave no room beside a row buffer" $band_height]
+}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set name [[lindex $row_buffers $lane] getName]
+    set name [$row_buffer($lane) getName]
     if {$lane % 2 == 0} {
         set y [expr {$band_y1($lane) - $row_buffer_height}]
         place_macro -macro_name $name -location [list $row_buffer_x $y] -orientation R0 -exact
     } else {
         place_macro -macro_name $name -location [list $row_buffer_x $band_y0($lane)] -orientation MX -exact
     }
+    puts [format "floorplan: lane %d row buffer %s at x %.2f, pins facing %s" $lane $name $row_buffer_x \
+        [expr {$lane % 2 ? "north" : "south"}]]
 }
 
 # Fix the macros and keep rows clear of their halos
@@ -179,6 +221,7 @@ lappend south_edges $core_x1
 foreach {x0 x1} [lrange $south_edges 1 end] {
     lappend mouths [list $x0 $core_y0 $x1 [expr {$core_y0 + $histogram_height + $channel_mouth}]]
 }
+set mouths [lmap mouth $mouths {expr {[lindex $mouth 2] - [lindex $mouth 0] > 1.0 ? $mouth : [continue]}}]
 foreach mouth $mouths {
     create_blockage -region $mouth -soft
 }
@@ -191,8 +234,8 @@ set fence_x0 [expr {ceil(($row_buffer_x + $row_buffer_width + $macro_channel) / 
 foreach inst [get_cells -hierarchical $regfile_pattern] {
     set odb_inst [sta::sta_to_db_inst $inst]
     set master [$odb_inst getMaster]
-    if {![regexp $lane_regexp [$odb_inst getName] -> lane]} {
-        error "floorplan: no lane index in [$odb_inst getName]"
+    if {![regexp $lane_regexp [$odb_inst getName] -> lane] || $lane >= $lane_count} {
+        error "floorplan: [$odb_inst getName] belongs to no lane with a row buffer"
     }
     if {[dict exists $scan_twins [$master getName]]} {
         set master [$db findMaster [dict get $scan_twins [$master getName]]]

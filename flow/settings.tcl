@@ -20,8 +20,20 @@ set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${row_buffer_master}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${histogram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${row_buffer_master}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${histogram_master}_fast_1p32V_m55C.lib]
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [list $kit/sg13g2_sram/gds/$row_buffer_master.gds $kit/sg13g2_sram/gds/$histogram_master.gds]
+set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set layer_rc $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set threads 4
+set route_threads 8
 
 # Floorplan
 set start_utilization 0.62
@@ -36,8 +48,8 @@ set west_strip 120.0
 set learner_strip 80.0
 set fence_density 0.60
 set regfile_pattern {*u_regfile*}
-set lane_regexp {lanes?[^0-9]{0,3}([0-9]+)}
-set lane_count 4
+set lane_regexp {g_lane\\?\[([0-9]+)\\?\]}
+set histogram_count 7
 
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
@@ -81,3 +93,27 @@ set chain_track_height 15.12
 
 # Placement
 set place_density 0.65
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 160
+set clock_fanout 8
+set sram_clock_radius 150
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set clock_gate_span 400
+set hold_margin 0.05
+set reset_pin RESET_B
+set tree_leaf_buffer sg13g2_buf_4
+set tree_buffer sg13g2_buf_8
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -54,7 +54,26 @@ foreach inst [$block getInsts] {
     }
 }
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# Count the lanes from the lane instances
+set lanes {}
+foreach inst $cells {
+    if {[regexp $lane_regexp [$inst getName] -> lane]} {
+        dict set lanes $lane 1
+    }
+}
+set lane_count [dict size $lanes]
+set lane_list [lsort -integer [dict keys $lanes]]
+report lane_count [expr {$lane_count > 0 && [lindex $lane_list end] == $lane_count - 1}] \
+    "$lane_count lanes in the netlist, numbered $lane_list"
+
+# Take the core from the die and the margins
+# The database derives its core from the rows, which shrinks it wherever a macro row spans the
+# whole core and its rows were cut.
+set core_x0 [expr {$die_x0 + $core_margin_x}]
+set core_y0 [expr {$die_y0 + $core_margin_y}]
+set core_x1 [expr {$die_x1 - $core_margin_x}]
+set core_y1 [expr {$die_y1 - $core_margin_y}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # Check utilisation and aspect
@@ -82,7 +101,16 @@ foreach inst $macros {
         lappend outside [$inst getName]
     }
 }
-report macro_count [expr {[llength $macros] == 11}] "[llength $macros] macros"
+set row_buffers {}
+set histograms {}
+foreach inst $macros {
+    switch [[$inst getMaster] getName] \
+        $row_buffer_master {lappend row_buffers $inst} \
+        $histogram_master {lappend histograms $inst}
+}
+report macro_count [expr {[llength $row_buffers] == $lane_count && [llength $histograms] == $histogram_count \
+    && [llength $macros] == $lane_count + $histogram_count}] \
+    "[llength $macros] macros, [llength $row_buffers] row buffers for $lane_count lanes, [llength $histograms] histograms"
 report macro_grid [expr {![llength $off_grid]}] "[llength $off_grid] off the manufacturing grid $off_grid"
 report macro_core [expr {![llength $outside]}] "[llength $outside] outside the core $outside"
 
@@ -130,26 +158,33 @@ foreach inst $macros {
 }
 report macro_keepout [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
-# Check that macro pins face their logic
-# Histograms in the north half face south and those in the south half face north. Row buffers of
-# even lanes face south to their lane, and those of odd lanes face north.
-set facing {}
-set row_buffers {}
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros] {
-    set orient [$inst getOrient]
-    set pins [expr {$orient eq "R0" ? "south" : ($orient eq "MX" ? "north" : "sideways")}]
-    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-    if {[[$inst getMaster] getName] eq $row_buffer_master} {
-        set wanted [expr {[llength $row_buffers] % 2 ? "north" : "south"}]
-        lappend row_buffers $inst
-    } else {
-        set wanted [expr {($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2 ? "south" : "north"}]
+# Find the side of a macro that its signal pins lie on
+proc pin_side {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
     }
-    if {$pins ne $wanted} {
-        lappend facing "[$inst getName] $orient faces $pins, not $wanted"
+    set box [$inst getBBox]
+    expr {$sum / $count < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north"}
+}
+
+# Check that histogram pins face the lanes
+# Histograms in the north half face south and those in the south half face north.
+set facing {}
+foreach inst $histograms {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set wanted [expr {($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2 ? "south" : "north"}]
+    if {[pin_side $inst] ne $wanted} {
+        lappend facing "[$inst getName] [$inst getOrient] faces [pin_side $inst], not $wanted"
     }
 }
-report macro_orientation [expr {![llength $facing]}] "[llength $facing] facing away $facing"
+report histogram_orientation [expr {![llength $facing]}] "[llength $facing] facing away $facing"
 
 # Check pin edges
 proc edge_of {bterm} {
@@ -190,23 +225,33 @@ set westmost [lindex [lsort -real -index 1 $south_x] 0 0]
 report clock_entry [expr {$westmost eq $clock_entry_port}] "westmost south pin is $westmost"
 
 # Check the register-file fences
+# Lane N's fence is regfile_laneN. The fences stack from lane 0 in the south, each spanning its
+# band's full height, and hold only their own lane's register-file cells at no more than the fence
+# density, with up to 3 points for the buffers and upsizing of placement repair.
 set fences {}
 foreach region [$block getRegions] {
     if {[string match regfile_lane* [$region getName]]} {
         lappend fences $region
     }
 }
-report fence_count [expr {[llength $fences] == $lane_count}] "[llength $fences] register-file fences"
+report fence_count [expr {[llength $fences] == $lane_count}] "[llength $fences] register-file fences for $lane_count lanes"
 set row_buffer_east 0.0
 foreach inst $row_buffers {
     set row_buffer_east [expr {max($row_buffer_east, [microns [[$inst getBBox] xMax]])}]
 }
-foreach region [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fences] {
-    set box [lindex [$region getBoundaries] 0]
-    lassign [box_microns $box] x0 y0 x1 y1
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set region [$block findRegion regfile_lane$lane]
+    if {$region eq "NULL"} {
+        report fence_regfile_lane$lane 0 "no fence"
+        continue
+    }
+    lassign [box_microns [lindex [$region getBoundaries] 0]] x0 y0 x1 y1
+    set band_y0($lane) $y0
+    set band_y1($lane) $y1
     set members 0
     set area 0.0
     set strays 0
+    set foreign 0
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             incr members
@@ -215,14 +260,57 @@ foreach region [lsort -dictionary -command {apply {{a b} {string compare [$a get
             if {$cx0 < $x0 - 1e-3 || $cy0 < $y0 - 1e-3 || $cx1 > $x1 + 1e-3 || $cy1 > $y1 + 1e-3} {
                 incr strays
             }
+            if {[regexp $lane_regexp [$inst getName] -> owner] && $owner != $lane} {
+                incr foreign
+            }
         }
     }
     set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
-    set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 \
-        && $density <= $fence_density + 0.03 && $x0 >= $row_buffer_east + $macro_channel - 1e-3}]
-    report fence_[$region getName] $ok [format "%s x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, density %.2f" \
-        [$region getRegionType] $x0 $x1 $y0 $y1 $members $strays $density]
+    set stacked [expr {$lane == 0 || ([info exists band_y1([expr {$lane - 1}])] \
+        && abs($y0 - $band_y1([expr {$lane - 1}])) < 1e-3 \
+        && abs(($y1 - $y0) - ($band_y1([expr {$lane - 1}]) - $band_y0([expr {$lane - 1}]))) < 1e-3)}]
+    set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 && $foreign == 0 \
+        && $stacked && $density <= $fence_density + 0.03 \
+        && $x0 >= $row_buffer_east + $macro_channel - 1e-3 && $x1 <= $core_x1 - $macro_channel + 1e-3}]
+    report fence_regfile_lane$lane $ok [format \
+        "%s x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, %d of other lanes, density %.2f, %s" \
+        [$region getRegionType] $x0 $x1 $y0 $y1 $members $strays $foreign $density \
+        [expr {$stacked ? "stacked on the lane below" : "not stacked on the lane below"}]]
 }
+
+# Check that each row buffer faces its own lane
+# A lane's buffer lies in its lane's band, west of the fences, with its pins on the side away from
+# the band's edge. The buffers of lanes 2k and 2k+1 stand back to back.
+set facing {}
+foreach inst $row_buffers {
+    if {![regexp $lane_regexp [$inst getName] -> lane] || ![info exists band_y0($lane)]} {
+        lappend facing "[$inst getName] has no lane band"
+        continue
+    }
+    set row_buffer($lane) $inst
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set wanted [expr {($y0 + $y1) / 2 > ($band_y0($lane) + $band_y1($lane)) / 2 ? "south" : "north"}]
+    if {$y0 < $band_y0($lane) - 1e-3 || $y1 > $band_y1($lane) + 1e-3} {
+        lappend facing [format "%s outside lane %d band y %.2f to %.2f" [$inst getName] $lane \
+            $band_y0($lane) $band_y1($lane)]
+    } elseif {[pin_side $inst] ne $wanted} {
+        lappend facing "[$inst getName] [$inst getOrient] faces [pin_side $inst], not $wanted to lane $lane"
+    }
+}
+report row_buffer_orientation [expr {![llength $facing]}] "[llength $facing] facing away $facing"
+set apart {}
+for {set lane 0} {$lane + 1 < $lane_count} {incr lane 2} {
+    if {![info exists row_buffer($lane)] || ![info exists row_buffer([expr {$lane + 1}])]} {
+        lappend apart "lanes $lane and [expr {$lane + 1}] lack a buffer"
+        continue
+    }
+    set lower [$row_buffer($lane) getBBox]
+    set upper [$row_buffer([expr {$lane + 1}]) getBBox]
+    if {[$lower yMax] != [$upper yMin] || [$lower xMin] != [$upper xMin]} {
+        lappend apart "lanes $lane and [expr {$lane + 1}]"
+    }
+}
+report row_buffer_pairs [expr {![llength $apart]}] "[llength $apart] pairs not back to back $apart"
 
 # Trace the clock port of a pin through buffers and clock gates
 proc clock_port {iterm} {
