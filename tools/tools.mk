@@ -10,7 +10,9 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-LAYPNR := laypnr -no_splash -threads 4 -exit
+MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(FLOW_BUILD)/stage_times.txt
+LAYPNR = $(MEASURE) laypnr -no_splash -threads 4 -exit
+LAYPNR_ROUTE = $(MEASURE) laypnr -no_splash -threads 8 -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 TEE = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 comma := ,
@@ -18,7 +20,8 @@ space := $(subst ,, )
 FLOW_SETTINGS := flow/settings.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
-	check-floorplan check-floorplan-bad equiv
+	check-floorplan check-floorplan-bad equiv clock-tree shift-hold global-route detail-route fill \
+	final route clock-report clock-report-bad
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -54,6 +57,56 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/4_global.odb flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_scan_stitch.odb flow/detail.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/6_placed.log flow/detail.tcl
+
+# Layout stages from the clock tree to the final files
+# The tree builder's own bound on skew goes in through CTS_ARGS, which the flow appends.
+CTS_ARGS ?= -max_skew 0.4
+export CTS_ARGS
+clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
+shift-hold: $(FLOW_BUILD)/8_shift_hold.odb
+global-route: $(FLOW_BUILD)/9_global_route.odb
+detail-route: $(FLOW_BUILD)/10_detail_route.odb
+fill: $(FLOW_BUILD)/11_fill.odb
+final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.png
+route: final clock-report
+
+$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_placed.odb flow/clock_tree.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/7_clock_tree.log flow/clock_tree.tcl
+
+$(FLOW_BUILD)/8_shift_hold.odb: $(FLOW_BUILD)/7_clock_tree.odb flow/shift_hold.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/8_shift_hold.log flow/shift_hold.tcl
+
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_shift_hold.odb flow/global_route.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/9_global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_SETTINGS)
+	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_detail_route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
+
+$(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/12_final.log flow/final.tcl
+
+$(FLOW_BUILD)/final/wpe.gds: $(FLOW_BUILD)/final/wpe.def flow/merge_gds.py
+	set -o pipefail; $(MEASURE) klayout -b -zz -r flow/merge_gds.py 2>&1 | tee $(FLOW_BUILD)/12_merge_gds.log
+
+$(FLOW_BUILD)/final/wpe.png: $(FLOW_BUILD)/final/wpe.def flow/picture.tcl
+	FLOW_STAGE=final/wpe $(PICTURE) flow/picture.tcl
+
+# Clock insertion and skew on the routed layout, and one bound that it must refuse
+clock-report: $(FLOW_BUILD)/final/wpe.def
+	mkdir -p $(FLOW_BUILD)/reports
+	set -o pipefail; $(MEASURE) openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+		2>&1 | tee $(FLOW_BUILD)/reports/clock_report.txt
+
+clock-report-bad: $(FLOW_BUILD)/final/wpe.def
+	set -o pipefail; if CLOCK_SKEW_LIMIT=0.01 openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+		2>&1 | tee $(FLOW_BUILD)/reports/clock_report_bad.txt; then \
+		echo "clock-report-bad: a skew bound of 10 ps passed"; exit 1; \
+	else \
+		echo "clock-report-bad: a skew bound of 10 ps was refused, as it must be"; \
+	fi
 
 # Picture of the placed layout
 picture: $(FLOW_BUILD)/6_placed.png
