@@ -1,0 +1,203 @@
+Design review
+=============
+
+The block's plan was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+was shown with a failing case. The second table holds the cases of a later
+review of the plan. The last column names the test or run that covers the
+finding. Where that test or run does not exist yet, the column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With four groups of frame F open, one closes and the upstream opens the
+       first group of F+1. The dispatcher holds that beat until F is learned,
+       so the rest of F never arrives and the stream hangs.
+     - high
+     - The upstream opens a frame's first group only after every group of the
+       previous frame has sent its last beat. A first beat that arrives while
+       the frame is closing and a group is still open is dropped and counted
+       in ``DROP_EARLY``, and its group's later beats are dropped as unbound.
+     - Bench runs ``test=learn`` (frame change with interleaved groups and a
+       watchdog) and ``test=drops`` (next frame opened too early).
+   * - R2
+     - With one ``s_px_tready`` for all lanes, one group at a time or groups
+       out of phase let a lane in its fill or last band stop the stream for
+       the others, losing up to about 6%.
+     - medium
+     - The interface fixes the upstream order: up to ``LANES`` groups opened
+       as a set, one beat of each in turn in stream-id order. Other orders are
+       served correctly and more slowly.
+     - Bench run ``test=workload`` gives the throughput figure. Run
+       ``test=single`` sends one group at a time and prints its own rate.
+   * - R3
+     - Overlapping the next group's first rows with the current group's last
+       band would need two input queues and would mix two groups in one beat.
+     - medium
+     - A lane starts its next group in the round after the current group's
+       last sample. A group takes 16,780 cycles, so 976 samples a lane per
+       1,000 cycles. Beats never mix groups.
+     - Bench run ``test=workload`` with two groups a lane, checking every beat
+       against its group in ``m_tok_tuser``.
+   * - R4
+     - A core reset between the two cfg_clk edges of an acknowledge lets the
+       master take ``cfg_rdata`` during the reset. A request raised during a
+       cfg reset can still be carried out in the core.
+     - medium
+     - ``cfg_ack`` and ``cfg_rdata`` come from cfg_clk flip-flops loaded on
+       the synchronised acknowledge. The core reset state reaches cfg_clk
+       through a reset synchroniser that asserts at once. The outcome of every
+       cut-off access is stated in the interface.
+     - Bench run ``test=reset_min``, each reset in every cfg_clk cycle of a
+       read and of a write at its minimum length.
+   * - R5
+     - A threshold write in mid-group changes the contexts of every lane part
+       way through a group. A write in the learner's update cycle has no
+       stated winner.
+     - medium
+     - Control writes go to a staged tree. The active tree changes only at a
+       frame boundary and carries a frame counter. Both trees are readable.
+     - Bench run ``test=commit``, threshold writes in mid-group and during the
+       learner's passes, with the scoreboard checking one tree a group.
+   * - R6
+     - A register file of about 0.38 mm2 of cells beside a row-buffer pair
+       would push 672 nets across a 250 um edge at 84% of the tracks.
+     - medium
+     - Each register file is a fenced region in the middle of its band,
+       sized at no more than 60% density over the full band height, with the
+       row-buffer pairs at the west end.
+     - Trial placement with the fences, reporting fence density and global
+       route overflow at their east edges. Open until the first placement.
+   * - R7
+     - A throughput bar of 950 passes a lane that loses a cycle every 32
+       samples, and one group a lane never measures the change of groups.
+     - medium
+     - The goal is at least 970 samples a lane per 1,000 cycles over at
+       least two groups a lane, 976 planned.
+     - Bench run ``test=workload`` and the locked goal
+       ``bench_samples_per_lane_kcycle``.
+   * - R8
+     - In scan shift no port had a budget, and a positive minimum input delay
+       on ``scan_in`` would hide the first flop's hold check.
+     - medium
+     - Every port in ``shift`` has 20 ns outside the 40 ns period, with
+       minimum delays of 0. Reset ports and crossings carry their own
+       ``set_max_delay`` with a written reason.
+     - ``signoff run --early`` in both modes in CI.
+   * - R9
+     - The cell ceiling in the limits is twice the 112,000 estimate, beyond
+       what the sign-off command fits at this node.
+     - high
+     - The ceiling is kept. ``LANES`` is set at the first synthesis to the
+       count nearest 112,000, below its range if two lanes exceed 150,000.
+     - The first synthesis count in ``runs/``.
+   * - R10
+     - The limits set no goal on insertion delay or skew, so a 3.4 ns tree
+       would pass the command.
+     - high
+     - The project's own script measures insertion and skew over every
+       register and SRAM clock pin at slow and fast, and ``make signoff``
+       fails on a miss.
+     - The clock script on every routed layout. Waits for routing.
+
+Lesser findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case
+     - Fix
+     - Test or run
+   * - A round-robin learner sample aliases with the ten-slot round, so each
+       lane is sampled in one parity of slots.
+     - Samples are chosen by issue index and group index, so the pattern
+       moves from group to group.
+     - Model self-test and bench run ``test=learn``.
+   * - The NE accumulation at the last column writes past the row.
+     - Suppressed at ``x = 127``.
+     - Lane unit test and every bench run (bit-exact scoreboard).
+   * - A first flag on a bound id, and a last beat that is not the 2,048th,
+       need an outcome.
+     - Dropped and counted, and groups padded or cut at 2,048 beats.
+     - Bench run ``test=drops``.
+   * - An early SRAM clock tap uses half of the skew budget.
+     - Kept optional. The clock script counts the SRAM pins.
+     - The clock script. Waits for routing.
+   * - The flop count leaves little for the pipeline and the output FIFO.
+     - The first synthesis decides ``LANES``.
+     - The first synthesis count in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - With five groups open on a four-lane block, the fifth first beat waits
+       for a lane that only its own stream's later beats can free, so the
+       stream hangs.
+     - high
+     - At most ``LANES`` groups may be open. A first beat that finds no free
+       lane is dropped and counted in ``DROP_NOLANE``, and its id stays
+       unbound so that the rest of its group is dropped too.
+     - Bench run ``test=drops`` opens ``LANES + 1`` groups.
+   * - S2
+     - Sampling whatever pixel the selected lane presents in a cycle makes the
+       learned tree depend on gaps and backpressure, which an untimed model
+       cannot follow.
+     - high
+     - A lane offers the sample of issue index ``j`` in group ``g`` when
+       ``(j + g) mod LANES = 0``. Offers queue per lane and are all counted
+       before the boundary.
+     - Bench run ``test=learn`` with random gaps and backpressure.
+   * - S3
+     - A cfg reset can change the command while the core's synchroniser is
+       already taking the request, and a core reset can clear the read data
+       while the acknowledge is crossing.
+     - medium
+     - The command (cfg side) and the read data (core side) are held in
+       flip-flops without reset, loaded only when no access is in progress,
+       and kept until the other side has finished.
+     - Bench run ``test=reset_min``.
+   * - S4
+     - A group's last samples are still in the pipeline when the next group's
+       first samples issue, so one header register a lane would give them the
+       next group's channel and index.
+     - medium
+     - Each sample carries its header, position and last flag through the
+       whole pipeline and the output FIFO.
+     - Lane unit test with a second group queued, and a tree that uses
+       properties 0 and 1.
+   * - S5
+     - A repeated first beat on an open id appends the restarted group to the
+       old one, and the lane stays misaligned until a reset.
+     - medium
+     - The dispatcher counts beats a group, ends every group at 2,048 beats,
+       drops and counts the beats after that up to ``tlast``, and pads a group
+       that ends early.
+     - Bench run ``test=drops``.
+   * - S6
+     - A frame boundary between single node writes loads a tree that mixes two
+       trees.
+     - medium
+     - Staged writes apply at a boundary only after a commit, and staged
+       writes while a commit is pending are ignored and flagged.
+     - Bench run ``test=commit``.
