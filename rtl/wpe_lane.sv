@@ -245,7 +245,7 @@ module wpe_lane #(
     .loop_start_err_sum3_q (s2_err_sum3),
     .nn_q                  (s2_nn),
     .ww_q                  (s2_ww),
-    .ne_errors_q           (s2_ne_errors)
+    .loop_start_ne_errors_q (s2_ne_errors)
   );
 
   assign issue_tag.x = issue_x;

@@ -32,7 +32,7 @@ module wpe_lane_stage1 (
   output logic [18:0]        loop_start_err_sum3_q,
   output logic [13:0]        nn_q,
   output logic [13:0]        ww_q,
-  output logic [67:0]        ne_errors_q
+  output logic [67:0]        loop_start_ne_errors_q
 );
 
   logic [13:0] w;
@@ -112,7 +112,7 @@ module wpe_lane_stage1 (
     loop_start_err_sum3_q <= err_sum[3];
     nn_q <= nn;
     ww_q <= ww;
-    ne_errors_q <= ne_entry[103:36];
+    loop_start_ne_errors_q <= ne_entry[103:36];
   end
 
 endmodule

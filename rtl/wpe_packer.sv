@@ -109,6 +109,13 @@ module wpe_packer #(
     .out_data  (held)
   );
 
-  assign {m_tok_tdata, m_tok_tid, m_tok_tuser, m_tok_tlast} = held;
+  logic held_last;
+
+  assign {m_tok_tdata, m_tok_tid, m_tok_tuser, held_last} = held;
+
+  // Hold tlast low with no beat offered
+  // The held beat has no reset, and a known tlast from reset on keeps the sink's framing logic
+  // out of X.
+  assign m_tok_tlast = held_last && m_tok_tvalid;
 
 endmodule

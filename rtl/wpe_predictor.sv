@@ -470,7 +470,7 @@ module wpe_predictor (
   assign residual_short = 22'(signed'((RESULT_BITS + 1)'(s8_sample_q)) - prediction);
   assign te_short = 22'(pred - signed'((RESULT_BITS + 1)'({s8_sample_q, 3'b000})));
 
-  logic signed [21:0] loop_err_residual_q;
+  logic signed [21:0] s9_residual_q;
   logic signed [21:0] loop_err_te_q;
   logic [16:0]        loop_err_se0_q;
   logic [16:0]        loop_err_se1_q;
@@ -479,7 +479,7 @@ module wpe_predictor (
 
   // Load the stage-9 bank
   always_ff @(posedge gclk[9]) begin
-    loop_err_residual_q <= residual_short;
+    s9_residual_q <= residual_short;
     loop_err_te_q <= te_short;
     loop_err_se0_q <= s8_sub_error_q[0];
     loop_err_se1_q <= s8_sub_error_q[1];
@@ -487,7 +487,7 @@ module wpe_predictor (
     loop_err_se3_q <= s8_sub_error_q[3];
   end
 
-  assign residual = loop_err_residual_q;
+  assign residual = s9_residual_q;
   assign te_new = loop_err_te_q;
   assign se_new0 = loop_err_se0_q;
   assign se_new1 = loop_err_se1_q;
