@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Keep the reset synchronisers in the path, because the bypass serves only the tester.
 set_case_analysis 0 [get_ports test_mode]
 
+# Data slew
+# Bound the slew of data nets, so that the repairs buffer the long wires between the units, whose
+# slow edges cost up to a nanosecond of cell delay at the slow corner.
+set_max_transition 0.65 -data_path [all_clocks]
+
 # Drivers and loads of the neighbours
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -52,9 +52,13 @@ set_output_delay {*}$cfg_outside -max 20.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # Crossings between core_clk and cfg_clk
-# Bound the handshake and held words as in functional use with no hold check, because the two trees
-# are not balanced against each other and the crossings pass synchronisers.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Bound the register-to-register crossings as in functional use with no hold check, because the two
+# trees are not balanced against each other and the crossings pass synchronisers. The bound names
+# registers rather than clocks, so scan_en and the bypassed resets keep the tester timing at the
+# registers of the other clock too, and get hold repair there.
+set core_registers [all_registers -clock core_clk]
+set cfg_registers [all_registers -clock cfg_clk]
+set_max_delay 6.45 -ignore_clock_latency -from $core_registers -to $cfg_registers
+set_max_delay 6.45 -ignore_clock_latency -from $cfg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
+set_false_path -hold -from $cfg_registers -to $core_registers
