@@ -81,7 +81,9 @@
       "+test=drops +seed=4",
       "+test=commit +seed=5",
       "+test=resets +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bins +seed=8",
+      "+test=bypass +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

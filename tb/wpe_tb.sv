@@ -20,6 +20,7 @@ module wpe_tb;
 
   localparam int unsigned ID_VALUE = 32'h57504531;
   localparam int READY_LIMIT = 272;
+  localparam int CLEAR_LIMIT = 270;
   localparam int ERROR_LIMIT = 20;
 
   // Clocks and resets
@@ -190,6 +191,8 @@ module wpe_tb;
   longint token_beats = 0;
   longint release_cycle = 0;
   bit awaiting_first = 1'b0;
+  bit awaiting_ready = 1'b0;
+  longint ready_edges = -1;
   bit valid_prev = 1'b0;
   longint valid_since = 0;
   longint core_release_count = 0;
@@ -219,6 +222,16 @@ module wpe_tb;
     end
     if ($isunknown(s_px_tready) || $isunknown(m_tok_tvalid)) begin
       fail($sformatf("unknown handshake output: s_px_tready %b m_tok_tvalid %b", s_px_tready, m_tok_tvalid));
+    end
+
+    // Count the core_clk edges from the reset release to s_px_tready, which is sampled one edge late
+    if (awaiting_ready && s_px_tready === 1'b1) begin
+      ready_edges = cycle - release_cycle - 1;
+      awaiting_ready = 1'b0;
+      if (ready_edges > CLEAR_LIMIT) begin
+        fail($sformatf("s_px_tready rose %0d core_clk cycles after core_rst_n, more than %0d", ready_edges,
+                       CLEAR_LIMIT));
+      end
     end
 
     // Track how long the first beat after a reset waits
@@ -300,12 +313,15 @@ module wpe_tb;
     core_epoch++;
     tok_stalled = 1'b0;
     awaiting_first = 1'b0;
+    awaiting_ready = 1'b0;
     if (sb != null) sb.reset();
   end
 
   always @(posedge core_rst_n) begin
     release_cycle = cycle;
     awaiting_first = checks_on;
+    awaiting_ready = checks_on;
+    ready_edges = -1;
     valid_since = cycle;
     if (checks_on) core_release_count++;
   end
@@ -1057,6 +1073,7 @@ module wpe_tb;
     int normal;
     int unbound;
     int long_extra;
+    int short_index;
     note("drops: early, unbound, rebind, no lane, long and short groups");
     watchdog_limit = cycle + 90000;
     gap_percent = 0;
@@ -1122,16 +1139,15 @@ module wpe_tb;
     reg_write(BEAT_SHORT, $urandom);
     check_counters("after clearing");
 
-    // Frame B: every lane busy, one group too many
+    // Frame B: every lane busy, one group too many, one group long and one short
     for (int i = 0; i < lanes; i++) frame_b.push_back(new_group(i, i % 4, 600 + i, 1'b0, (i + 3) % 5));
     nolane = new_group(lanes, 0, 610, 1'b0, 0);
     long_extra = 5;
     frame_b[1].beats = 2048 + long_extra;
     frame_b[1].last_beat = 2047 + long_extra;
-    if (lanes > 2) begin
-      frame_b[lanes - 1].beats = 2045;
-      frame_b[lanes - 1].last_beat = 2044;
-    end
+    short_index = (lanes > 2) ? lanes - 1 : 0;
+    frame_b[short_index].beats = 2045;
+    frame_b[short_index].last_beat = 2044;
     unbound = 0;
     for (int k = 0; k < 2048 + long_extra; k++) begin
       foreach (frame_b[i]) begin
@@ -1173,7 +1189,7 @@ module wpe_tb;
     expect_counter(DROP_NOLANE, "DROP_NOLANE", 1);
     expect_counter(DROP_EARLY, "DROP_EARLY", 0);
     expect_counter(BEAT_LONG, "BEAT_LONG", long_extra);
-    expect_counter(BEAT_SHORT, "BEAT_SHORT", lanes > 2 ? 1 : 0);
+    expect_counter(BEAT_SHORT, "BEAT_SHORT", 1);
     check_trees("after drops frame B");
     clear_while_counting();
   endtask
@@ -1572,6 +1588,107 @@ module wpe_tb;
     check_counters("after the traffic");
   endtask
 
+  // Learner bins from property values that the images set exactly
+  task automatic test_bins();
+    int unsigned tree[7];
+    int unsigned data;
+    int unsigned expected;
+    note("bins: a tree on W - NW and positions, learned from images with known property values");
+    watchdog_limit = cycle + 90000;
+    gap_percent = 0;
+    ready_percent = 100;
+    ready_burst = 0;
+
+    // Split W - NW between the slopes 8 to 15 and the slope 36 at the root
+    tree = '{{8'h0A, 24'd15}, {8'h02, 24'd63}, {8'h03, 24'd63}, {8'h0E, 24'd0}, {8'h0D, 24'd0}, {8'h0C, 24'd0},
+             {8'h0B, 24'd0}};
+    for (int n = 0; n < 7; n++) reg_write(STAGED + 4 * n, tree[n]);
+    reg_write(CTRL, 3);
+    reg_check(STATUS, 32'hFFFFFFFF, "with the bin tree pending");
+
+    // Frame 0 applies the tree, frame 1 learns on it, frame 2 swaps the images between the lanes
+    for (int frame = 0; frame < 3; frame++) begin
+      wpe_tb_group set[$];
+      bit complete;
+      int steep;
+      string label;
+      label = $sformatf("bins frame %0d", frame);
+      steep = (frame == 2) ? 0 : 1;
+      for (int i = 0; i < 2; i++) begin
+        set.push_back(new_group(i, frame, 1100 + 2 * frame + i, i == 1, (i == steep) ? 6 : 5));
+      end
+      send_set(set, label, complete);
+      idle_input();
+      wait_drained(label, 40000, 1'b0);
+      wait_boundary(label);
+      wait_frame(frame + 1, label);
+      sb.flush();
+      check_trees({"after ", label});
+
+      // The root splits the images apart, so the learned bound is the one below the slope 36
+      reg_read(ACTIVE, data, expected);
+      if (frame == 0 && data != tree[0]) begin
+        fail($sformatf("%s: ACTIVE[0] reads %08h, committed %08h", label, data, tree[0]));
+      end
+      if (frame > 0 && data != {8'h0A, 24'd15}) begin
+        fail($sformatf("%s: ACTIVE[0] learned %08h, the images give property 10 threshold 15", label, data));
+      end
+    end
+    check_counters("after the bins frames");
+  endtask
+
+  // Reset bypass in test mode, which removes the two synchroniser stages
+  task automatic test_bypass();
+    longint functional;
+    longint bypassed;
+    wpe_tb_group set[$];
+    bit complete;
+    note("bypass: reset release with the synchronisers in use and bypassed");
+    watchdog_limit = cycle + 60000;
+    gap_percent = 0;
+    ready_percent = 100;
+    ready_burst = 0;
+
+    // Measure the release with the synchronisers
+    @(negedge core_clk);
+    pulse_core_reset(6);
+    wait_ready();
+    functional = ready_edges;
+    note($sformatf("bypass: s_px_tready rises %0d core_clk cycles after the release", functional));
+
+    // Measure it again in test mode
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    pulse_core_reset(6);
+    wait_ready();
+    bypassed = ready_edges;
+    note($sformatf("bypass: s_px_tready rises %0d core_clk cycles after the release in test mode", bypassed));
+    if (functional < 0 || bypassed != functional - 2) begin
+      fail($sformatf("test mode releases s_px_tready after %0d cycles, %0d without it; expected 2 fewer",
+                     bypassed, functional));
+    end
+
+    // Control accesses across both resets in test mode
+    pulse_cfg_reset(4);
+    check_reset_values();
+    reg_write(CTRL, 1);
+    for (int k = 0; k < 4; k++) reset_trial(k % 3, k[0], 2 * k, k + 1);
+    wait_ready();
+    check_trees("after the resets in test mode");
+
+    // Code one set of groups in test mode
+    for (int i = 0; i < lanes; i++) set.push_back(new_group(i, i % 4, 1200 + i, i == lanes - 1, (i + 1) % 5));
+    send_set(set, "bypass traffic", complete);
+    idle_input();
+    wait_drained("bypass traffic", 40000);
+    wait_boundary("bypass traffic");
+    sb.flush();
+    check_trees("after the frame in test mode");
+    check_counters("after the frame in test mode");
+    @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
   // Sequence
   initial begin
     #0.05;
@@ -1588,6 +1705,8 @@ module wpe_tb;
     if (has_test("drops")) test_drops();
     if (has_test("commit")) test_commit();
     if (has_test("resets")) test_resets();
+    if (has_test("bins")) test_bins();
+    if (has_test("bypass")) test_bypass();
 
     // Nothing may be left over
     sb.flush();

@@ -85,6 +85,12 @@ class wpe_tb_group;
         if ((((x >> (a % 3 + 1)) ^ (y >> (b % 3))) & 1) == 1) return 16383;
         return (noise(x, y, 5) % 4 == 0) ? int'(noise(x, y, 6) & 16'h3FFF) : 0;
       end
+
+      // Columns that rise by 8 to 15 a row, each column its own slope
+      5: return int'(a % 2000) + (8 + int'(noise(x, 0, 11) % 8)) * y;
+
+      // Rows that rise by 36, so that W - NW is 36 away from the edges
+      6: return int'(a % 8000) + 36 * y;
       default: return int'(a % 16384 + noise(x, y, 7) % 3) % 16384;
     endcase
   endfunction
