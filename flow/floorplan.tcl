@@ -71,6 +71,20 @@ set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+puts [format "floorplan: %.0f%% start gives a die of %.2f x %.2f um" [expr {100 * $start_utilization}] \
+    $die_width $die_height]
+
+# Keep the frozen outline
+# The outline was frozen with the RTL, so a netlist that would need another one at the starting
+# utilisation keeps it, and the placement check then bounds the utilisation that results.
+lassign $frozen_outline die_width die_height
+set sites [expr {round(($die_width - 2.0 * $core_margin_x) / $site_width)}]
+set rows [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2.0 * $core_margin_x - $die_width) > 1e-3 || abs($core_height + 2.0 * $core_margin_y - $die_height) > 1e-3} {
+    error "floorplan: the frozen outline $frozen_outline is not a whole number of sites and rows"
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -41,3 +41,17 @@ proc join_fences {} {
     }
     puts "$joined cells joined a fence"
 }
+
+# Write the extracted wires and give them to both corners
+# Straight after extraction a session with two corners timed both with far too little wire delay,
+# so the wires go through a SPEF file to each corner. Sign-off takes the slow and fast corners'
+# capacitance as the nominal extraction's scaled by rc_scale, so each corner reads a scaled copy.
+proc read_extracted_corners {spef} {
+    global rc_scale
+    write_spef $spef
+    foreach {corner factor} $rc_scale {
+        set scaled "[file rootname $spef]_$corner.spef"
+        puts [exec python3 scripts/scale_spef.py $factor $spef $scaled]
+        read_spef -corner $corner $scaled
+    }
+}

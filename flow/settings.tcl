@@ -30,6 +30,8 @@ set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set layer_rc $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# Capacitance of the slow and fast corners against the nominal extraction, as sign-off takes it
+set rc_scale {slow 1.12 fast 0.88}
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 set threads 4
@@ -38,6 +40,8 @@ set route_threads 8
 # Floorplan
 set start_utilization 0.62
 set die_aspect 1.6
+# Die width and height in um, frozen with the RTL at 62% start
+set frozen_outline {2979.36 1863.54}
 set site CoreSite
 set core_margin_x 9.6
 set core_margin_y 11.34
@@ -53,7 +57,7 @@ set histogram_count 7
 
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
-set clock_layers Metal3-Metal5
+set clock_layers Metal4-Metal5
 set signal_top_layer Metal5
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
@@ -92,26 +96,40 @@ set sync_first_stage_regexp {\.stage1(\$|$)}
 set chain_track_height 15.12
 
 # Placement
-set place_density 0.65
+set place_density 0.60
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 160
+set clock_buffer_distance 600
 set clock_fanout 8
-set sram_clock_radius 150
+set sram_clock_radius 300
+set sram_clock_lead 0.0
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.25
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
-set clock_gate_span 400
+set clock_gate_span 150
 set hold_margin 0.05
 set reset_pin RESET_B
 set tree_leaf_buffer sg13g2_buf_4
 set tree_buffer sg13g2_buf_8
+set tree_root_buffer sg13g2_buf_16
 
 # Routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set eco_rounds 3
+# The ECO buffers the ports, and the output of every clock gate whose registers see a slew over
+# eco_gate_slew at the slow corner, which keeps them under 150 ps at the typical corner
+set port_buffer sg13g2_buf_4
+set gate_buffer sg13g2_buf_4
+set eco_gate_slew 0.17
+set eco_setup_margin 0.08
+set eco_slew_margin 25
+set eco_cap_margin 10
+set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

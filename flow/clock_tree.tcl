@@ -1,0 +1,456 @@
+# Clock tree
+
+source flow/settings.tcl
+source flow/helpers.tcl
+set_thread_count $threads
+read_corners
+read_db $build_dir/6_placed.odb
+read_sdc $func_sdc
+source $layer_rc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked apart from the flops that
+# capture their read data, so their pins join the register tree after it is built.
+set clock_net [[$block findBTerm $clock_entry_port] getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            $iterm disconnect
+            lappend sram_clock_pins $iterm
+        }
+    }
+}
+puts "clock_tree: [llength $sram_clock_pins] SRAM clock pins taken off $clock_entry_port"
+
+# Split items into clusters of nearby pins
+# Each cut halves the cluster count along the wider side, so clusters end with at most size items.
+proc cluster {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set groups [expr {($count + $size - 1) / $size}]
+    set left [expr {round(double($count) * ($groups / 2) / $groups)}]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $wide $items]
+    concat [cluster [lrange $sorted 0 $left-1] $size] [cluster [lrange $sorted $left end] $size]
+}
+
+# Split items into nearby groups no wider than span
+# span is the half perimeter of a group's box, in database units.
+proc split_far {items span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $items] < 2} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_far [lrange $sorted 0 $half-1] $span] [split_far [lrange $sorted $half end] $span]
+}
+
+# Copy each clock gate until every copy drives one cluster of nearby registers
+# Many gates drive registers on both sides of the die, and a gate with a tree below it leaves its
+# registers later than those of small gates, which the tree builder then pads with long chains.
+# A gate that drives at most one fanout's worth of registers directly stands in for a leaf buffer
+# instead. Each copy takes the same clock, enable and test enable.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} {
+        continue
+    }
+    set output [$gate findITerm $clock_gate_output]
+    set gated_net [$output getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set items {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [concat [list $iterm] [pin_location $iterm]]
+        }
+    }
+    set groups {}
+    foreach part [split_far $items [expr {round($clock_gate_span * $dbu)}]] {
+        lappend groups {*}[cluster $part $clock_fanout]
+    }
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr split_gates
+    set sum_x 0
+    set sum_y 0
+    foreach item [lindex $groups 0] {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+    foreach group [lrange $groups 1 end] {
+        set name "[$gate getName]_copy[incr copies]"
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach iterm [$gate getITerms] {
+            if {$iterm ne $output && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        [$copy findITerm $clock_gate_output] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            [lindex $item 0] connect $net
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+global_connect
+puts "clock_tree: $copies copies of $split_gates clock gates, each driving at most $clock_fanout registers within $clock_gate_span um"
+
+# Put a cell at the middle of a group and drive the group from it
+proc drive_group {group master name input output} {
+    global block
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm $output] connect $net
+    foreach item $group {
+        [lindex $item 0] connect $net
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    list [$cell findITerm $input] $x $y
+}
+
+# Cluster items level by level until at most a fanout's worth is left
+proc build_levels {items prefix} {
+    global clock_fanout tree_leaf_buffer tree_buffer
+    set level 0
+    while {[llength $items] > $clock_fanout} {
+        set master [[ord::get_db] findMaster [expr {$level ? $tree_buffer : $tree_leaf_buffer}]]
+        set index 0
+        set items [lmap group [cluster $items $clock_fanout] {
+            drive_group $group $master "${prefix}_${level}_[incr index]" A X
+        }]
+        incr level
+    }
+    return $items
+}
+
+# Rebuild a wide net as a buffer tree by location
+# The placement repair buffers such nets as long chains of buffers and inverter pairs, up to 40
+# stages deep on the reset, so the cone below the net's driver is taken down and its loads are
+# clustered afresh, eight at a time. Loads that the cone inverted get a tree behind one inverter.
+proc build_buffer_tree {root prefix} {
+    global block clock_fanout tree_buffer tree_root_buffer
+    set sinks {}
+    set old_repeaters {}
+    set work [list [list $root 0]]
+    while {[llength $work]} {
+        lassign [lindex $work 0] net inverted
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+                set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
+                lappend old_repeaters $inst
+                lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
+            } else {
+                lappend sinks [list $iterm $inverted]
+            }
+        }
+    }
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+    }
+    foreach inst $old_repeaters {
+        set net [output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set true_items {}
+    set inverted_items {}
+    foreach sink $sinks {
+        lassign $sink iterm inverted
+        lappend [expr {$inverted ? "inverted_items" : "true_items"}] [concat [list $iterm] [pin_location $iterm]]
+    }
+    set top [build_levels $true_items ${prefix}]
+    if {[llength $inverted_items]} {
+        set inverter [[ord::get_db] findMaster [string map {buf inv} $tree_buffer]]
+        lappend top [drive_group [build_levels $inverted_items ${prefix}_inverted] $inverter ${prefix}_invert A Y]
+        set top [build_levels $top ${prefix}_top]
+    }
+    set root_buffer [drive_group $top [[ord::get_db] findMaster $tree_root_buffer] ${prefix}_root A X]
+    [lindex $root_buffer 0] connect $root
+
+    # Keep the repairs off the tree
+    # The placement repair would cut its long upper nets into chains again, against crosstalk on the
+    # reset pins that no limit asks about, so the tree's own nets are held.
+    set held 0
+    foreach net [$block getNets] {
+        if {[string match "${prefix}_*" [$net getName]]} {
+            set_dont_touch [get_nets [$net getName]]
+            incr held
+        }
+    }
+    puts "clock_tree: [$root getName] rebuilt, [llength $old_repeaters] repeaters taken down,\
+        [llength $true_items] loads and [llength $inverted_items] inverted loads, $held nets held"
+}
+
+# Give scan_en its own tree
+build_buffer_tree [[$block findBTerm $scan_enable_port] getNet] scan_enable
+
+# Give each wide reset its own tree
+# A reset root is the first net ahead of a register's reset pin that no buffer drives.
+set reset_loads {}
+foreach inst [$block getInsts] {
+    set reset [$inst findITerm $reset_pin]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        continue
+    }
+    set net [$reset getNet]
+    while {[set driver [driver_of $net]] ne "NULL" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict incr reset_loads [$net getName]
+}
+set made 0
+dict for {name loads} $reset_loads {
+    if {$loads > $clock_fanout * $clock_fanout} {
+        build_buffer_tree [$block findNet $name] reset_tree_[incr made]
+    }
+}
+global_connect
+
+# Build the clock trees
+# CTS_ARGS may add the options of the tool that runs the flow, such as a bound on skew, and
+# PRE_CTS_TCL its settings, such as the clock gates that stand in for leaf buffers.
+if {[info exists ::env(PRE_CTS_TCL)]} {
+    source $::env(PRE_CTS_TCL)
+}
+set cts_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+    set cts_args $::env(CTS_ARGS)
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance {*}$cts_args
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Find the uninverted nets of the register tree with room for a load
+# A net's arrival is read at its first load pin.
+set tree_nets {}
+set work [list [list $clock_net 0]]
+while {[llength $work]} {
+    lassign [lindex $work 0] net inverted
+    set work [lrange $work 1 end]
+    set loads 0
+    set first_pin ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {$first_pin eq ""} {
+            set first_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+            set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
+            lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
+        }
+    }
+    set driver [driver_of $net]
+    if {$first_pin ne "" && !$inverted && $loads < $clock_fanout && $driver ne "NULL"} {
+        lappend tree_nets [concat [list $net $loads [get_property $first_pin arrival_max_rise]] [pin_location $driver]]
+    }
+}
+
+# Find the earliest clock at the registers that capture a macro's read data
+proc capture_arrival {inst} {
+    set times {}
+    set work {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend work [$iterm getNet]
+        }
+    }
+    while {[llength $work]} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_repeater $load]} {
+                lappend work [output_net $load]
+            } elseif {[$load findITerm CLK] ne "NULL" && [[$load getMaster] getName] ne $::clock_gate_cell} {
+                lappend times [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise]
+            }
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}$times
+}
+
+# Aim at the middle of the register arrivals
+set arrivals [lsort -real [lmap pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+}]]
+set middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "clock_tree: %d tree nets of %s with room for a load, register arrivals %.2f to %.2f ns, middle %.2f ns" \
+    [llength $tree_nets] $clock_entry_port [lindex $arrivals 0] [lindex $arrivals end] $middle]
+
+# Give each SRAM clock pin its own buffer on a tree net nearby
+# The read access takes most of the period and grows with the clock's slew at the macro, so each
+# pin gets a buffer of its own. The buffer hangs on the tree net within the search radius whose
+# arrival, plus the buffer's own delay, comes nearest to the earliest register that captures the
+# macro's read data, less sram_clock_lead, without being later. The nearest net serves where none
+# is that close. The buffer stands beside the net's driver and drives the long wire to the macro
+# itself, so that the tree net keeps the arrival it was chosen for.
+set radius [expr {round($sram_clock_radius * $dbu)}]
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach iterm $sram_clock_pins {
+    set target [capture_arrival [$iterm getInst]]
+    if {$target eq ""} {
+        set target $middle
+    }
+    set target [expr {$target - $sram_clock_lead - $sram_clock_buffer_delay}]
+    lassign [pin_location $iterm] x y
+    set best -1
+    set best_cost 1e12
+    for {set candidate 0} {$candidate < [llength $tree_nets]} {incr candidate} {
+        lassign [lindex $tree_nets $candidate] net loads arrival driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set late [expr {max(0.0, $arrival - $target)}]
+        set cost [expr {$distance <= $radius ? abs($arrival - $target) + 4.0 * $late : 1e6 + $distance}]
+        if {$loads < $clock_fanout && $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best < 0} {
+        error "clock_tree: no tree net left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [lindex $tree_nets $best] net loads arrival driver_x driver_y
+    set name sram_clock_[incr index]
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lset tree_nets $best 1 [expr {$loads + 1}]
+    puts [format "clock_tree: %s/%s through %s on %s, driver %.0f um away, arrival %.2f ns for %.2f ns" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$net getName] \
+        [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] $arrival $target]
+}
+global_connect
+
+# Legalise the tree
+join_fences
+detailed_placement
+
+# Time with the SRAMs on the tree
+estimate_parasitics -placement
+puts "clock_tree: before repair"
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min
+
+# Repair slew, setup and hold
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report the tree and timing at both corners
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_clock_latency > $build_dir/reports/clock_tree_latency.txt
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/reports/clock_tree_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/reports/clock_tree_hold.txt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+    puts "clock_tree: worst ends at the $corner corner"
+    report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
+}
+report_design_area
+
+write_db $build_dir/7_clock_tree.odb
+write_def $build_dir/7_clock_tree.def
+puts "clock_tree: wrote $build_dir/7_clock_tree.def"

@@ -1,0 +1,40 @@
+# Final files and timing
+
+source flow/settings.tcl
+source flow/helpers.tcl
+set_thread_count $threads
+read_corners
+read_db $build_dir/11_fill.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Write the layout and netlist before extraction
+# Extraction drops the router's patches from the database, so the files come first.
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/wpe.odb
+write_def $final_dir/wpe.def
+write_verilog -remove_cells $fill_cells $final_dir/wpe.v
+puts "final: wrote $final_dir/wpe.def and $final_dir/wpe.v"
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+read_extracted_corners $final_dir/wpe.spef
+
+# Report timing on the extracted wires
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build_dir/reports/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/reports/final_hold.txt
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+    puts "final: worst ends at the $corner corner"
+    report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
+}
+report_design_area
