@@ -20,8 +20,8 @@ space := $(subst ,, )
 FLOW_SETTINGS := flow/settings.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
-	check-floorplan check-floorplan-bad equiv clock-tree shift-hold global-route detail-route fill \
-	final route clock-report clock-report-bad
+	check-floorplan check-floorplan-final check-floorplan-bad equiv clock-tree shift-hold global-route detail-route eco fill \
+	final route clock-report clock-report-bad equiv-final
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -59,21 +59,27 @@ $(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_scan_stitch.odb flow/detail.tcl $(FL
 	$(LAYPNR) -log $(FLOW_BUILD)/6_placed.log flow/detail.tcl
 
 # Layout stages from the clock tree to the final files
-# The tree builder's own bound on skew goes in through CTS_ARGS, which the flow appends.
-CTS_ARGS ?= -max_skew 0.4
-export CTS_ARGS
+# The tree builder's own bound on skew goes in through CTS_ARGS, which the flow appends, and its
+# setting that makes the clock gates leaves of the tree through the hook in PRE_CTS_TCL. A bound of
+# 0 spends no skew on timing, and the later repairs then keep the tree as built.
+CTS_ARGS ?= -max_skew 0
+PRE_CTS_TCL ?= tools/pre_cts.tcl
+export CTS_ARGS PRE_CTS_TCL
 clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
 shift-hold: $(FLOW_BUILD)/8_shift_hold.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
 detail-route: $(FLOW_BUILD)/10_detail_route.odb
+eco: $(FLOW_BUILD)/10_eco.odb
 fill: $(FLOW_BUILD)/11_fill.odb
 final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.png
 route: final clock-report
 
-$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_placed.odb flow/clock_tree.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_placed.odb flow/clock_tree.tcl flow/helpers.tcl \
+		tools/pre_cts.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/7_clock_tree.log flow/clock_tree.tcl
 
-$(FLOW_BUILD)/8_shift_hold.odb: $(FLOW_BUILD)/7_clock_tree.odb flow/shift_hold.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/8_shift_hold.odb: $(FLOW_BUILD)/7_clock_tree.odb flow/shift_hold.tcl flow/helpers.tcl constraints/shift.sdc \
+		$(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/8_shift_hold.log flow/shift_hold.tcl
 
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_shift_hold.odb flow/global_route.tcl flow/helpers.tcl $(FLOW_SETTINGS)
@@ -82,7 +88,10 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_shift_hold.odb flow/global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_detail_route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_detail_route.odb flow/eco.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_eco.odb flow/fill.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
 $(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl $(FLOW_SETTINGS)
@@ -97,11 +106,13 @@ $(FLOW_BUILD)/final/wpe.png: $(FLOW_BUILD)/final/wpe.def flow/picture.tcl
 # Clock insertion and skew on the routed layout, and one bound that it must refuse
 clock-report: $(FLOW_BUILD)/final/wpe.def
 	mkdir -p $(FLOW_BUILD)/reports
-	set -o pipefail; $(MEASURE) openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+	set -o pipefail; CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef $(MEASURE) \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(FLOW_BUILD)/reports/clock_report.txt
 
 clock-report-bad: $(FLOW_BUILD)/final/wpe.def
-	set -o pipefail; if CLOCK_SKEW_LIMIT=0.01 openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+	set -o pipefail; if CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef CLOCK_SKEW_LIMIT=0.01 \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(FLOW_BUILD)/reports/clock_report_bad.txt; then \
 		echo "clock-report-bad: a skew bound of 10 ps passed"; exit 1; \
 	else \
@@ -117,6 +128,9 @@ $(FLOW_BUILD)/6_placed.png: $(FLOW_BUILD)/6_placed.odb flow/picture.tcl
 # Floorplan and scan check, and one bad floorplan that it must refuse
 check-floorplan: $(FLOW_BUILD)/6_placed.odb
 	$(LAYPNR) scripts/check_floorplan.tcl
+
+check-floorplan-final: $(FLOW_BUILD)/final/wpe.def
+	FLOORPLAN_DEF=$(FLOW_BUILD)/final/wpe.def FLOORPLAN_STAGE=final $(LAYPNR) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(FLOW_BUILD)/6_placed.odb
 	$(LAYPNR) tests/cases/flip_macro.tcl
@@ -157,3 +171,44 @@ equiv: $(SYNTH_DIR)/wpe.v
 		"report_json: report.json" \
 		"log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of the final netlist with the RTL
+# The RTL ties the scan outputs low and the flow drives them from the chains, so they come off both
+# sides, and scan_en is held low as in functional use. The clock tree stage copies clock gates, which
+# the job allows.
+EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
+FINAL_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
+EQUIV_FINAL_BUDGET ?= 1200
+
+equiv-final: $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	python3 scripts/drop_output_port.py scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	gatesyn ref --top wpe $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQUIV_FINAL_DIR)/in/ref.v \
+		--findings $(EQUIV_FINAL_DIR)/findings.txt $(RTL_FILES)
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: wpe" \
+		"verilog_design2_top: wpe" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [core_clk, cfg_clk]" \
+		"reset: {core_rst_n: 0, cfg_rst_n: 0}" \
+		"reset_cycles: 4" \
+		"constants: {scan_en: 0}" \
+		"cloned_gates: allow" \
+		"clock_gates: as_enables" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: 4" \
+		"budget_wall_s: $(EQUIV_FINAL_BUDGET)" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml
+
+# Files that the final stage writes beside the DEF
+$(FLOW_BUILD)/final/wpe.v $(FLOW_BUILD)/final/wpe.spef: $(FLOW_BUILD)/final/wpe.def ;
