@@ -11,7 +11,14 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $def_file
-puts "check_floorplan: $def_file"
+set stage placed
+if {[info exists ::env(FLOORPLAN_STAGE)]} {
+    set stage $::env(FLOORPLAN_STAGE)
+}
+if {$stage ni {placed final}} {
+    error "check_floorplan: unknown stage $stage"
+}
+puts "check_floorplan: $def_file, $stage layout"
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -44,6 +51,9 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} {
+        continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -76,13 +86,20 @@ set core_x1 [expr {$die_x1 - $core_margin_x}]
 set core_y1 [expr {$die_y1 - $core_margin_y}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
-# Check utilisation and aspect
+# Check utilisation, outline and aspect
 # Placement repair adds buffers and upsizes cells on top of the starting 62%, so the placed
-# design may lie up to 6 points above it.
+# design may lie up to 6 points above it. The clock tree, its gate copies and the later repairs
+# add up to 18 points by the final layout. Fill cells are not counted.
 set utilisation [expr {($cell_area + $macro_area) / $core_area}]
-report utilisation [expr {$start_utilization == 0.62 && $utilisation >= 0.61 && $utilisation <= 0.68}] \
-    [format "%.1f%% placed, start set to %.0f%%, allowed 61%% to 68%%" [expr {100 * $utilisation}] \
-    [expr {100 * $start_utilization}]]
+set most [expr {$stage eq "placed" ? 0.68 : 0.80}]
+report utilisation [expr {$start_utilization == 0.62 && $utilisation >= 0.61 && $utilisation <= $most}] \
+    [format "%.1f%% %s, start set to %.0f%%, allowed 61%% to %.0f%%" [expr {100 * $utilisation}] $stage \
+    [expr {100 * $start_utilization}] [expr {100 * $most}]]
+lassign $frozen_outline frozen_width frozen_height
+report outline [expr {abs($die_x1 - $die_x0 - $frozen_width) < 1e-3 && abs($die_y1 - $die_y0 - $frozen_height) < 1e-3 \
+    && $frozen_width * $frozen_height <= 7.0e6}] \
+    [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um, %.3f mm2 of 7 mm2" [expr {$die_x1 - $die_x0}] \
+    [expr {$die_y1 - $die_y0}] $frozen_width $frozen_height [expr {$frozen_width * $frozen_height / 1e6}]]
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 report aspect [expr {$die_aspect == 1.6 && abs($aspect - 1.6) <= 0.01}] \
     [format "die %.2f x %.2f um, aspect %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
@@ -227,7 +244,9 @@ report clock_entry [expr {$westmost eq $clock_entry_port}] "westmost south pin i
 # Check the register-file fences
 # Lane N's fence is regfile_laneN. The fences stack from lane 0 in the south, each spanning its
 # band's full height, and hold only their own lane's register-file cells at no more than the fence
-# density, with up to 3 points for the buffers and upsizing of placement repair.
+# density, with up to 3 points for the buffers and upsizing of placement repair. By the final
+# layout the clock gate copies and the repair buffers inside a fence have joined it, which allows
+# 25 points.
 set fences {}
 foreach region [$block getRegions] {
     if {[string match regfile_lane* [$region getName]]} {
@@ -270,7 +289,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         && abs($y0 - $band_y1([expr {$lane - 1}])) < 1e-3 \
         && abs(($y1 - $y0) - ($band_y1([expr {$lane - 1}]) - $band_y0([expr {$lane - 1}]))) < 1e-3)}]
     set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 && $foreign == 0 \
-        && $stacked && $density <= $fence_density + 0.03 \
+        && $stacked && $density <= $fence_density + ($stage eq "placed" ? 0.03 : 0.25) \
         && $x0 >= $row_buffer_east + $macro_channel - 1e-3 && $x1 <= $core_x1 - $macro_channel + 1e-3}]
     report fence_regfile_lane$lane $ok [format \
         "%s x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, %d of other lanes, density %.2f, %s" \
@@ -361,7 +380,7 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend loads $inst
-            } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w+)_\d+$} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend work [$output getNet]
@@ -469,9 +488,17 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL" && !$supply} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                incr high_signals
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+                if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+                    incr high_signals
+                }
+                if {[[$decoder getLayer] getName] eq "TopMetal2"} {
+                    incr top_metal2
+                }
             }
         }
     }

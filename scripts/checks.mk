@@ -1,0 +1,67 @@
+# Checks on the routed layout
+
+SHELL := /bin/bash
+FLOW_BUILD ?= build/flow
+FINAL_DIR ?= $(FLOW_BUILD)/final
+CHECK_BUILD ?= $(FLOW_BUILD)/checks
+LOOP_NETLIST ?= $(FINAL_DIR)/wpe.v
+LOOP_SDC ?= constraints/func.sdc constraints/shift.sdc
+TOPMETAL2_GDS ?= $(FINAL_DIR)/wpe.gds
+TOPMETAL2_DEF ?= $(FINAL_DIR)/wpe.def
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+CHECK_TIME = /usr/bin/time -f '$@: %e s wall, %M kB peak'
+LOOP_CHECK = LOOP_SDC="$(LOOP_SDC)" $(CHECK_OPENROAD) scripts/check_loop.tcl
+
+# Run a check that must fail with a given message: command, log, message, what was broken
+REFUSE = set -o pipefail; if $(1) 2>&1 | tee $(2); then echo "$@: $(4) passed"; exit 1; fi; \
+	grep -q "$(3)" $(2) || { echo "$@: $(4) was refused for another reason"; exit 1; }; \
+	echo "$@: $(4) was refused, as it must be"
+
+.PHONY: check-loop check-loop-bad check-topmetal2 check-topmetal2-bad check-route-drc check-route-drc-bad
+
+# Predictor loop bound and its exceptions
+check-loop: $(LOOP_NETLIST)
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SDC="$(LOOP_SDC)" $(CHECK_TIME) \
+		$(CHECK_OPENROAD) scripts/check_loop.tcl 2>&1 | tee $(CHECK_BUILD)/check_loop.txt
+
+# Bypass a register-file flop and a loop_err flop, and add a multicycle path on the loop
+check-loop-bad: $(LOOP_NETLIST)
+	mkdir -p $(CHECK_BUILD)/loop_bad
+	python3 scripts/bypass_register.py $(LOOP_NETLIST) $(CHECK_BUILD)/loop_bad/regfile.v \
+		'g_lane\[0\]\.u_lane\.u_regfile\.g_window\[3\]\.g_entry\[2\]\.u_head\.q\[20\]'
+	$(call REFUSE,LOOP_NETLIST=$(CHECK_BUILD)/loop_bad/regfile.v $(LOOP_CHECK),$(CHECK_BUILD)/loop_bad/regfile.txt,FAIL  lane 0 return steps,the bypassed register-file flop)
+	python3 scripts/bypass_register.py $(LOOP_NETLIST) $(CHECK_BUILD)/loop_bad/err.v \
+		'g_lane\[1\]\.u_lane\.u_predictor\.loop_err_se1_q\[4\]'
+	$(call REFUSE,LOOP_NETLIST=$(CHECK_BUILD)/loop_bad/err.v $(LOOP_CHECK),$(CHECK_BUILD)/loop_bad/err.txt,FAIL  lane 1 registers,the bypassed loop_err flop)
+	{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -from [get_cells {*loop_err_te_q*}]'; } \
+		> $(CHECK_BUILD)/loop_bad/multicycle.sdc
+	$(call REFUSE,LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SDC=$(CHECK_BUILD)/loop_bad/multicycle.sdc $(CHECK_OPENROAD) scripts/check_loop.tcl,$(CHECK_BUILD)/loop_bad/multicycle.txt,FAIL  multicycle.sdc exception: set_multicycle_path,the multicycle path)
+
+# Nothing on TopMetal2
+check-topmetal2: $(TOPMETAL2_GDS) $(TOPMETAL2_DEF)
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; $(CHECK_TIME) python3 scripts/check_topmetal2.py --gds $(TOPMETAL2_GDS) \
+		--def $(TOPMETAL2_DEF) 2>&1 | tee $(CHECK_BUILD)/check_topmetal2.txt
+
+# Add one TopMetal2 rectangle to the GDS and move one DEF wire to TopMetal2
+check-topmetal2-bad: $(TOPMETAL2_GDS) $(TOPMETAL2_DEF)
+	mkdir -p $(CHECK_BUILD)/topmetal2_bad
+	python3 scripts/add_topmetal2.py --gds $(TOPMETAL2_GDS) --def $(TOPMETAL2_DEF) \
+		--out $(CHECK_BUILD)/topmetal2_bad
+	$(call REFUSE,python3 scripts/check_topmetal2.py --gds $(CHECK_BUILD)/topmetal2_bad/wpe.gds --def $(TOPMETAL2_DEF),$(CHECK_BUILD)/topmetal2_bad/gds.txt,FAIL  gds,the added rectangle)
+	$(call REFUSE,python3 scripts/check_topmetal2.py --gds $(TOPMETAL2_GDS) --def $(CHECK_BUILD)/topmetal2_bad/wpe.def,$(CHECK_BUILD)/topmetal2_bad/def.txt,FAIL  def,the added wire)
+
+# Router DRC of the detailed route and of the ECO's route
+ROUTE_DRC_REPORTS ?= $(FLOW_BUILD)/reports/route_drc.rpt $(FLOW_BUILD)/eco/route_drc.rpt
+
+check-route-drc: $(ROUTE_DRC_REPORTS)
+	python3 scripts/check_router_drc.py $(ROUTE_DRC_REPORTS)
+
+# One planted violation must be refused
+check-route-drc-bad: $(ROUTE_DRC_REPORTS)
+	mkdir -p $(CHECK_BUILD)/drc_bad
+	{ cat $(FLOW_BUILD)/reports/route_drc.rpt; printf '%s\n' 'violation type: Short' \
+		'	srcs: net:planted net:planted2' '	bbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2'; } \
+		> $(CHECK_BUILD)/drc_bad/route_drc.rpt
+	$(call REFUSE,python3 scripts/check_router_drc.py $(CHECK_BUILD)/drc_bad/route_drc.rpt,$(CHECK_BUILD)/drc_bad/check.txt,FAIL  1 router DRC,the planted violation)
