@@ -108,7 +108,9 @@ First review
      - The project's own script measures insertion and skew over every
        register and SRAM clock pin at slow and fast, and ``make signoff``
        fails on a miss.
-     - The clock script on every routed layout. Waits for routing.
+     - ``scripts/clock_report.tcl`` in ``make checks`` on every routed
+       layout, refusing a 10 ps bound as its bad case. Last routed layout:
+       2.115 ns and 0.520 ns at the slow corner (``runs/routed.rst``).
 
 Lesser findings:
 

@@ -3,19 +3,18 @@ Floorplan
 
 ``wpe`` is laid out flat as one rectangle of aspect 1.6:1, with the data
 flowing from the pixel pins on the west edge to the token pins on the east
-edge. The four lanes are horizontal bands, lane 0 in the south. The eleven
+edge. Each lane is a horizontal band, lane 0 in the south, and the floorplan
+takes the number of lanes from the netlist, one band for each row buffer. The
 SRAMs stand along the north and south edges and at the west end of the bands,
-each with its pins facing the logic that it serves.
+each with its pins facing the logic that it serves. The drawing shows the two
+lanes of the present design.
 
 .. code-block:: text
 
-    north  | H0 | H1 | H2 | H3 |                      histograms, pins south
-           | lane 3: FIFO | register file | predictor | post |
-    west   | R3/R2 pair   |                                  |  east
-    pixels | lane 2: FIFO | register file | predictor | post |  tokens
+    north  | H0 | H1 | H2 | H3 |                          histograms, pins south
            | lane 1: FIFO | register file | predictor | post |
-           | R1/R0 pair   |                                  |
-           | lane 0: FIFO | register file | predictor | post |
+    west   | R1/R0 pair   |                                  |  east
+    pixels | lane 0: FIFO | register file | predictor | post |  tokens
            | control, scan | H4 | H5 | H6 |                  histograms, pins north
     south  (clock enters at the southwest corner)
 
@@ -32,25 +31,20 @@ fill 62% of the core at the start of placement. Every flip-flop is counted at
 the area of its scan twin, because the scan swap replaces each one before
 placement. The core is a whole number of rows (3.78 um) and sites (0.48 um),
 with a margin of 9.6 um east and west and 11.34 um north and south for the
-pins.
+pins. The figures below are those of the two-lane netlist.
 
 =============================== ================ ==============================
 Quantity                        Value            Derivation
 =============================== ================ ==============================
-Cells at scan size              2.90 mm2         112,000 cells, 31,000 flops at
-                                                 63.5 um2
-Macros                          1.05 mm2         4 x 784.48 x 118.78 um and
+Cells at scan size              2.52 mm2         102,666 cells, 28,533 flops
+Macros                          0.86 mm2         2 x 784.48 x 118.78 um and
                                                  7 x 702.83 x 136.97 um
-Core                            6.37 mm2         (2.90 + 1.05) / 0.62
-Core outline                    3,200 x 1,988 um 1.6:1 less the margins, whole
-                                                 rows and sites
-Die                             3,219 x 2,011 um 6.47 mm2, inside the 7 mm2
-                                                 allotment
+Core                            5.45 mm2         (2.52 + 0.86) / 0.62
+Core outline                    2,960.16 x       1.6:1 less the margins, whole
+                                1,840.86 um      rows and sites
+Die                             2,979.36 x       5.55 mm2, inside the 7 mm2
+                                1,863.54 um      allotment, frozen with the RTL
 =============================== ================ ==============================
-
-The 7 mm2 allotment holds a 3,347 x 2,092 um die. At a 62% start that leaves
-room for at most 3.2 mm2 of cells at scan size, so the netlist must stay
-below that figure or the starting utilisation must rise.
 
 Macros
 ------
@@ -63,22 +57,27 @@ orientation R0 and north in MX. Every macro sits on the manufacturing grid
 Macros     Cell                                Orient Place
 ========== =================================== ====== ===========================
 H0 to H3   ``RM_IHPSG13_2P_256x32_c2_bm_bist`` R0     Along the north edge of
-                                                      the core, even channels
+                                                      the core
 H4 to H6   ``RM_IHPSG13_2P_256x32_c2_bm_bist`` MX     Along the east part of the
-                                                      south edge, same channels
-R0, R2     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R0     Top of the band of lane 0
-                                                      and lane 2
-R1, R3     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` MX     Bottom of the band of lane
-                                                      1 and lane 3
+                                                      south edge
+R0, R2, .. ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R0     Top of the band of each
+                                                      even lane
+R1, R3, .. ``RM_IHPSG13_1P_256x64_c2_bm_bist`` MX     Bottom of the band of each
+                                                      odd lane
 ========== =================================== ====== ===========================
 
-Histograms are numbered by tree node and row buffers by lane, in the order of
-their instance names. The north row is spread with five equal gaps, at the
-two ends and between the macros, which gives channels of about 78 um at the
-planned size. The south row uses the same gap and ends one gap short of the
-east edge. The row buffers stand back to back on the boundary between their
-two bands, 120 um east of the core edge so that the dispatcher strip runs the
-full height of the west edge.
+Histograms are numbered by tree node, and each row buffer belongs to the lane
+whose index its instance name carries. The north row is spread with equal
+gaps at its two ends and between the macros where the core is wide enough
+for five gaps of 40 um, and otherwise stands flush with both ends of the core
+with three equal gaps. The two-lane core is 2,960.16 um wide, less than the
+3,011 um that five gaps need, so its rows are flush and their channels are
+(2,960.16 - 4 x 702.83) / 3 = 49.6 um. The south row uses the same gaps and
+ends at the east end of the core, which leaves 747 um of the south edge for
+the control corner. The row buffers of lanes 2k and 2k+1 stand back to back
+on the boundary between their bands, 120 um east of the core edge so that the
+dispatcher strip runs the full height of the west edge. A lane without a
+partner keeps its buffer at the top of its band.
 
 Every channel between macros must be at least 40 um wide, unless the two
 macros abut. No row lies within 10 um of a macro, and a soft placement
@@ -88,10 +87,10 @@ that only buffers go there.
 Lanes and register files
 ------------------------
 
-The lane bands fill the height between the two histogram rows, less an 80 um
-strip on each side for the learner's node logic next to the histogram pins.
-Band edges fall on row boundaries. At the planned size the bands start
-230.58 um above the core edge and are 385.56 um high.
+The lane bands share the height between the two histogram rows equally, less
+an 80 um strip on each side for the learner's node logic next to the
+histogram pins. Band edges fall on row boundaries. In the two-lane core the
+bands start 230.58 um above the core edge and are 695.52 um (184 rows) high.
 
 Each lane's register file is an exclusive fence that spans the full height
 of its band and starts 40 um east of the row buffers. Its width holds the
@@ -101,12 +100,11 @@ register file's cells, flops at scan size, at 60% density:
 
    width = register-file area / (0.60 * band height)
 
-The first netlist gives about 0.46 mm2 of register file a lane, so the fence
-is about 1,990 um wide at the planned band height and reaches to about 267 um
-from the east edge of the core. The predictor, the post-processing and the
-packer share that space, which is tight. A taller band, or a fence over two
-bands, should be considered once the lanes' sizes are known. The floorplan
-script prints each fence's bounds and density.
+The two-lane netlist has 0.457 mm2 of register file a lane, so each fence is
+about 1,090 um wide, from x = 954.24 um to about 2,044.8 um, which puts it in the
+middle of its band. About 900 um remain east of it for the predictor, the
+post-processing and the packer. The floorplan script prints each fence's
+bounds and density.
 
 Pins
 ----
@@ -128,11 +126,10 @@ every output with 10 fF.
 Clocks and budgets
 ------------------
 
-``core_clk`` enters at the southwest corner. Its tree runs a trunk to the
-middle of the die and branches from there, with an insertion delay of at most
-3.0 ns and a skew of at most 0.6 ns, SRAM clock pins included. Leave the
-channels and the strips free of dense logic, so that the tree and its repair
-buffers have room.
+``core_clk`` enters at the southwest corner. Its tree must reach every
+register and SRAM clock pin with an insertion delay of at most 3.0 ns and a
+skew of at most 0.6 ns. Leave the channels and the strips free of dense
+logic, so that the tree and its repair buffers have room.
 
 =========== ============================= ========== ============ ============
 Mode        Ports                         Clock      Period (ns)  Outside (ns)
@@ -149,6 +146,64 @@ functional use the reset inputs, the scan ports and the crossings between the
 two clocks are bounded to one core_clk period with no hold check, and
 ``scan_en`` and ``test_mode`` are held low. In the shift mode ``test_mode`` is
 held high and ``scan_en`` is timed like any other input.
+
+Clock tree
+----------
+
+Most registers sit behind one of the 425 clock gates, and many gates drive
+registers on both sides of the die. A gate with a tree of its own below it
+leaves its registers late, and the tree builder then pads every other branch
+with chains of buffers to match, some 18,700 buffers and 3.5 m of clock wire
+in this design. The flow therefore copies each gate until every copy drives at
+most eight registers within 150 um, and places each copy in the middle of its
+registers. The copies take the same clock, enable and test enable. The tree
+builder then treats the gates as leaves, so that a gated register sees one
+gate where an ungated one sees a leaf buffer.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built. Each
+then gets a ``sg13g2_buf_8`` of its own, which stands beside the driver of a
+tree net within 300 um of the pin and drives the wire to the macro. The net is
+the one whose arrival, plus 0.25 ns for the buffer, is nearest that of the
+earliest register that captures the macro's read data without being later.
+The read access takes most of the period and grows with the slew of the clock
+at the macro, which a leaf buffer shared with registers made 0.63 ns in the
+first routed layout. An SRAM clocked ahead of the tree would widen the skew,
+which counts the SRAM pins too.
+
+``scan_en`` and each reset that reaches more than 64 registers get a buffer
+tree of their own, built by location eight loads at a time, with a
+``sg13g2_buf_16`` at the top. The repairs leave these trees alone, because
+the placement repair would otherwise cut their long upper nets into chains of
+up to 40 buffers against crosstalk on the reset pins.
+
+After the tree, the constraints are read again with the tree marked as
+built, and setup and hold are repaired at both corners with a hold margin of
+0.05 ns. The scan shift mode then gets its own hold repair, since the
+functional mode holds ``scan_en`` low and never times the paths from each
+flop to the next one's scan input.
+
+Routing and final files
+-----------------------
+
+Signals are routed on Metal2 to Metal5, clocks on Metal4 and Metal5, whose
+lower resistance keeps the long branches of the tree fast. Global routing
+keeps 55% of Metal2, 40% of Metal3 and 15% of Metal4 and Metal5 in reserve for
+pin access and the detailed router. Judge a layout at global route, and start
+detailed routing only once the router reports no gcell edge short of tracks
+and the remaining setup misses are few and small. The global route stage
+repairs setup and hold twice on the routes and repairs antennas with
+``sg13g2_antennanp`` diodes. After detailed routing, an ECO stage extracts the
+wires, repairs slew, capacitance, setup and hold on them, and routes again
+only the nets whose cells or pins changed. Filler cells (``sg13g2_fill_1`` and
+``sg13g2_fill_2``) go in after detailed routing, without decap cells, whose
+Metal1 breaks the kit's spacing rule beside some neighbours.
+
+The final stage writes ``final/wpe.def``, the netlist ``final/wpe.v`` without
+fill cells, an extracted ``final/wpe.spef``, a picture, and ``final/wpe.gds``,
+which KLayout merges from the DEF and the kit's cell and SRAM layouts.
+``scripts/clock_report.tcl`` measures the insertion delay and skew of each
+clock over every register and SRAM clock pin, in both modes and at both
+corners, on the extracted wires, and fails on any figure over its limit.
 
 Power grid
 ----------
@@ -168,8 +223,7 @@ over each SRAM, down to the ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on
 Metal4. ``VDDARRAY!`` joins ``VDD``. TopMetal2 is not used. The static IR
 drop must stay within 3% of the supply on each rail.
 
-Signals are routed on Metal2 to Metal5. Metal1 carries only cell pins and
-rails.
+Metal1 carries only cell pins and rails.
 
 Scan
 ----
@@ -186,5 +240,5 @@ placement the chains are stitched by location:
   15 um high, so that it starts and ends near the west edge.
 - No chain ends on the first stage of a synchroniser.
 
-``scan_en`` reaches every scan flop and every clock gate. Give it its own
-buffer tree at the clock tree step.
+``scan_en`` reaches every scan flop and every clock gate, through its own
+buffer tree from the clock tree stage on.

@@ -13,8 +13,9 @@ Parameters
 ========== ======= ======= ===================================================
 Name       Default Range   Meaning
 ========== ======= ======= ===================================================
-``LANES``  4       2 to 5  Number of lanes, each with its own register file,
+``LANES``  2       2 to 5  Number of lanes, each with its own register file,
                            predictor and row buffer. Readable in ``CONFIG``.
+                           The hardened block uses the default.
 ========== ======= ======= ===================================================
 
 Ports
@@ -188,7 +189,8 @@ Bits             Field       Meaning
 
 Token slots at and above ``count`` are zero. ``m_tok_tid`` is the lane,
 ``m_tok_tuser`` is the group header with bit 0 set on the group's first
-beat only, and ``m_tok_tlast`` marks the group's last beat. The token
+beat only, and ``m_tok_tlast`` marks the group's last beat. ``m_tok_tlast``
+is low whenever ``m_tok_tvalid`` is low, from reset on. The token
 content is defined in the specification (predictor, context tree and
 tokenizer sections).
 

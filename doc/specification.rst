@@ -342,3 +342,19 @@ they qualify, and the core's reset state, synchronised into cfg_clk.
 Clock gates are ``sg13g2_slgcp_1`` behind one wrapper, with the test enable
 on ``scan_en``. They gate each register-file entry, each pipeline bank by its
 valid bit, the learner and the packer.
+
+Size and outline
+----------------
+
+``LANES`` is 2. The first synthesis at four lanes gave 232,119 cells, about
+41,000 a lane, and two lanes with the shared threshold engine come nearest the
+planned 112,000 cells at 102,675. The outline is frozen with the RTL:
+
+============== ==================== ==========================================
+Quantity       Value                Derivation
+============== ==================== ==========================================
+Die            2,979.36 x 1,863.54  62% starting utilisation of 2.52 mm2 of
+               um                   cells at scan size and 0.86 mm2 of macros,
+                                    at 1.6:1, whole rows and sites
+Area           5.552 mm2            Within the 7 mm2 allotment
+============== ==================== ==========================================

@@ -4,8 +4,14 @@ Runs
 One row a run that decided something. Figures come from the run's own
 reports under ``build/``, which are not committed. Slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.19 ns setup uncertainty, in
-``func``, with ideal clocks before the clock tree. Cells count every instance
-of the netlist, macros included.
+``func``, with ideal clocks before the clock tree and with sign-off's own
+extraction in the routed rows, where hold is the worst over both corners and
+both modes. Cells count every instance of the netlist, macros included. The
+routed records and sign-off excerpts are in :doc:`routed`,
+``signoff_run1.txt``, ``signoff_run2.txt``, ``signoff_run3.txt`` and
+``checks_run3.txt``. ``signoff.csv`` holds the main figures of the third
+sign-off run, written by ``signoff run signoff/wpe.toml --record``, against
+which the record check holds later runs.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +76,27 @@ of the netlist, macros included.
      - -0.56
      - not run
      - not run
+   * - :doc:`routed`
+     - 199a816
+     - final, sign-off
+     - 2
+     - 141,669 placed
+     - 28,533
+     - 5.552 (die)
+     - -0.237 (sign-off)
+     - -0.61
+     - +0.043
+     - 24 to 70 over adjusted
+     - 0
+   * - :doc:`routed`
+     - a6d205e
+     - final, sign-off
+     - 2
+     - 145,827 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.043 (sign-off)
+     - 0
+     - +0.054
+     - 24 to 70 over adjusted
+     - 0

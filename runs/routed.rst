@@ -1,0 +1,111 @@
+First routed layouts
+====================
+
+These runs took the two-lane netlist through the clock tree, routing, an ECO
+stage, fill and the GDS merge, and then through the whole sign-off run. Each
+run below changed one or two things that the previous run's reports asked
+for. Timing is the flow's own, on its extracted wires, at the slow corner in
+``func``, unless a line says sign-off.
+
+SRAM clock slew
+---------------
+
+The first routed run closed with a worst slack of -0.27 ns, on the read data
+of the lane-1 row buffer. The macro's clock pin hung on a leaf buffer
+(``sg13g2_buf_2``) shared with registers and saw a slew of 0.63 ns, which
+stretched the access to 5.64 ns::
+
+    0.63    0.04    2.31 ^ g_lane[1].u_lane.u_rowbuf.u_sram.u_macro/A_CLK
+    0.09    5.64    7.95 ^ g_lane[1].u_lane.u_rowbuf.u_sram.u_macro/A_DOUT[59]
+                   -0.27   slack (VIOLATED)
+
+Each SRAM clock pin now gets its own ``sg13g2_buf_8`` beside the driver of a
+tree net chosen by arrival. The slew at the pins fell under 0.1 ns and the
+routed worst slack became +0.15 ns.
+
+Clock tree depth and data slew
+------------------------------
+
+After two renames in the RTL, the same settings gave a 13-level tree with an
+insertion delay of 3.0 ns, against 7 or 8 levels and 2.2 ns before, and the
+worst slack at the tree stage fell to -0.86 ns. Building the trunk from
+``sg13g2_buf_16`` (``-tree_buf``) gave 7 levels and 1.7 to 2.0 ns at the
+registers again. The placed design also had about 8,000 data pins with
+slews over 0.65 ns, so the functional constraints now bound data slew at
+0.65 ns. A reduced reserve on Metal3 and Metal5 in the same run raised the
+global-route overflow from 70 to 3,154 tracks and was taken back.
+
+First whole sign-off run
+------------------------
+
+The layout of commit 199a816 (routed worst slack 0.00 ns after two ECO
+rounds, clock skew 0.435 ns) went through the whole sign-off run in 36
+minutes (``runs/signoff_run1.txt``). 26 checks passed, DRC and LVS among
+them, with an IR drop of 0.21%. Four failed:
+
+- slack: -0.237 ns at the slow corner on 8 endpoints, from a histogram's read
+  data. Sign-off takes the slow corner's wire capacitance as 1.12 times the
+  nominal extraction, which the flow did not.
+- clocks: 2,125 register clock pins over 150 ps at the typical corner, all
+  behind clock gate copies that drive up to eight registers over 150 um.
+- electrical: 40 pins over the 0.65 ns data slew bound at the slow corner,
+  and 55 ports with no buffer.
+- record: no recorded figures yet.
+
+The flow now times its extracted wires with the capacitance scaled by 1.12
+and 0.88 for the slow and fast corners. The ECO stage buffers every port,
+and puts a ``sg13g2_buf_4`` behind each clock gate whose registers see more
+than 0.17 ns of slew at the slow corner (2,611 gates in the next run), before
+its repair rounds.
+
+Two tries that were taken back
+------------------------------
+
+Estimates with the platform's layer RC scaled per corner at the clock tree
+stage gave a 19-level tree and an insertion delay of 3.1 ns. Copying clock
+gates down to four registers within 80 um at the tree stage, with the port
+buffers added at placement, left the tree at 8 levels but the global-route
+repair ended at -6.0 ns. Both changes were taken back, and the stages up to
+detailed routing are those of commit 199a816.
+
+Third whole sign-off run
+------------------------
+
+The ECO of commit a6d205e on the same detailed route gave +0.07 ns of setup
+and +0.08 ns of hold on the flow's scaled wires, an insertion delay of
+2.115 ns and a skew of 0.520 ns. The whole sign-off run (``runs/signoff_run3.txt``)
+passed 28 checks, among them slack in every mode and corner (worst setup
++0.043 ns, worst hold +0.054 ns), clocks (121 ps at the registers at the
+typical corner), DRC, LVS and IR drop (0.20%). Electrical failed on one pin,
+``_062141_/A``, at 0.691 ns against the 0.65 ns data slew bound at the slow
+corner, which the flow's own extraction puts under the bound. The project
+checks all passed on it (``runs/checks_run3.txt``), but for the final-netlist
+equivalence.
+
+A rebuild from a clean checkout in CI gave the same detailed route, byte for
+byte, and the same ECO.
+
+========================== ========= ========= ========= ==========
+Run                        Setup     Hold      Skew      Sign-off
+========================== ========= ========= ========= ==========
+First routed               -0.27     n/a       0.582     not run
+SRAM clock buffers         +0.15     +0.05     0.593     not run
+Commit 199a816             0.00      +0.06     0.435     -0.237 ns
+ECO of commit a6d205e      +0.07     +0.08     0.520     +0.043 ns
+========================== ========= ========= ========= ==========
+
+Setup and hold are the flow's own worst slack in ns, skew is the clock
+report's at the slow corner, and the last column is sign-off's worst setup
+slack.
+
+Open at the end of these runs
+-----------------------------
+
+- The equivalence checker did not decide 38 compare points of the final
+  netlist within 40 minutes, where it proves the synthesized netlist in one
+  minute. The same 38 points stayed open with the clock gates read as
+  enables. Sign-off's own equiv and rtl checks prove the final netlist.
+- One pin over the data slew bound at sign-off, as above.
+- The global router ends with 24 to 70 gcell edges one or two tracks over
+  the adjusted capacity, each with free tracks left, and the detailed router
+  finishes with no violation.
