@@ -35,15 +35,28 @@ proc net_state {net} {
     }]
 }
 
-# Repair in rounds until setup and hold are met
+# Repair in rounds until setup and hold are met, then mend the limits on OpenRCX's wires
 # Each round repairs on the extracted wires and routes again only the nets whose cells or pins
 # changed. The repairs keep margins, because sign-off's own extraction gave up to 0.05 ns less
-# setup slack and 0.3 ns more slew on long Metal5 wires than this one. A round's new routes can take a few picoseconds back, so further rounds run, up to
-# eco_rounds in all, while setup or hold is still missed.
+# setup slack and 0.3 ns more slew on long Metal5 wires than this one. A round's new routes can
+# take a few picoseconds back, so further rounds run, up to eco_rounds in all, while setup or hold
+# is still missed. A last round reads OpenRCX's wires, as sign-off does, and repairs only slew and
+# capacitance there. Timing repairs on those wires did not converge (the third round took setup
+# from -0.04 to -0.28 ns), and this session's timer reads them more pessimistically than sign-off:
+# on the layout that sign-off passed at +0.043 ns it read -0.40 ns from sign-off's own SPEF.
 lassign [split $signal_layers -] bottom_layer top_layer
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {$round > 1 && [sta::worst_slack_cmd max] >= $eco_setup_margin && [sta::worst_slack_cmd min] >= 0} {
-        break
+set limits_round [expr {$eco_rounds + 1}]
+for {set round 1} {$round <= $limits_round} {incr round} {
+    if {$round > 1 && $round < $limits_round && [sta::worst_slack_cmd max] >= $eco_setup_margin && [sta::worst_slack_cmd min] >= 0} {
+        set round $limits_round
+    }
+    if {$round == $limits_round} {
+        extract_openrcx $eco_dir/openrcx.spef
+        puts "eco: on OpenRCX's wires"
+        report_worst_slack -max
+        report_worst_slack -min
+        report_tns
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical_openrcx.txt
     }
     set cells_before [dict create]
     foreach inst [$block getInsts] {
@@ -94,9 +107,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # Repair slew, capacitance, setup and hold on the routes
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    # The last round mends only what breaks a limit on OpenRCX's wires, with no margin: with the
+    # margins of the other rounds it buffered 68 nets and took setup from -0.15 to -0.50 ns there.
+    if {$round < $limits_round} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    } else {
+        repair_design
+    }
     join_fences
     detailed_placement
     check_placement
@@ -135,8 +154,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
     # Time the new wires
-    extract_parasitics -ext_model_file $extraction_rules
-    read_extracted_corners $eco_dir/round$round.spef
+    if {$round < $limits_round} {
+        extract_parasitics -ext_model_file $extraction_rules
+        read_extracted_corners $eco_dir/round$round.spef
+    } else {
+        extract_openrcx $eco_dir/limits.spef
+    }
     puts "eco: after round $round"
     report_worst_slack -max
     report_worst_slack -min

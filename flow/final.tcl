@@ -8,8 +8,7 @@ read_db $build_dir/11_fill.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Write the layout and netlist before extraction
-# Extraction drops the router's patches from the database, so the files come first.
+# Write the layout and netlist
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_db $final_dir/wpe.odb
@@ -17,10 +16,8 @@ write_def $final_dir/wpe.def
 write_verilog -remove_cells $fill_cells $final_dir/wpe.v
 puts "final: wrote $final_dir/wpe.def and $final_dir/wpe.v"
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-read_extracted_corners $final_dir/wpe.spef
+# Extract the routed wires by OpenRCX, as sign-off does
+extract_openrcx $final_dir/wpe.spef
 
 # Report timing on the extracted wires
 file mkdir $build_dir/reports

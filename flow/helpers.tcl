@@ -44,11 +44,35 @@ proc join_fences {} {
 
 # Write the extracted wires and give them to both corners
 # Straight after extraction a session with two corners timed both with far too little wire delay,
-# so the wires go through a SPEF file to each corner. Sign-off takes the slow and fast corners'
-# capacitance as the nominal extraction's scaled by rc_scale, so each corner reads a scaled copy.
+# so the wires go through a SPEF file to each corner.
 proc read_extracted_corners {spef} {
-    global rc_scale
     write_spef $spef
+    read_scaled_corners $spef
+}
+
+# Extract the routed wires by OpenRCX and give them to both corners
+# OpenRCX extracts the layout, written out as a DEF, in a session of its own; flow/extract.tcl
+# says where its wires differ from the router's own extraction.
+proc extract_openrcx {spef} {
+    global threads
+    set def "[file rootname $spef]_extract.def"
+    file delete -force $spef $def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        error "extraction wrote no $spef"
+    }
+    file delete $def
+    read_scaled_corners $spef
+}
+
+# Give nominal wires to both corners
+# Sign-off takes the slow and fast corners' capacitance as the nominal extraction's scaled by
+# rc_scale, so each corner reads a scaled copy.
+proc read_scaled_corners {spef} {
+    global rc_scale
     foreach {corner factor} $rc_scale {
         set scaled "[file rootname $spef]_$corner.spef"
         puts [exec python3 scripts/scale_spef.py $factor $spef $scaled]
