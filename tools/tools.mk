@@ -21,7 +21,7 @@ FLOW_SETTINGS := flow/settings.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
 	check-floorplan check-floorplan-final check-floorplan-bad equiv clock-tree shift-hold global-route detail-route eco fill \
-	final route clock-report clock-report-bad equiv-final
+	final route clock-report clock-report-bad equiv-final equiv-route equiv-chain equiv-route-bad
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -72,7 +72,7 @@ detail-route: $(FLOW_BUILD)/10_detail_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
 fill: $(FLOW_BUILD)/11_fill.odb
 final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.png
-route: final clock-report
+route: final
 
 $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_placed.odb flow/clock_tree.tcl flow/helpers.tcl \
 		tools/pre_cts.tcl $(FLOW_SETTINGS)
@@ -88,13 +88,13 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_shift_hold.odb flow/global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_detail_route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_detail_route.odb flow/eco.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_detail_route.odb flow/eco.tcl flow/helpers.tcl flow/extract.tcl $(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_eco.odb flow/fill.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
-$(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl flow/extract.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/12_final.log flow/final.tcl
 
 $(FLOW_BUILD)/final/wpe.gds: $(FLOW_BUILD)/final/wpe.def flow/merge_gds.py
@@ -209,6 +209,60 @@ equiv-final: $(FINAL_NETLIST)
 		"report_json: report.json" \
 		"log_file: equiv.log" > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of the final netlist with the synthesized netlist
+# Register by register (strict): the flow keeps every register's name, swaps each for its scan twin
+# with scan_en held low, copies clock gates in the clock tree, and adds buffers and resizes. Together
+# with the job above, which proves the synthesized netlist equal to the RTL, it proves the final
+# netlist equal to the RTL in two steps. The scan outputs come off both sides.
+EQUIV_ROUTE_DIR = $(FLOW_BUILD)/equiv_route
+
+# Write the job: NETLIST, FOLDER
+define equiv_route_job
+	rm -rf $(2) && mkdir -p $(2)/in
+	python3 scripts/drop_output_port.py scan_out $(SYNTH_DIR)/wpe.v $(2)/in/golden.v
+	python3 scripts/drop_output_port.py scan_out $(1) $(2)/in/net.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - in/golden.v" \
+		"  - in/net.v" \
+		"verilog_design1_top: wpe" \
+		"verilog_design2_top: wpe" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
+		"registers: paired" \
+		"clock: [core_clk, cfg_clk]" \
+		"constants: {scan_en: 0}" \
+		"cloned_gates: allow" \
+		"control_rule: off" \
+		"threads: 4" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(2)/job.yaml
+endef
+
+equiv-route: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
+	$(call equiv_route_job,$(FINAL_NETLIST),$(EQUIV_ROUTE_DIR))
+	cd $$(realpath $(EQUIV_ROUTE_DIR)) && eqcheck --config job.yaml
+
+# Both steps from the RTL to the final netlist
+equiv-chain: equiv equiv-route
+
+# The job must not pass a final netlist with the data inputs of two registers swapped
+# It ends unequal (exit 1) or, as seen on this defect, without an answer (exit 2): once the strict
+# pairing fails, the checker leaves the copied clock gates unpaired. A job that it refuses or that
+# cannot run (exit 3 to 5) does not count as a refusal.
+equiv-route-bad: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
+	mkdir -p $(EQUIV_ROUTE_DIR)_bad
+	python3 scripts/netlist_defect.py $(FINAL_NETLIST) $(EQUIV_ROUTE_DIR)_bad/swapped.v \
+		--swap 'u_cfg_core.read_word[16]$$_DFF_P_' 'u_cfg_core.read_word[17]$$_DFF_P_' D
+	$(call equiv_route_job,$(EQUIV_ROUTE_DIR)_bad/swapped.v,$(EQUIV_ROUTE_DIR)_bad/job)
+	cd $$(realpath $(EQUIV_ROUTE_DIR)_bad/job) || exit 1; \
+	status=0; eqcheck --config job.yaml || status=$$?; \
+	if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then \
+		echo "equiv-route-bad: the swapped registers were not passed (exit $$status), as they must not be"; \
+	else \
+		echo "equiv-route-bad: the job ended with exit $$status, not 1 or 2"; exit 1; \
+	fi
 
 # Files that the final stage writes beside the DEF
 $(FLOW_BUILD)/final/wpe.v $(FLOW_BUILD)/final/wpe.spef: $(FLOW_BUILD)/final/wpe.def ;
