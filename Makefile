@@ -16,10 +16,10 @@ CHECKS_OUT := $(FLOW_BUILD)/checks
 # Project checks on the final layout, by pending-list name, and the bad inputs that each must refuse
 CHECKS := clock_tree=clock-report floorplan=check-floorplan-final router_drc=check-route-drc \
 	predictor_loop=check-loop top_metal2=check-topmetal2 scan_shift=scan-shift reset_x=xcheck \
-	equivalence=equiv-final
+	equivalence=equiv-final equivalence_steps=equiv-chain
 BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad router_drc_bad=check-route-drc-bad \
 	predictor_loop_bad=check-loop-bad top_metal2_bad=check-topmetal2-bad scan_shift_bad=scan-shift-bad \
-	reset_x_bad=xcheck-bad
+	reset_x_bad=xcheck-bad equivalence_steps_bad=equiv-route-bad
 
 .PHONY: help test ci ci-function ci-layout ci-early ci-route checks signoff bench units
 
@@ -29,7 +29,7 @@ help:
 	@echo "make bench     every bench run in Verilator"
 	@echo "make units     unit tests"
 	@echo "make layout    synthesis, floorplan, grid, scan, placement"
-	@echo "make route     the layout from the clock tree to the final files and the clock report"
+	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
 	@echo "make signoff   everything from a clean checkout to GDS, the checks and the whole sign-off run"
 

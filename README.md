@@ -72,7 +72,7 @@ each step.
 | `make bench` | Every bench run in Verilator |
 | `make units` | Unit tests of the shared units |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
-| `make route` | Clock tree, routing, ECO, fill, final files and the clock report |
+| `make route` | Clock tree, routing, ECO, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
 | `make signoff` | Everything from a clean checkout to GDS, the checks and the whole sign-off run |
 
