@@ -8,8 +8,8 @@ corner (1.08 V, 125 C) with 5% derates and 0.19 ns setup uncertainty, in
 extraction in the routed rows, where hold is the worst over both corners and
 both modes. Cells count every instance of the netlist, macros included. The
 routed records and sign-off excerpts are in :doc:`routed`,
-``signoff_run1.txt``, ``signoff_run2.txt``, ``signoff_run3.txt`` and
-``checks_run3.txt``. ``signoff.csv`` holds the main figures of the third
+``signoff_run1.txt`` to ``signoff_run4.txt``, ``checks_run3.txt`` and
+``checks_run4.txt``. ``signoff.csv`` holds the main figures of the fourth
 sign-off run, written by ``signoff run signoff/wpe.toml --record``, against
 which the record check holds later runs.
 
@@ -77,7 +77,7 @@ which the record check holds later runs.
      - not run
      - not run
    * - :doc:`routed`
-     - 199a816
+     - earlier, not kept
      - final, sign-off
      - 2
      - 141,669 placed
@@ -89,13 +89,25 @@ which the record check holds later runs.
      - 24 to 70 over adjusted
      - 0
    * - :doc:`routed`
-     - a6d205e
+     - 837a1f5
      - final, sign-off
      - 2
      - 145,827 placed
      - 28,533
      - 5.552 (die)
      - +0.043 (sign-off)
+     - 0
+     - +0.054
+     - 24 to 70 over adjusted
+     - 0
+   * - :doc:`routed`
+     - 1921853
+     - final, sign-off PASS
+     - 2
+     - 145,829 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.035 (sign-off)
      - 0
      - +0.054
      - 24 to 70 over adjusted
