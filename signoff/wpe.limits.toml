@@ -61,11 +61,14 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Allotment and throughput
+# Outline frozen with the RTL: 2,979.36 x 1,863.54 um (1.6:1 from 62% starting
+# utilization), inside the 7 mm2 allotment
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 5545000
+max = 5560000
 
+# Throughput
 [[goal]]
 figure = "bench_samples_per_lane_kcycle"
 min = 970
