@@ -285,10 +285,18 @@ set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
     set cts_args $::env(CTS_ARGS)
 }
+
+# Build the tree on the platform's wire values
+# With the kit's 20 ohm a cut the tree builder chained its repeaters into a tree of twice the depth
+# (13 to 15 levels), which came out of routing with 2.98 ns of insertion and 0.72 ns of skew, against
+# 6 to 7 levels, 2.22 ns and 0.59 ns when the tree is built on the platform's 2 ohm. The tree is built
+# on those values, then timed and repaired on the kit's again.
+source $platform_layer_rc
 clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance {*}$cts_args
+source $layer_rc
 
 # Time the built tree
 set ::clock_tree_built 1

@@ -8,8 +8,7 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/5_scan_stitch.odb
 read_sdc $func_sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+source $layer_rc
 
 # Repair slew and load
 estimate_parasitics -placement

@@ -1,10 +1,7 @@
 # Wire extraction by OpenRCX, for the ECO and the final files
 #
-# Reads the layout from a DEF and writes the nominal wires to a SPEF file. The router's own
-# extractor counts less via resistance than OpenRCX, which sign-off runs: on net22149 of the
-# routed layout, 1,640 um of Metal3 to Metal5 with 52 vias, it gave 823 ohm against OpenRCX's
-# 1,768 ohm, and the load's slow-corner slew 0.41 ns against sign-off's 0.69 ns. The last ECO
-# round and the final timing therefore read OpenRCX's wires.
+# Reads the layout from a DEF and writes the nominal wires to a SPEF file, as sign-off extracts
+# them. The ECO's last round and the final timing read these wires.
 #
 #   EXTRACT_DEF   the layout
 #   EXTRACT_SPEF  the SPEF file to write

@@ -7,8 +7,7 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/3_scan_swap.odb
 read_sdc $func_sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+source $layer_rc
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -16,19 +16,27 @@ set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set row_buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set histogram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_lefs [list $kit/sg13g2_sram/lef/$row_buffer_master.lef $kit/sg13g2_sram/lef/$histogram_master.lef]
+# Standard cells from the platform's release of the kit's library, which sign-off times with
+# The kit's newer release (0.1.4) gives input capacitance as a range, up to about 11% above the single
+# value of the platform's release (0.1.3) that sign-off reads, and its worst setup on the same layout
+# and wires read 0.19 ns below sign-off's. The layout steps read sign-off's release so that their slack
+# foretells sign-off's. Synthesis, frozen with the RTL, keeps the kit's release.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${row_buffer_master}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${histogram_master}_slow_1p08V_125C.lib]
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${row_buffer_master}_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/${histogram_master}_fast_1p32V_m55C.lib]
 set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set macro_gds [list $kit/sg13g2_sram/gds/$row_buffer_master.gds $kit/sg13g2_sram/gds/$histogram_master.gds]
 set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set layer_rc $platform_dir/setRC.tcl
+set platform_layer_rc $platform_dir/setRC.tcl
+set layer_rc flow/layer_rc.tcl
+# Cut resistance in ohms, as the kit's LEF and sign-off's extraction take it
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # Capacitance of the slow and fast corners against the nominal extraction, as sign-off takes it
 set rc_scale {slow 1.12 fast 0.88}
