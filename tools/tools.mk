@@ -17,11 +17,11 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -ex
 TEE = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 comma := ,
 space := $(subst ,, )
-FLOW_SETTINGS := flow/settings.tcl constraints/func.sdc
+FLOW_SETTINGS := flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
 	check-floorplan check-floorplan-final check-floorplan-bad equiv clock-tree shift-hold global-route detail-route eco fill \
-	final route clock-report clock-report-bad equiv-final equiv-route equiv-chain equiv-route-bad
+	final route clock-report clock-report-bad equiv-final equiv-final-bad equiv-route equiv-chain equiv-route-bad
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -173,42 +173,74 @@ equiv: $(SYNTH_DIR)/wpe.v
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
 # Equivalence of the final netlist with the RTL
-# The RTL ties the scan outputs low and the flow drives them from the chains, so they come off both
-# sides, and scan_en is held low as in functional use. The clock tree stage copies clock gates, which
-# the job allows.
+# The reference is the RTL in word cells as synthesis reads it, with each flip-flop of the netlist
+# under its own name (synthesize -words). The job can then pair the registers one to one and take
+# the clock tree's copies of clock gates as copies; against the reference of gatesyn ref, where the
+# registers go free, the 8,436 copies found no partner and the job stayed undecided. A second
+# synthesis run writes the reference, and its netlist must be the flow's, byte for byte.
+# Register bits that synthesis drops as unread stand as constants in that file, on the word of its
+# register record. They are set to x, so that the job proves that nothing reads them rather than
+# taking the record's word. The RTL ties the scan outputs low and the flow drives them from the
+# chains, so they come off both sides, and scan_en is held low as in functional use. The reference
+# declares scan_out as a wire as well, so its second wire declaration goes with the port.
 EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
 FINAL_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
 EQUIV_FINAL_BUDGET ?= 1200
 
-equiv-final: $(FINAL_NETLIST)
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	python3 scripts/drop_output_port.py scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	gatesyn ref --top wpe $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQUIV_FINAL_DIR)/in/ref.v \
-		--findings $(EQUIV_FINAL_DIR)/findings.txt $(RTL_FILES)
+# Write the job: NETLIST, FOLDER
+define equiv_final_job
+	rm -rf $(2) && mkdir -p $(2)/in $(2)/synth
+	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(2)/synth/synth_words.tcl
+	grep -q -- '-words' $(2)/synth/synth_words.tcl
+	gatesyn $(2)/synth/synth_words.tcl $(2)/synth $(RTL_FILES) > $(2)/synth/synth.log 2>&1
+	cmp $(2)/synth/wpe.v $(SYNTH_DIR)/wpe.v
+	python3 scripts/drop_output_port.py scan_out $(2)/synth/words.v $(2)/synth/words_ports.v
+	set -o pipefail; awk '!/^  wire .*scan_out;$$/ || !seen++' $(2)/synth/words_ports.v | \
+		perl -pe 'if (/^  assign q\$$\w+ = /) { s/(\d+)'\''h[0-9a-f]+/$$bits += $$1; "$$1'\''b" . "x" x $$1/ge }' \
+		-e 'END { print STDERR "equiv-final: $$bits register bits without a flip-flop set to x\n" }' > $(2)/in/words.v
+	python3 scripts/drop_output_port.py scan_out $(1) $(2)/in/net.v
 	printf '%s\n' \
 		"input_paths:" \
-		"  - ['in/ref.v', 'in/ref.v.boxes']" \
-		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"  - in/words.v" \
+		"  - in/net.v" \
 		"verilog_design1_top: wpe" \
 		"verilog_design2_top: wpe" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
-		"mode: replace" \
-		"golden_x: dont_care" \
-		"coarse_cells: true" \
+		"coarse_cells: words" \
+		"registers: paired" \
 		"clock: [core_clk, cfg_clk]" \
-		"reset: {core_rst_n: 0, cfg_rst_n: 0}" \
-		"reset_cycles: 4" \
 		"constants: {scan_en: 0}" \
 		"cloned_gates: allow" \
-		"clock_gates: as_enables" \
 		"control_rule: off" \
-		"hints: ['in/stages']" \
 		"threads: 4" \
 		"budget_wall_s: $(EQUIV_FINAL_BUDGET)" \
 		"report_json: report.json" \
-		"log_file: equiv.log" > $(EQUIV_FINAL_DIR)/job.yaml
+		"log_file: equiv.log" > $(2)/job.yaml
+endef
+
+equiv-final: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
+	$(call equiv_final_job,$(FINAL_NETLIST),$(EQUIV_FINAL_DIR))
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml
+
+# The job must not pass a final netlist with the data inputs of two registers swapped
+# As with equiv-route-bad, the pairing then fails and the copied clock gates are left unpaired, so it
+# ends without an answer (exit 2) rather than unequal. It counts as a refusal only if the report also
+# names both swapped registers among the points that differ.
+equiv-final-bad: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
+	mkdir -p $(EQUIV_FINAL_DIR)_bad
+	python3 scripts/netlist_defect.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)_bad/swapped.v \
+		--swap 'u_cfg_core.read_word[16]$$_DFF_P_' 'u_cfg_core.read_word[17]$$_DFF_P_' D
+	$(call equiv_final_job,$(EQUIV_FINAL_DIR)_bad/swapped.v,$(EQUIV_FINAL_DIR)_bad/job)
+	cd $$(realpath $(EQUIV_FINAL_DIR)_bad/job) || exit 1; \
+	status=0; eqcheck --config job.yaml || status=$$?; \
+	found=0; for bit in 16 17; do \
+		grep -qF "\"golden\":\"u_cfg_core.read_word[$$bit]\$$_DFF_P_:data\"" report.json && found=$$((found + 1)); \
+	done; \
+	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && [ $$found -eq 2 ]; then \
+		echo "equiv-final-bad: the swapped registers were not passed (exit $$status, both named), as they must not be"; \
+	else \
+		echo "equiv-final-bad: the job ended with exit $$status and named $$found of the 2 swapped registers"; exit 1; \
+	fi
 
 # Equivalence of the final netlist with the synthesized netlist
 # Register by register (strict): the flow keeps every register's name, swaps each for its scan twin
