@@ -8,6 +8,8 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/gate.mk
 include scripts/checks.mk
+include scripts/views.mk
+include scripts/excerpts.mk
 
 SIGNOFF_CONFIG := signoff/wpe.toml
 CI_OUT := build/ci
@@ -19,9 +21,9 @@ CHECKS := clock_tree=clock-report floorplan=check-floorplan-final router_drc=che
 	equivalence=equiv-final equivalence_steps=equiv-chain
 BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad router_drc_bad=check-route-drc-bad \
 	predictor_loop_bad=check-loop-bad top_metal2_bad=check-topmetal2-bad scan_shift_bad=scan-shift-bad \
-	reset_x_bad=xcheck-bad equivalence_steps_bad=equiv-route-bad
+	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-route checks signoff bench units
+.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route checks signoff bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
@@ -31,30 +33,68 @@ help:
 	@echo "make layout    synthesis, floorplan, grid, scan, placement"
 	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
+	@echo "make views     the hand-off views of the final layout; make check-views checks them"
 	@echo "make signoff   everything from a clean checkout to GDS, the checks and the whole sign-off run"
 
 test: ci
 
-ci: ci-function ci-layout ci-early ci-route
-	@echo "ci: all steps passed"
+# Run the parts side by side, one make slot each, and let every part finish when another fails
+ci:
+	$(MAKE) --no-print-directory -j 5 -k ci-function ci-layout ci-early ci-route
+	@echo "ci: all parts passed"
+
+# Cores of each part
+# The function groups and the early run share the machine with the layout's 4 or 8 threads, and the
+# routed groups with two checks (4 threads, 5 for the equivalence checker), so that neither phase
+# needs more than 15 cores.
+CI_FUNCTION_CORES := 5
+CI_EARLY_CORES := 2
+CI_ROUTE_CORES := 6
+CI_CHECK_JOBS := 2
+CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,routing,slack
+
+# Run one part into its own log, and print the log's last lines when it fails: NAME, COMMAND
+define ci_part
+	@mkdir -p $(CI_OUT)
+	@echo "ci: $(1) started at $$(date +%T)"
+	@echo '$(strip $(2))' > $(CI_OUT)/$(1).log
+	@if /usr/bin/time -f '%e s wall, %M kB largest process' -o $(CI_OUT)/$(1).time $(2) >> $(CI_OUT)/$(1).log 2>&1; then \
+		echo "ci: $(1) passed at $$(date +%T), $$(tail -n 1 $(CI_OUT)/$(1).time)"; \
+	else \
+		echo "ci: $(1) FAILED at $$(date +%T), last lines of $(CI_OUT)/$(1).log:"; \
+		tail -n 40 $(CI_OUT)/$(1).log; exit 1; \
+	fi
+endef
 
 # Check the lock, the design description, every bench run, coverage and mutants
 ci-function:
-	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(call ci_part,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_GROUPS) \
+		--out $(CI_OUT)/function)
 
 # Build the full-size layout through detailed routing to GDS and run the project checks
-ci-layout: route checks
+ci-layout: route ci-checks
 
 # Hold the placed layout's constraints to the limits in every mode
 ci-early: $(FLOW_BUILD)/6_placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_placed.def --out $(CI_OUT)/early
+	$(call ci_part,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $(FLOW_BUILD)/6_placed.def \
+		--out $(CI_OUT)/early)
+
+# Run the project checks two at a time, the final-netlist equivalence first as the longest
+# Each check runs as a make of its own, and -o keeps every one of them from rebuilding the stages
+# that they all read, which two of them could otherwise do at once. The checks wait for the picture
+# as well, to keep its threads out of their share.
+CI_BUILT := $(FLOW_BUILD)/6_placed.odb $(FLOW_NETLIST) $(addprefix $(FLOW_BUILD)/final/wpe.,def v spef gds)
+
+ci-checks: $(CI_BUILT) | $(FLOW_BUILD)/final/wpe.png
+	$(call ci_part,checks,python3 scripts/run_checks.py --jobs $(CI_CHECK_JOBS) --first equivalence \
+		$(addprefix --old ,$(CI_BUILT)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES))
 
 # Hold the routed layout to the sign-off groups that a layout change can break
 # A miss that signoff/pending lists leaves the verdict open and passes.
 ci-route: $(FLOW_BUILD)/final/wpe.gds
-	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,macros,grid,routing,slack \
-		--out $(CI_OUT)/route
+	$(call ci_part,route,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTE_CORES) --only $(CI_ROUTE_GROUPS) \
+		--out $(CI_OUT)/route)
 
 # Run every project check, then every bad case
 checks: $(FLOW_BUILD)/final/wpe.gds
