@@ -1,0 +1,328 @@
+Integration
+===========
+
+``wpe`` reaches the SoC as a hard macro, one flat rectangle in IHP SG13G2
+with its pins on the die edge, its supply straps on TopMetal1 and nothing on
+TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
+on the west edge, tokens leave on the east edge, and the clocks, resets,
+control port and scan ports sit on the south edge. This page tells you what
+the block expects of the SoC and what its views contain. The figures come from
+the signed-off layout of commit 1921853.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views/`` from the final routed
+database. They are not committed.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+``wpe.gds``                      The merged stream, cells and SRAMs included
+``wpe.lef``                      The abstract with outline, pins and obstructions
+``wpe.v``                        The scan-inserted netlist without fill cells
+``wpe_slow.lib``,                Timing models of the functional mode at the
+``wpe_fast.lib``                 slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+                                 corners
+``wpe_slow.spef``,               The extracted wires at each corner
+``wpe_fast.spef``
+``wpe_func.sdc``,                The block's constraints of the functional and
+``wpe_shift.sdc``                the scan shift modes, every value resolved
+``wpe_scan.txt``                 The scan description
+================================ ==============================================
+
+The SPEF files are the nominal OpenRCX extraction with every capacitance
+multiplied by 1.12 for the slow corner and 0.88 for the fast corner, and the
+resistance unchanged, as sign-off takes the corners. The constraint files
+source nothing. Their port delays count from a named register clock pin
+inside the block, which your timer finds in ``wpe.v``, and their driving cells
+name no library, so that each corner takes ``sg13g2_buf_4`` from its own.
+
+Outline and pins
+----------------
+
+.. include:: pins.rst
+
+The abstract is drawn in orientation R0. Obstructions cover Metal1 to Metal5
+over the whole die except the pin shapes, so route to a pin from outside the
+die on the pin's own layer. There is no obstruction on TopMetal1, because
+every TopMetal1 shape of the block is one of its supply straps, which are
+pins. Every signal pin that is wired inside carries its antenna areas for
+your antenna check.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with its ground ``VSS``. The SRAM array supply joins
+``VDD`` inside. Connect your TopMetal2 grid to the TopMetal1 straps with vias
+along their length, and feed every strap. The Metal5 strap ends on the west
+and east edges need no connection.
+
+Static IR drop adds up along the path from your pads to the cells, so the 3%
+a rail that the block was held to is shared between your grid and the block's
+own.
+
+================================== ============ ====================================
+Quantity                           Value        Run
+================================== ============ ====================================
+Static IR drop inside the block    0.193% VDD,  Sign-off ir, fourth whole run,
+                                   0.201% VSS   every TopMetal1 pin held ideal
+Drop left to your grid at the      2.80%        3% less 0.20%
+straps
+Power                              255 mW       Sign-off power, fourth whole run,
+                                                workload at the typical corner
+================================== ============ ====================================
+
+The block's figure assumes every strap held at the supply, so a strap that
+your grid leaves unfed raises it.
+
+Clocks
+------
+
+``core_clk`` (155 MHz, 6.45 ns) and ``cfg_clk`` (50 MHz, 20 ns) are
+asynchronous to each other and both enter at the southwest corner on Metal2.
+Each has a tree of its own inside the block. The clock report counts from the
+input of the ``sg13g2_buf_4`` that the constraints put in front of each pin,
+over every register and SRAM clock pin, with the latency of each pin taken
+midway between its early and late arrival.
+
+=========== ======= ============== ========= =======================================
+Clock       Corner  Insertion (ns) Skew (ns) Run
+=========== ======= ============== ========= =======================================
+core_clk    slow    2.361          0.672     ``make checks`` (clock report) on
+core_clk    fast    1.140          0.378     commit 1921853, func and shift alike
+cfg_clk     slow    0.909          0.238
+cfg_clk     fast    0.395          0.116
+=========== ======= ============== ========= =======================================
+
+The port registers sit closer together. At the slow corner those of
+``core_clk`` lie within 0.188 ns of their mean of 2.042 ns, and those of
+``cfg_clk`` within 0.157 ns of 0.830 ns (sign-off clocks, fourth whole run).
+
+Port budgets
+------------
+
+The block was closed to the budgets below, which ``wpe_func.sdc`` holds. A
+budget counts from the clock edge at a reference register inside the block,
+the register whose arrival lies nearest the mean of its clock at both corners.
+An input budget is the time that your logic may take to deliver the data to
+the pin after that edge. An output budget is the time that your logic may
+take from the pin to its capturing register, setup included, before the next
+edge at the reference register. Every minimum delay is 0. The block meets
+hold for inputs that change at the edge, and you meet hold on the outputs with
+your own path from the pin. Setup uncertainty is 0.19 ns, hold uncertainty
+0.05 ns, and cell and net delays are derated by 5% early and late.
+
+======================================== ========= ========= ===================
+Ports                                    Clock     Max (ns)  Min (ns)
+======================================== ========= ========= ===================
+``s_px_tdata``, ``s_px_tvalid``,         core_clk  2.6       0
+``s_px_tid``, ``s_px_tuser``,
+``s_px_tlast`` (in), ``s_px_tready``
+(out)
+``m_tok_tdata``, ``m_tok_tvalid``,       core_clk  2.3       0
+``m_tok_tid``, ``m_tok_tuser``,
+``m_tok_tlast`` (out), ``m_tok_tready``
+(in)
+``cfg_req``, ``cfg_we``, ``cfg_addr``,   cfg_clk   10        0
+``cfg_wdata`` (in), ``cfg_ack``,
+``cfg_rdata`` (out)
+======================================== ========= ========= ===================
+
+With an ideal edge on the clock pin, the reference registers see the clock at
+the times below (``make check-views`` on commit 1921853, the block's own
+timing on its extracted wires without driving cells). At your top the
+reference edge therefore comes this late after the edge at the block's clock
+pin, and the models count it into their arcs. Balance your tree so that your
+registers on these interfaces see the edge when the reference registers do,
+and the budgets hold as they stand.
+
+=========== ======= ================ ===============
+Clock       Corner  Late (ns)        Early (ns)
+=========== ======= ================ ===============
+core_clk    slow    1.854            1.633
+core_clk    fast    0.933            0.809
+cfg_clk     slow    0.670            0.588
+cfg_clk     fast    0.325            0.281
+=========== ======= ================ ===============
+
+The scan ports, the resets and the crossings between the two clocks carry no
+budget in functional use. The block bounds each such path inside it to one
+core_clk period (6.45 ns), with no hold check.
+
+Timing models
+-------------
+
+Each model was written from the final database in a session that read only
+its own corner's libraries, the corner's SPEF and the functional constraints
+without ``set_driving_cell``. A driving cell would be counted into every arc,
+and your top adds its own drivers. ``make views`` derives these constraints
+from the functional constraint file on every build, so no second copy is kept
+by hand.
+
+A model holds the setup and hold of every input against its clock, early and
+late clock-to-output arcs of every output, the pin capacitances and limits,
+and the minimum period and pulse width of each clock. The clock tree's
+insertion delay lies inside the arcs, so time the model with its clock pins
+at the edge of your tree. The setup and hold values already hold the block's
+own 5% derates, and the clock-to-output arcs are nominal. Give your top the
+same 5% early and late derates on cell delays, which then apply to the
+clock-to-output arcs, and no derate on timing checks.
+
+Some ports have no arc:
+
+- ``scan_en`` and ``test_mode``, which functional use holds low.
+- 22 input bits that are wired to nothing inside: ``cfg_addr[1:0]``,
+  ``cfg_wdata[31:28]`` and the top two bits of each 16-bit sample field of
+  ``s_px_tdata``.
+
+The resets, ``scan_in`` and ``scan_out`` carry arcs that come from the
+block's internal bounds, which are no budgets. Time the scan shift mode at
+your top flat, on ``wpe.v``, the SPEF of the corner and ``wpe_shift.sdc``.
+
+Checking the views
+------------------
+
+``make check-views`` times the block's ports with each model in a top that
+holds nothing but the block, under the clocks, uncertainty, derates, case
+analysis and loads of ``wpe_func.sdc``. Each port delay counts from the top's
+clock edge plus the reference register's arrival, late for a maximum and
+early for a minimum. The check compares the setup and hold slack of every
+port with a budget, and each clock's minimum period, with the block's own
+timing on ``wpe.v``, the corner's SPEF and ``wpe_func.sdc``. Both sides leave
+out the driving cells, as the models do. It also compares the abstract with
+the final DEF in its outline, each pin's layer and rectangle, the obstructions
+and the top layers.
+
+The check allows 25 ps, half the 0.05 ns hold margin that the block was
+repaired with, so that a model that passes leaves at least half that margin to
+your top. What remains between the two timings comes from the models'
+interpolation in their slew and load tables and from the router's timer,
+which writes the models, against OpenSTA, which times both sides. A model of
+the wrong corner is far outside it. The late clock-to-output arc of
+``m_tok_tvalid``, for one, is 2.666 ns in ``wpe_slow.lib`` and 1.232 ns in
+``wpe_fast.lib``.
+
+The first table gives the largest difference of a port's slack on the model
+from its slack in the block, and the second each clock's minimum period, both
+from ``make check-views`` on commit 1921853, over the 485 ports timed at each
+corner.
+
+=========== ============================== ==============================
+Corner      Setup, largest (ns)            Hold, largest (ns)
+=========== ============================== ==============================
+slow        -0.0054 at ``cfg_rdata[10]``   -0.0103 at ``s_px_tuser[12]``
+fast        -0.0027 at ``m_tok_tuser[0]``  -0.0031 at ``s_px_tuser[12]``
+=========== ============================== ==============================
+
+=========== ======= ================= =================
+Clock       Corner  Model period (ns) Block period (ns)
+=========== ======= ================= =================
+core_clk    slow    6.6034            6.6040
+cfg_clk     slow    3.3080            3.2968
+core_clk    fast    2.9316            2.9314
+cfg_clk     fast    1.3283            1.3192
+=========== ======= ================= =================
+
+``make check-views-bad`` writes a fast model in a session that
+has the slow corner loaded as well, and moves one pin of the abstract by one
+track. The check must refuse both. The fast model of that session read like
+the good one at every port but took the slow corner's minimum periods
+(core_clk 6.6034 ns against 2.9314 ns).
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-stage
+synchroniser of its own clock. The resets may overlap in any way, so no order
+is required.
+
+============== =================================== =====================================
+Reset          Minimum length                      Clears
+============== =================================== =====================================
+``core_rst_n`` 4 core_clk cycles, both clocks      Lanes, FIFOs, packer,
+               running                             learner, trees, counters
+``cfg_rst_n``  4 cfg_clk cycles, both clocks       The control port's cfg_clk side
+               running
+============== =================================== =====================================
+
+A shorter pulse has no defined effect. After a core reset, ``s_px_tready``
+stays low for at most 270 core_clk cycles while the histograms are cleared.
+A control access needs a running core_clk and a core out of reset. A request
+made before then waits and is carried out afterwards. Drive each reset from a
+register or a reset synchroniser of your own. In functional use its release
+needs no timing relation to the block's clocks, and the block bounds the path
+from the pin inside as above.
+
+Scan
+----
+
+The block holds 17 chains, chains 0 to 15 on core_clk and chain 16 on
+cfg_clk, each from ``scan_in[n]`` to ``scan_out[n]``. ``wpe_scan.txt`` lists
+each chain's ports, clock and length, and every flop in shift order.
+
+============= ===============================================================
+Control       Value
+============= ===============================================================
+``test_mode`` 1 throughout test. It bypasses both reset synchronisers, so the
+              reset pins act directly
+``scan_en``   1 to shift, 0 to capture
+Clocks        Both from the tester at 25 MHz (40 ns)
+Budgets       20 ns on every port, minimum 0, against core_clk or cfg_clk as
+              ``wpe_shift.sdc`` groups the ports
+============= ===============================================================
+
+In functional use, hold ``scan_en`` and ``test_mode`` low.
+
+Registers
+---------
+
+The control port and its register map are defined in the Interface document,
+section Control port, under Register map.
+
+Rebuilding the views
+--------------------
+
+Run ``make views`` after the layout changes, then ``make check-views`` and
+``make check-views-bad``. ``make pin-table`` writes the pin and supply tables
+above from the new abstract. From an empty ``build/views/`` on commit 1921853,
+with 4 threads, ``make views`` took 47 s, ``make check-views`` 85 s, most of it
+in the block's own timing at each corner, and ``make check-views-bad`` 16 s.
+None of these rebuilds the layout.
+
+When the layout is closed again, the tables of pins and supplies follow from
+``make pin-table``, and the chain lengths stand in ``wpe_scan.txt``. Take the
+IR drop and power from the new sign-off run, the insertion delay and skew from
+the clock report, and the reference arrivals and the check's differences from
+``make check-views``.
+
+What stays open
+---------------
+
+========================================= ====================================================
+Item                                      State
+========================================= ====================================================
+Timing on the kit's cell library          The models come from the kit's cell library
+                                          (revision 0.1.4), which the layout flow reads. On it
+                                          the block's worst setup slack at the slow corner is
+                                          -0.15 ns, so ``wpe_slow.lib`` gives core_clk a
+                                          minimum period of 6.603 ns, and the worst hold
+                                          slack at the fast corner is 0.02 ns (``make
+                                          views``). Sign-off reads the platform's copy
+                                          (revision 0.1.3) and passed with +0.035 ns and
+                                          +0.054 ns (fourth whole sign-off run)
+Clock skew over every register and SRAM   0.672 ns at the slow corner against the 0.6 ns
+clock pin                                 bound, in func and shift
+Direct equivalence of the final netlist   Undecided in 20 minutes. The two-step proof (final
+with the RTL                              netlist to synthesized netlist to RTL) passes
+Sign-off rtl check                        Passes, with 302 of 88,675 compare points resting
+                                          on 20,000 random cycles
+Mutants and coverage                      Two mutants survive (one needs a residual that no
+                                          input found reaches, one is equivalent), and two
+                                          saturation arms need 2^32 events
+Layout flow                               The router's own timer reads OpenRCX's wires more
+                                          pessimistically than sign-off, and global routing
+                                          leaves 24 to 70 gcell edges one or two tracks over
+                                          the adjusted capacity, with free tracks. The
+                                          detailed route has no violation
+========================================= ====================================================
