@@ -1,0 +1,78 @@
+# Run-record excerpts and route study of the closed layout
+
+SHELL := /bin/bash
+FLOW_BUILD ?= build/flow
+EXCERPT_OUT ?= runs
+EXCERPT_BUILD ?= build/excerpts
+EXCERPT_DEF ?= $(FLOW_BUILD)/final/wpe.def
+EXCERPT_THREADS ?= 2
+EXCERPT_OPENROAD = openroad -no_init -no_splash -threads $(EXCERPT_THREADS) -exit
+EXCERPT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Sign-off's extraction and libraries, from its last whole run
+# Sign-off reads its own copy of the row buffer's slow Liberty file, which stands beside its outputs.
+SIGNOFF_OUT ?= build/signoff/wpe
+READ_PATH_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+READ_PATH_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SIGNOFF_OUT)/liberty/opt/orfs/flow/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(EXCERPT_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+LOOP_LOG ?= $(FLOW_BUILD)/checks/check_loop.txt
+
+# Congestion study inputs
+ROUTE_STUDY_OUT ?= build/route_study
+ROUTE_STUDY_REPORT ?= $(FLOW_BUILD)/reports/congestion.rpt
+ROUTE_STUDY_DEF ?= $(FLOW_BUILD)/final/wpe.def
+ROUTE_STUDY_WHAT_IF ?= --what-if-adjustments "Metal3 0.30" --what-if-adjustments "Metal2 0.40 Metal3 0.30" \
+	--what-if-strap-width 2.0
+
+# None of these targets lists a file under FLOW_BUILD as a prerequisite, so none of them can start the
+# flow, and each script refuses an input that is missing.
+.PHONY: excerpts excerpt-fences excerpt-read-paths excerpt-read-paths-bad excerpt-loop route-study
+
+excerpts: excerpt-fences excerpt-read-paths excerpt-loop
+
+# Register-file fences as the floorplan check prints them on the final layout
+excerpt-fences:
+	mkdir -p $(EXCERPT_BUILD) $(EXCERPT_OUT)
+	set -o pipefail; FLOORPLAN_DEF=$(EXCERPT_DEF) FLOORPLAN_STAGE=final $(EXCERPT_OPENROAD) \
+		scripts/check_floorplan.tcl 2>&1 | tee $(EXCERPT_BUILD)/check_floorplan_final.log
+	python3 scripts/excerpt.py fences $(EXCERPT_BUILD)/check_floorplan_final.log --layout $(EXCERPT_DEF) \
+		--command "make excerpt-fences" --out $(EXCERPT_OUT)/regfile_fences.txt
+
+# Worst read path of each lane's register file on sign-off's wires
+excerpt-read-paths:
+	mkdir -p $(EXCERPT_BUILD) $(EXCERPT_OUT)
+	set -o pipefail; READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_LIBS="$(READ_PATH_LIBS)" \
+		$(EXCERPT_OPENROAD) scripts/regfile_read_paths.tcl 2>&1 | tee $(EXCERPT_BUILD)/regfile_read_paths.log
+	python3 scripts/excerpt.py read-paths $(EXCERPT_BUILD)/regfile_read_paths.log --layout $(EXCERPT_DEF) \
+		--signoff-layout $(SIGNOFF_OUT)/layout/final.def --parasitics $(READ_PATH_SPEF) \
+		--command "make excerpt-read-paths" --out $(EXCERPT_OUT)/regfile_read_paths.txt
+
+# A false path from the read schedule's registers must be refused
+excerpt-read-paths-bad:
+	mkdir -p $(EXCERPT_BUILD)/bad
+	{ cat constraints/func.sdc; echo 'set_false_path -from [get_cells -hierarchical {*u_schedule.current*}]'; } \
+		> $(EXCERPT_BUILD)/bad/false_path.sdc
+	if READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_LIBS="$(READ_PATH_LIBS)" \
+		READ_PATH_SDC=$(EXCERPT_BUILD)/bad/false_path.sdc $(EXCERPT_OPENROAD) scripts/regfile_read_paths.tcl \
+		> $(EXCERPT_BUILD)/bad/false_path.log 2>&1; then \
+		echo "excerpt-read-paths-bad: the false path passed"; exit 1; fi
+	grep -q "FAIL  lane 0: 1 of 11 exceptions cover read paths" $(EXCERPT_BUILD)/bad/false_path.log || \
+		{ echo "excerpt-read-paths-bad: refused for another reason"; exit 1; }
+	echo "excerpt-read-paths-bad: the false path was refused, as it must be"
+
+# Loop bound from the loop check's output
+excerpt-loop:
+	mkdir -p $(EXCERPT_OUT)
+	python3 scripts/excerpt.py loop $(LOOP_LOG) --command "make excerpt-loop" --out $(EXCERPT_OUT)/loop_bound.txt
+
+# Global-route overflow against the detailed route, with pictures
+route-study:
+	mkdir -p $(ROUTE_STUDY_OUT)
+	set -o pipefail; python3 scripts/congestion_study.py --report $(ROUTE_STUDY_REPORT) --def $(ROUTE_STUDY_DEF) \
+		--tech-lef $(EXCERPT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--cell-lef $(EXCERPT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--macro-lef $(EXCERPT_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--macro-lef $(EXCERPT_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+		--settings flow/settings.tcl --out $(ROUTE_STUDY_OUT) --caption "make route-study on $(ROUTE_STUDY_DEF)" \
+		$(ROUTE_STUDY_WHAT_IF) 2>&1 | tee $(ROUTE_STUDY_OUT)/route_study.log
