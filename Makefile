@@ -106,8 +106,11 @@ units: unit
 
 # Rebuild everything and sign off
 # The checks and the sign-off run both go ahead when the other fails, and either failure fails.
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: route
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wpe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/wpe || status=1; \
 	exit $$status
