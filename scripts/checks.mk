@@ -17,7 +17,8 @@ REFUSE = set -o pipefail; if $(1) 2>&1 | tee $(2); then echo "$@: $(4) passed"; 
 	grep -q "$(3)" $(2) || { echo "$@: $(4) was refused for another reason"; exit 1; }; \
 	echo "$@: $(4) was refused, as it must be"
 
-.PHONY: check-loop check-loop-bad check-topmetal2 check-topmetal2-bad check-route-drc check-route-drc-bad
+.PHONY: check-loop check-loop-bad check-topmetal2 check-topmetal2-bad check-route-drc check-route-drc-bad \
+	check-abutment check-abutment-bad
 
 # Predictor loop bound and its exceptions
 check-loop: $(LOOP_NETLIST)
@@ -65,3 +66,16 @@ check-route-drc-bad: $(ROUTE_DRC_REPORTS)
 		'	srcs: net:planted net:planted2' '	bbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2'; } \
 		> $(CHECK_BUILD)/drc_bad/route_drc.rpt
 	$(call REFUSE,python3 scripts/check_router_drc.py $(CHECK_BUILD)/drc_bad/route_drc.rpt,$(CHECK_BUILD)/drc_bad/check.txt,FAIL  1 router DRC,the planted violation)
+
+# Predictor against the east edge of its register-file region
+ABUTMENT_DEF ?= $(FINAL_DIR)/wpe.def
+
+check-abutment: $(ABUTMENT_DEF)
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; python3 scripts/check_abutment.py $(ABUTMENT_DEF) 2>&1 | tee $(CHECK_BUILD)/check_abutment.txt
+
+# Move every predictor cell 400 um west in a copy of the layout
+check-abutment-bad: $(ABUTMENT_DEF)
+	mkdir -p $(CHECK_BUILD)/abutment_bad
+	python3 tests/cases/shift_predictor.py $(ABUTMENT_DEF) $(CHECK_BUILD)/abutment_bad/wpe.def -400
+	$(call REFUSE,python3 scripts/check_abutment.py $(CHECK_BUILD)/abutment_bad/wpe.def,$(CHECK_BUILD)/abutment_bad/check.txt,FAIL  lane 0,the predictor moved west)
