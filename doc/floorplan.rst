@@ -106,6 +106,16 @@ middle of its band. About 900 um remain east of it for the predictor, the
 post-processing and the packer. The floorplan script prints each fence's
 bounds and density.
 
+Note that nothing in the floorplan holds the predictor, and the placer puts
+it west of the fence beside the row buffer, about 320 um from the fence in
+both lanes, so the register file does not abut its predictor as planned.
+``make check-abutment`` measures the distance on the final layout, and the
+miss is listed in signoff/pending. Regions that held the predictor's
+registers against either side of the fence lost 3.5 to 6 ns of placed setup,
+because the predictor's logic carries no module name and stayed behind, and
+keeping the predictor apart in synthesis so that a region holds all of it
+left -1.66 ns after the global route.
+
 Pins
 ----
 

@@ -35,6 +35,10 @@ own newer release (0.1.4), which gives input capacitance as a range up to
 about 11% above the older single value, and the timer takes the top of the
 range for setup. The layout steps now read sign-off's release
 (``flow/settings.tcl``); synthesis, frozen with the RTL, keeps the kit's.
+The release layout, timed the same way on the kit's release with sign-off's
+own SPEF files, meets at both: setup +0.084 ns (func, slow), hold +0.049 ns
+(func, fast) and +0.047 ns (shift, fast), against +0.124, +0.079 and
++0.071 ns on sign-off's release.
 
 The second cause was the router's own extraction, which the ECO's timing
 rounds used. It reads each cut's resistance from the database, where the
@@ -148,3 +152,68 @@ Run 1 ended with -0.05 ns of hold on ``cfg_addr`` into
 though the ECO's last round read +0.08 ns. That run was taken back for its
 tree, and the kept run reads +0.08 ns in both, so the difference was not
 followed further.
+
+Predictor against its register file
+-----------------------------------
+
+The requirements place each lane's register file as one region abutting
+its predictor, and the floorplan plans the predictor against the fence's
+east side. Nothing in the flow held the predictor, and no check measured it.
+``scripts/check_abutment.py`` (``make check-abutment``) now holds the placed
+cells of each lane's ``u_predictor`` against the near edge of the lane's
+fence: the near end of the cells (the 5th or 95th percentile of x) must lie
+within 50 um of the edge, with 90% of them in the band. On the release
+layout it fails::
+
+    check_abutment: FAIL  lane 0: region x 954.24 to 2044.80, y 230.58 to 929.88; 1711 predictor cells
+      at x 103, 429, 630 (5%, 50%, 95%), 65% in the band; on the west side, +324 um from the region's edge
+    check_abutment: FAIL  lane 1: region x 954.24 to 2044.32, y 929.88 to 1629.18; 1727 predictor cells
+      at x 57, 429, 638 (5%, 50%, 95%), 94% in the band; on the west side, +316 um from the region's edge
+
+The placer put both predictors west of the fences, beside the row buffers,
+and a third of lane 0's below its band. Two regions were tried,
+each holding the named cells of ``u_predictor`` and ``u_stage1`` (1,794 a
+lane) in an inclusive region 250 um wide against the fence, over the band's
+full height, from the floorplan on (A and B), and a third kept both modules
+apart in synthesis (C):
+
+=============================== =============== ============ ============ ===========
+Run                             Predictor cells Placed setup Placed TNS   Outcome
+                                (5%, 95% x, um)  (ns)        (ns)
+=============================== =============== ============ ============ ===========
+Release layout, no region       103, 630        -1.44        -28.8        check fails
+A. Region east of the fence     2058, 2274      -7.40        -995.8       stopped
+B. Region west of the fence     708, 931        -4.93        -507.3       stopped
+C. Predictor and first stage    430, 851        -12.58       -2,724.9     stopped at
+kept apart in synthesis, region                 (-1.66 after             global route
+of their area at 60% west of                    the global               (check
+the fence                                       route)                   fails)
+=============================== =============== ============ ============ ===========
+
+The check passed on both placements, and both were stopped after
+placement, since neither was near closing. In both, the worst paths run
+from the read schedule's registers through the register file's read
+multiplexers to the first stage, and a cell of the read path that carries
+no module name (``sg13g2_a22oi_1``) drives 0.22 to 0.24 pF across the
+distance that the region opened, at a slew of 2.9 to 3.1 ns. Synthesis
+writes only the register file's logic under its path, so a region can hold
+the predictor's registers but not the logic between them, which the placer
+then leaves where its other loads pull it.
+
+Attempt C kept the predictor and the first stage apart in synthesis, as the
+register file is, so that their logic carries their path (102,250 cells
+against 102,675), and held all 14,269 of a lane's cells in an inclusive
+region of their area at 60% density against the fence's west edge
+(x 404 to 954 um). The region abuts the fence, but the cells spread over it
+with their 95th percentile 103 to 109 um short of the edge, under the row
+buffer's strip, so the check still fails. Setup was -12.58 ns after
+placement and -1.66 ns (TNS -139.6 ns) after the global route's repairs,
+against +0.18 ns there on the release flow. The worst paths run from the
+read schedule through the register file's read multiplexers into the first
+stage's error sums, which synthesis can no longer merge across the module
+boundary; the read alone takes 5.5 ns. The run was stopped at global route.
+
+After three attempts the miss stands in signoff/pending with the release
+layout's figures. Each attempt traded the abutment for more than 1.6 ns of
+setup on the register file's read paths, which the free placement meets
+with +0.456 ns.

@@ -162,3 +162,6 @@ Open at the end of these runs
 - The global router ends with 24 to 70 gcell edges one or two tracks over
   the adjusted capacity, each with free tracks left, and the detailed router
   finishes with no violation.
+
+The runs that followed, which correlated the flow's timing with sign-off and
+brought the skew under its bound, are in ``runs/closure.rst``.
