@@ -7,11 +7,15 @@ corner (1.08 V, 125 C) with 5% derates and 0.19 ns setup uncertainty, in
 ``func``, with ideal clocks before the clock tree and with sign-off's own
 extraction in the routed rows, where hold is the worst over both corners and
 both modes. Cells count every instance of the netlist, macros included. The
-routed records and sign-off excerpts are in :doc:`routed`,
-``signoff_run1.txt`` to ``signoff_run4.txt``, ``checks_run3.txt`` and
-``checks_run4.txt``. ``signoff.csv`` holds the main figures of the fourth
-sign-off run, written by ``signoff run signoff/wpe.toml --record``, against
-which the record check holds later runs.
+routed records and sign-off excerpts are in :doc:`routed`, :doc:`closure`,
+:doc:`equivalence`, :doc:`congestion` and :doc:`ci`,
+``signoff_run1.txt`` to ``signoff_run6.txt`` and ``checks_run3.txt`` to
+``checks_run6.txt``; runs 5 and 6 built the same layout from commits d01046b
+and 183d8d1. The excerpts ``regfile_fences.txt``,
+``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
+excerpts`` on the release layout. ``signoff.csv`` holds the main figures of the sixth
+sign-off run, the release run, written by ``make signoff
+SIGNOFF_ARGS=--record``, against which the record check holds later runs.
 
 .. list-table::
    :header-rows: 1
@@ -111,4 +115,40 @@ which the record check holds later runs.
      - 0
      - +0.054
      - 24 to 70 over adjusted
+     - 0
+   * - :doc:`closure`, run 1
+     - not kept
+     - final
+     - 2
+     - n/a
+     - 28,533
+     - 5.552 (die)
+     - +0.15
+     - 0
+     - -0.05
+     - not read
+     - not read
+   * - :doc:`closure`, run 2
+     - not kept
+     - final
+     - 2
+     - n/a
+     - 28,533
+     - 5.552 (die)
+     - +0.03
+     - 0
+     - +0.06
+     - not read
+     - not read
+   * - :doc:`closure`, run 5, release
+     - d01046b, 183d8d1
+     - final, sign-off PASS
+     - 2
+     - 147,676 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.124 (sign-off)
+     - 0
+     - +0.071
+     - 16 over adjusted
      - 0

@@ -109,3 +109,13 @@ checks           2,231 s, one at a time   687 s in two lanes
 route            1,328 s (routing group)  866 s at 6
 total            82.6 minutes             29.3 minutes
 ================ ======================== ========================
+
+A second run on commit 183d8d1, which adds the predictor abutment check
+(listed OPEN, its bad case refused), started at 07:35 and passed in 25
+minutes 34 seconds, again beside a clean ``make signoff``; the most memory in
+use was 20.2 GB::
+
+    ci: checks passed at 07:57:57, 556.20 s wall, 2503452 kB largest process
+    ci: route passed at 08:01:25, 763.96 s wall, 8332940 kB largest process
+    ci: all parts passed
+    real	25m33.746s
