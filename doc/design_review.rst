@@ -109,11 +109,11 @@ First review
        register and SRAM clock pin at slow and fast, and ``make signoff``
        fails on a miss.
      - ``scripts/clock_report.tcl`` in ``make checks`` on every routed
-       layout, refusing a 10 ps bound as its bad case. Last routed layout
-       (commit 1921853, wires by OpenRCX): insertion 2.361 ns, skew 0.672 ns
-       at the slow corner, over the bound and listed in signoff/pending; on
-       the router's own wires the same tree read 0.520 ns
-       (``runs/routed.rst``).
+       layout, refusing a 10 ps bound as its bad case. Release layout
+       (clean ``make signoff`` of commit d01046b, wires by OpenRCX):
+       insertion 2.218 ns and skew 0.586 ns at the slow corner, 1.021 and
+       0.306 ns at the fast one, in both modes. The layout of commit 1921853
+       had missed with 0.672 ns (``runs/closure.rst``).
 
 Lesser findings:
 

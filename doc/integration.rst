@@ -7,7 +7,8 @@ TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
 on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
 the block expects of the SoC and what its views contain. The figures come from
-the signed-off layout of commit 1921853.
+the layout of the release run, ``make signoff`` on a clean checkout of
+commit d01046b (Release 1.0), unless a line names another run.
 
 Views
 -----
@@ -65,11 +66,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.193% VDD,  Sign-off ir, fourth whole run,
-                                   0.201% VSS   every TopMetal1 pin held ideal
-Drop left to your grid at the      2.80%        3% less 0.20%
+Static IR drop inside the block    0.150% VDD,  Sign-off ir, release run, every
+                                   0.137% VSS   TopMetal1 pin held ideal
+Drop left to your grid at the      2.85%        3% less 0.15%
 straps
-Power                              255 mW       Sign-off power, fourth whole run,
+Power                              253.5 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -89,15 +90,15 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.361          0.672     ``make checks`` (clock report) on
-core_clk    fast    1.140          0.378     commit 1921853, func and shift alike
-cfg_clk     slow    0.909          0.238
-cfg_clk     fast    0.395          0.116
+core_clk    slow    2.218          0.586     ``make checks`` (clock report) in the
+core_clk    fast    1.021          0.306     release run, func and shift alike
+cfg_clk     slow    1.063          0.249
+cfg_clk     fast    0.488          0.137
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
-``core_clk`` lie within 0.188 ns of their mean of 2.042 ns, and those of
-``cfg_clk`` within 0.157 ns of 0.830 ns (sign-off clocks, fourth whole run).
+``core_clk`` lie within 0.218 ns of their mean of 1.944 ns, and those of
+``cfg_clk`` within 0.142 ns of 0.956 ns (sign-off clocks, release run).
 
 Port budgets
 ------------
@@ -130,7 +131,7 @@ Ports                                    Clock     Max (ns)  Min (ns)
 ======================================== ========= ========= ===================
 
 With an ideal edge on the clock pin, the reference registers see the clock at
-the times below (``make check-views`` on commit 1921853, the block's own
+the times below (``make check-views`` on the release layout, the block's own
 timing on its extracted wires without driving cells). At your top the
 reference edge therefore comes this late after the edge at the block's clock
 pin, and the models count it into their arcs. Balance your tree so that your
@@ -140,10 +141,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    1.854            1.633
-core_clk    fast    0.933            0.809
-cfg_clk     slow    0.670            0.588
-cfg_clk     fast    0.325            0.281
+core_clk    slow    1.739            1.573
+core_clk    fast    0.847            0.766
+cfg_clk     slow    0.739            0.669
+cfg_clk     fast    0.390            0.353
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -205,30 +206,30 @@ the wrong corner is far outside it. The late clock-to-output arc of
 
 The first table gives the largest difference of a port's slack on the model
 from its slack in the block, and the second each clock's minimum period, both
-from ``make check-views`` on commit 1921853, over the 485 ports timed at each
-corner.
+from ``make check-views`` on the release layout, over the 485 ports timed at
+each corner (``runs/views_run.txt``).
 
-=========== ============================== ==============================
-Corner      Setup, largest (ns)            Hold, largest (ns)
-=========== ============================== ==============================
-slow        -0.0054 at ``cfg_rdata[10]``   -0.0103 at ``s_px_tuser[12]``
-fast        -0.0027 at ``m_tok_tuser[0]``  -0.0031 at ``s_px_tuser[12]``
-=========== ============================== ==============================
+=========== ================================ ==============================
+Corner      Setup, largest (ns)              Hold, largest (ns)
+=========== ================================ ==============================
+slow        -0.0052 at ``cfg_rdata[10]``     -0.0086 at ``s_px_tuser[3]``
+fast        -0.0019 at ``m_tok_tdata[121]``  -0.0137 at ``m_tok_tready``
+=========== ================================ ==============================
 
 =========== ======= ================= =================
 Clock       Corner  Model period (ns) Block period (ns)
 =========== ======= ================= =================
-core_clk    slow    6.6034            6.6040
-cfg_clk     slow    3.3080            3.2968
-core_clk    fast    2.9316            2.9314
-cfg_clk     fast    1.3283            1.3192
+core_clk    slow    6.3357            6.3260
+cfg_clk     slow    3.5351            3.5347
+core_clk    fast    2.5640            2.5636
+cfg_clk     fast    1.4639            1.4638
 =========== ======= ================= =================
 
 ``make check-views-bad`` writes a fast model in a session that
 has the slow corner loaded as well, and moves one pin of the abstract by one
 track. The check must refuse both. The fast model of that session read like
 the good one at every port but took the slow corner's minimum periods
-(core_clk 6.6034 ns against 2.9314 ns).
+(core_clk 6.3357 ns against 2.5636 ns).
 
 Resets
 ------
@@ -285,9 +286,9 @@ Rebuilding the views
 
 Run ``make views`` after the layout changes, then ``make check-views`` and
 ``make check-views-bad``. ``make pin-table`` writes the pin and supply tables
-above from the new abstract. From an empty ``build/views/`` on commit 1921853,
-with 4 threads, ``make views`` took 47 s, ``make check-views`` 85 s, most of it
-in the block's own timing at each corner, and ``make check-views-bad`` 16 s.
+above from the new abstract. With 4 threads each step takes under a minute,
+the block's own timing at each corner the longest (step times of the release
+layout in ``runs/views_run.txt``).
 None of these rebuilds the layout.
 
 When the layout is closed again, the tables of pins and supplies follow from
@@ -302,27 +303,28 @@ What stays open
 ========================================= ====================================================
 Item                                      State
 ========================================= ====================================================
-Timing on the kit's cell library          The models come from the kit's cell library
-                                          (revision 0.1.4), which the layout flow reads. On it
-                                          the block's worst setup slack at the slow corner is
-                                          -0.15 ns, so ``wpe_slow.lib`` gives core_clk a
-                                          minimum period of 6.603 ns, and the worst hold
-                                          slack at the fast corner is 0.02 ns (``make
-                                          views``). Sign-off reads the platform's copy
-                                          (revision 0.1.3) and passed with +0.035 ns and
-                                          +0.054 ns (fourth whole sign-off run)
-Clock skew over every register and SRAM   0.672 ns at the slow corner against the 0.6 ns
-clock pin                                 bound, in func and shift
-Direct equivalence of the final netlist   Undecided in 20 minutes. The two-step proof (final
-with the RTL                              netlist to synthesized netlist to RTL) passes
-Sign-off rtl check                        Passes, with 302 of 88,675 compare points resting
-                                          on 20,000 random cycles
+Predictor against its register file       The predictor of each lane lies about 320 um west of
+                                          its register file's fence rather than against it
+                                          (``make check-abutment``, listed in signoff/pending).
+                                          Its timing is met, the register-file read paths with
+                                          +0.456 ns of setup slack
+Cell library release                      The models, like the layout steps and sign-off, use
+                                          the platform's release of the kit's standard cells
+                                          (0.1.3). The kit's own release (0.1.4) gives pin
+                                          capacitance as ranges. Timed on it with sign-off's
+                                          own SPEF, the release layout still meets: setup
+                                          +0.084 ns at slow, hold +0.047 ns at fast. If your
+                                          top times with 0.1.4, expect the block's ports to
+                                          read somewhat worse than the models
+Sign-off rtl check                        Passes, with 309 of 88,675 compare points resting
+                                          on 20,000 random cycles. The project's direct
+                                          equivalence check proves the final netlist equal to
+                                          the RTL
 Mutants and coverage                      Two mutants survive (one needs a residual that no
                                           input found reaches, one is equivalent), and two
                                           saturation arms need 2^32 events
-Layout flow                               The router's own timer reads OpenRCX's wires more
-                                          pessimistically than sign-off, and global routing
-                                          leaves 24 to 70 gcell edges one or two tracks over
-                                          the adjusted capacity, with free tracks. The
-                                          detailed route has no violation
+Margins                                   Clock skew 0.586 ns against 0.6 ns, clock slew
+                                          138.4 ps against 150 ps. Global routing leaves 16
+                                          gcell edges one track over the adjusted capacity,
+                                          with free tracks. The detailed route has no violation
 ========================================= ====================================================
