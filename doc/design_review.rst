@@ -206,3 +206,62 @@ Second review
      - Staged writes apply at a boundary only after a commit, and staged
        writes while a commit is pending are ignored and flagged.
      - Bench run ``test=commit``.
+
+Lane floorplan review
+---------------------
+
+The lane floorplan of release 1.1 changes the architecture's floorplan, so it
+was reviewed in the same way before its first placement, with the
+requirements, the plan in :doc:`floorplan` and the placement of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - Every input of the predictor is a stage 1 flop, and the read data reach
+       only stage 1 (170 to 220 nets a lane). With nothing holding the
+       predictor, stage 1 stands between the fence and the predictor, and at
+       0.60 density over the band's 699.30 um it alone is 86 to 106 um wide,
+       against the 50 um that the abutment allows.
+     - high
+     - The predictor gets an inclusive region on the band's outer 70%, whose
+       west edge is the fence's east edge. It holds the predictor's flops and
+       its logic found by cone, because the placer keeps non-members out of a
+       region. Stage 1 uses the inner 30% of the edge. Stage 1 inside the
+       fence was tried and lost 6.8 ns of placed setup.
+     - Placed runs A3 to A9 in ``runs/lane_floorplan.rst``, and
+       ``make check-abutment`` on the final layout.
+   * - L2
+     - The southwest control corner (x 9.6 to 751.76 um, y 11.34 to 230.58
+       um) holds about 0.008 mm2 of control and borders the fence for 582 um.
+       In release 1.0 half of lane 0's predictor lay there, which fails the
+       abutment twice (under 90% in the band, middle within the fence's x
+       range).
+     - medium
+     - The predictor's region keeps all of its flops in the band, so no
+       blockage was added.
+     - ``check_abutment`` prints the share of predictor flops in the band
+       for every placed and final run.
+   * - L3
+     - The schedule has no place in the plan. Its select nets fan out over
+       the whole L, so a read runs from the schedule to the far entries under
+       the row buffer and back to stage 1, about 2,760 um across and up to
+       2 x 520 um up, not the 1,300 um of the draft.
+     - low
+     - The schedule stands with stage 1 at the inner part of the fence's
+       edge, and the read paths are reported with their slack on the final
+       layout.
+     - ``runs/regfile_read_paths.txt``.
+   * - L4
+     - With the fence from 160 um, the west strip beside the row buffers is
+       only 110 um wide and carries 0.127 mm2 of dispatcher and input FIFOs,
+       0.60 density, above the 0.52 outside the fences.
+     - low
+     - The fence starts 200 um east of the core edge.
+     - Placed density in ``runs/lane_floorplan.rst``.

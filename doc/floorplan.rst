@@ -11,11 +11,14 @@ lanes of the present design.
 
 .. code-block:: text
 
-    north  | H0 | H1 | H2 | H3 |                          histograms, pins south
-           | lane 1: FIFO | register file | predictor | post |
-    west   | R1/R0 pair   |                                  |  east
-    pixels | lane 0: FIFO | register file | predictor | post |  tokens
-           | control, scan | H4 | H5 | H6 |                  histograms, pins north
+    north  | H0     | H1     | H2          | H3       |     histograms, pins south
+           |   | register file     | predictor |          |
+    west   | F |   +------------+  +-----------+ post   |  east
+    pixels | I |   | R1 (pins n)|  | stage 1   |        |  tokens
+           | F |   | R0 (pins s)|  +-----------+        |
+           | O |   +------------+  | predictor | packer |
+           |   | register file     |           |        |
+           | control, scan | H4     | H5          | H6       |  histograms, pins north
     south  (clock enters at the southwest corner)
 
 The dispatcher lies in a strip along the west edge beside the pixel pins, and
@@ -90,31 +93,89 @@ Lanes and register files
 The lane bands share the height between the two histogram rows equally, less
 an 80 um strip on each side for the learner's node logic next to the
 histogram pins. Band edges fall on row boundaries. In the two-lane core the
-bands start 230.58 um above the core edge and are 695.52 um (184 rows) high.
+bands start 230.58 um above the core edge and are 699.30 um (185 rows) high.
 
-Each lane's register file is an exclusive fence that spans the full height
-of its band and starts 40 um east of the row buffers. Its width holds the
-register file's cells, flops at scan size, at 60% density:
+Each band is laid out in the order of its data flow, west to east:
+
+============================== ========== ==================================
+Part                           Cells      Place
+                               (mm2)
+============================== ========== ==================================
+Dispatcher and input FIFO      0.045,     Strip along the west edge, 200 um
+                               0.041      wide under the fence and 110 um
+                                          beside the row buffer
+Row buffer and its registers   0.022      Macro at the band's inner edge,
+                                          registers in a 50 um strip on its
+                                          pin side
+Register file                  0.457      Fence under and beside the row
+                                          buffer
+Predictor                      0.197      Region against the fence's east
+                                          edge, on the band's outer side
+Stage 1, schedule, banks       0.16       Against the rest of the fence's
+                                          east edge, between the two
+                                          predictors
+Properties, context, token,    0.25       East of the predictor
+output FIFO
+Packer                         0.040      Strip along the east edge
+============================== ========== ==================================
+
+The areas are those of the release 1.0 placement, with each unnamed cell given
+the unit that most of its neighbours belong to (``scripts/lane_units.py``).
+The heaviest connections of a lane run between the register file's read
+multiplexers and stage 1 (170 to 220 nets), stage 1 and the predictor (100
+nets), and the register file and the row buffer (70 to 100 nets). The
+predictor writes its results into the register file and the row buffer, and
+feeds the properties on the east side.
+
+Only flops and the register file's kept module carry a unit's name after
+flat synthesis. The placer keeps every cell that is not a member out of a
+region, so a region that holds a unit's flops alone pushes the unit's logic
+away from them. The floorplan script therefore finds each unit's logic as the
+cells that feed the unit's own flops and no other flop, macro or output
+(``get_fanin`` on the flops' inputs), and puts that logic in the unit's
+region too. For the register file this adds about 440 cells a lane, mostly
+the adders that accumulate the new sub-errors into the north-east entry.
+
+The register-file fence is exclusive and made of two boxes that end on one
+east edge. The first box runs under the row buffer from 200 um east of the
+core edge, and stops short of the buffer's halo and of a 50 um strip of rows
+on its pin side. That strip holds the row buffer's capture and store
+registers, so the buffer's read data reach the band-window entries of the
+register file over a few tens of microns. The second box stands 40 um east of
+the row buffer for the rest of the band's height. The east edge is placed so
+that the fence holds the lane's register-file cells, flops at scan size, at
+57% density:
 
 .. code-block:: text
 
-   width = register-file area / (0.60 * band height)
+   east = (area / 0.57 + x_under * h_under + x_beside * h_beside) / band height
 
-The two-lane netlist has 0.457 mm2 of register file a lane, so each fence is
-about 1,090 um wide, from x = 954.24 um to about 2,044.8 um, which puts it in the
-middle of its band. About 900 um remain east of it for the predictor, the
-post-processing and the packer. The floorplan script prints each fence's
-bounds and density.
+With 0.4622 mm2 of register file in lane 0, x_under = 209.76 um,
+h_under = 517.86 um, x_beside = 954.24 um and h_beside = 181.44 um, the east
+edge lies at 1,562.88 um. The repairs then add 3 to 4 points of buffers inside
+the fence, which the floorplan check allows up to 63%. Lane 1's fence is the
+mirror image about the boundary between the bands and ends at 1,562.40 um.
 
-Note that nothing in the floorplan holds the predictor, and the placer puts
-it west of the fence beside the row buffer, about 320 um from the fence in
-both lanes, so the register file does not abut its predictor as planned.
-``make check-abutment`` measures the distance on the final layout, and the
-miss is listed in signoff/pending. Regions that held the predictor's
-registers against either side of the fence lost 3.5 to 6 ns of placed setup,
-because the predictor's logic carries no module name and stayed behind, and
-keeping the predictor apart in synthesis so that a region holds all of it
-left -1.66 ns after the global route.
+Each predictor has an inclusive region of one box, whose west edge is the
+fence's east edge. It covers the 70% of the band's height on the side away
+from the row buffer, and is as wide as the predictor's cells need at 75%
+density:
+
+.. code-block:: text
+
+   width = 0.1973 mm2 / (0.75 * 0.70 * 699.30 um) = 535.7 um
+
+The other 30% of the fence's edge, next to the row buffers, is left to stage
+1, the schedule and the pipeline banks. Stage 1 takes the read data from the
+register file and feeds the predictor, so it would stand between the two if
+the predictor's region spanned the full height. The read multiplexers'
+outputs therefore reach stage 1 through the inner part of the edge, and the
+predictor's results re-enter the fence through the outer part.
+
+The floorplan script prints each box of each fence and region, with its cell
+count and density, and the floorplan check holds the placed and final layouts
+to them. ``make check-abutment`` measures the distance between each lane's
+predictor and its fence on the final layout, and allows 50 um.
 
 Pins
 ----

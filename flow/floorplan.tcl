@@ -241,43 +241,176 @@ foreach mouth $mouths {
 }
 puts "floorplan: [llength $mouths] soft blockages at channel mouths"
 
-# Fence each lane's register file east of its row buffer
-# The width holds the lane's register-file cells, flops at scan size, at the fence density over
-# the full band height.
-set fence_x0 [expr {ceil(($row_buffer_x + $row_buffer_width + $macro_channel) / $site_width - 1e-6) * $site_width}]
+# Find the logic that serves one unit of each lane alone
+# Flat synthesis keeps a name only on flops and on the register file's kept module, so a unit's
+# logic is taken as the cells that feed its own flops and no other flop, macro or output. The
+# result maps each lane to its cells, kept-module cells left out.
+proc unit_logic {unit} {
+    global lane_regexp block
+    set own [dict create]
+    set other_pins [all_outputs]
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        dict set registers $name 1
+        set pins [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[regexp "^${lane_regexp}\\.u_lane\\.${unit}\\." $name -> lane]} {
+            dict lappend own $lane {*}$pins
+        } else {
+            lappend other_pins {*}$pins
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend other_pins {*}[get_pins -quiet -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"]
+        }
+    }
+    set shared [dict create]
+    foreach cell [get_fanin -to $other_pins -flat -only_cells] {
+        dict set shared [get_full_name $cell] 1
+    }
+    set logic [dict create]
+    dict for {lane pins} $own {
+        set cells {}
+        foreach cell [get_fanin -to $pins -flat -only_cells] {
+            set name [get_full_name $cell]
+            if {![dict exists $registers $name] && ![dict exists $shared $name] && ![string match *.u_regfile.* $name]} {
+                lappend cells [sta::sta_to_db_inst $cell]
+            }
+        }
+        dict set logic $lane $cells
+    }
+    return $logic
+}
+
+# Sum the area of cells, each flop at its scan size
+proc scan_area {insts} {
+    global db dbu scan_twins
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [$db findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
+# Fence each lane's register file below and beside its row buffer
+# Each fence is two boxes. The first runs under the row buffer from the dispatcher strip, less the
+# buffer's halo and a strip of rows on its pin side for the buffer's own registers. The second stands
+# east of the buffer for the rest of the band's height. Both end on one east edge, placed so that the
+# fence holds the lane's register-file cells and the logic that serves them alone, flops at scan
+# size, at the fence density.
 foreach inst [get_cells -hierarchical $regfile_pattern] {
     set odb_inst [sta::sta_to_db_inst $inst]
-    set master [$odb_inst getMaster]
     if {![regexp $lane_regexp [$odb_inst getName] -> lane] || $lane >= $lane_count} {
         error "floorplan: [$odb_inst getName] belongs to no lane with a row buffer"
     }
-    if {[dict exists $scan_twins [$master getName]]} {
-        set master [$db findMaster [dict get $scan_twins [$master getName]]]
-    }
     lappend fence_members($lane) $odb_inst
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set fence_area($lane) [expr {[info exists fence_area($lane)] ? $fence_area($lane) + $area : $area}]
 }
+set fence_logic [unit_logic u_regfile]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set fence_logic_count($lane) 0
+    if {[dict exists $fence_logic $lane]} {
+        set fence_logic_count($lane) [llength [dict get $fence_logic $lane]]
+        lappend fence_members($lane) {*}[dict get $fence_logic $lane]
+    }
+    if {[info exists fence_members($lane)]} {
+        set fence_area($lane) [scan_area $fence_members($lane)]
+    }
+}
+set west_x0 [expr {ceil(($core_x0 + $fence_west_margin) / $site_width - 1e-6) * $site_width}]
+set beside_x0 [expr {ceil(($row_buffer_x + $row_buffer_width + $macro_channel) / $site_width - 1e-6) * $site_width}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {![info exists fence_members($lane)]} {
         error "floorplan: no register-file cells match $regfile_pattern in lane $lane"
     }
-    set width [expr {ceil($fence_area($lane) / ($fence_density * $band_height) / $site_width) * $site_width}]
-    set fence_x1 [expr {$fence_x0 + $width}]
-    if {$fence_x1 > $core_x1 - $macro_channel} {
-        error [format "floorplan: lane %d register file needs %.1f um, past the core" $lane $width]
+
+    # Split the band at the edge of the row buffer's pin strip, on a row boundary
+    set buffer_box [$row_buffer($lane) getBBox]
+    if {$lane % 2 == 0} {
+        set edge [expr {[$buffer_box yMin] / double($dbu) - $macro_halo - $row_buffer_pin_strip}]
+        set split [expr {$core_y0 + floor(($edge - $core_y0) / $row_height + 1e-6) * $row_height}]
+        set under [list $band_y0($lane) $split]
+        set beside [list $split $band_y1($lane)]
+    } else {
+        set edge [expr {[$buffer_box yMax] / double($dbu) + $macro_halo + $row_buffer_pin_strip}]
+        set split [expr {$core_y0 + ceil(($edge - $core_y0) / $row_height - 1e-6) * $row_height}]
+        set under [list $split $band_y1($lane)]
+        set beside [list $band_y0($lane) $split]
     }
+    set under_height [expr {[lindex $under 1] - [lindex $under 0]}]
+    set beside_height [expr {[lindex $beside 1] - [lindex $beside 0]}]
+
+    # Find the east edge that gives the fence its area
+    set wanted [expr {$fence_area($lane) / $fence_density}]
+    set east [expr {($wanted + $west_x0 * $under_height + $beside_x0 * $beside_height) / ($under_height + $beside_height)}]
+    set east [expr {ceil($east / $site_width - 1e-6) * $site_width}]
+    if {$east < $beside_x0 + $macro_channel || $east > $core_x1 - $macro_channel} {
+        error [format "floorplan: lane %d register file needs an east edge at %.1f um, outside the band" $lane $east]
+    }
+    set boxes [list [list $west_x0 [lindex $under 0] $east [lindex $under 1]] \
+        [list $beside_x0 [lindex $beside 0] $east [lindex $beside 1]]]
     set region [odb::dbRegion_create $block "regfile_lane$lane"]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($band_y0($lane) * $dbu)}] \
-        [expr {round($fence_x1 * $dbu)}] [expr {round($band_y1($lane) * $dbu)}]
+    set fence_box_area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set fence_box_area [expr {$fence_box_area + ($x1 - $x0) * ($y1 - $y0)}]
+        puts [format "floorplan: lane %d register file fence box x %.2f to %.2f, y %.2f to %.2f" $lane $x0 $x1 $y0 $y1]
+    }
+    set fence_east($lane) $east
     set group [odb::dbGroup_create $region "regfile_lane$lane"]
     foreach inst $fence_members($lane) {
         $group addInst $inst
     }
-    puts [format "floorplan: lane %d register file fence x %.2f to %.2f, y %.2f to %.2f, %d cells, %.0f um2, density %.2f" \
-        $lane $fence_x0 $fence_x1 $band_y0($lane) $band_y1($lane) [llength $fence_members($lane)] $fence_area($lane) \
-        [expr {$fence_area($lane) / ($width * $band_height)}]]
+    puts [format "floorplan: lane %d register file fence x %.2f to %.2f, y %.2f to %.2f, %d cells (%d of its logic outside the module), %.0f um2, density %.2f" \
+        $lane $west_x0 $east $band_y0($lane) $band_y1($lane) [llength $fence_members($lane)] $fence_logic_count($lane) \
+        $fence_area($lane) [expr {$fence_area($lane) / $fence_box_area}]]
+}
+
+# Hold each lane's predictor against its fence's east edge
+# The region holds the predictor's flops and its logic, on the side of the band away from the row
+# buffer, and leaves the rest of the fence's edge to stage 1 and the units around it. Its width gives
+# the predictor the region density over the region's height.
+foreach cell [get_cells -hierarchical *.u_lane.$predictor_unit.*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp $lane_regexp [$inst getName] -> lane] && $lane < $lane_count} {
+        lappend predictor_flops($lane) $inst
+    }
+}
+set predictor_logic [unit_logic $predictor_unit]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![info exists predictor_flops($lane)] || ![dict exists $predictor_logic $lane]} {
+        error "floorplan: lane $lane has no cells of $predictor_unit"
+    }
+    set members [concat $predictor_flops($lane) [dict get $predictor_logic $lane]]
+    set area [scan_area $members]
+    set height [expr {round($predictor_region_height * $band_height / $row_height) * $row_height}]
+    if {$lane % 2 == 0} {
+        set y0 $band_y0($lane)
+        set y1 [expr {$y0 + $height}]
+    } else {
+        set y1 $band_y1($lane)
+        set y0 [expr {$y1 - $height}]
+    }
+    set x0 $fence_east($lane)
+    set x1 [expr {ceil(($x0 + $area / ($predictor_region_density * $height)) / $site_width - 1e-6) * $site_width}]
+    set region [odb::dbRegion_create $block "predictor_lane$lane"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region "predictor_lane$lane"]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: lane %d predictor region x %.2f to %.2f, y %.2f to %.2f, %d named and %d logic cells, %.0f um2, density %.2f" \
+        $lane $x0 $x1 $y0 $y1 [llength $predictor_flops($lane)] [llength [dict get $predictor_logic $lane]] \
+        $area [expr {$area / (($x1 - $x0) * $height)}]]
 }
 
 # Place pins by edge

@@ -12,9 +12,9 @@ proc read_corners {} {
     }
 }
 
-# Hand the repairs' new cells inside a fence to its group
+# Hand the repairs' new cells inside a region to its group
 # A new buffer joins no group, so the legaliser would push one that lands in a register-file fence
-# out of it, up to the fence's far edge.
+# or a predictor region out of it, up to the region's far edge.
 proc join_fences {} {
     set block [ord::get_db_block]
     set boxes {}

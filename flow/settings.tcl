@@ -58,7 +58,17 @@ set macro_halo 10.0
 set channel_mouth 20.0
 set west_strip 120.0
 set learner_strip 80.0
-set fence_density 0.60
+# Fence density at sizing, and the most that the floorplan check allows before repair buffers
+# The repairs add 3 to 4 points inside an L-shaped fence, so it is sized below the planned 60%.
+set fence_density 0.57
+set fence_density_limit 0.60
+# Strip of rows kept from the fence on each row buffer's pin side, and the fence's west end
+set row_buffer_pin_strip 50.0
+set fence_west_margin 200.0
+# Predictor region against each fence, its share of the band's height and its density
+set predictor_unit u_predictor
+set predictor_region_height 0.70
+set predictor_region_density 0.75
 set regfile_pattern {*u_regfile*}
 set lane_regexp {g_lane\\?\[([0-9]+)\\?\]}
 set histogram_count 7
@@ -137,6 +147,9 @@ set eco_gate_slew 0.17
 set eco_setup_margin 0.08
 set eco_slew_margin 25
 set eco_cap_margin 10
+# Bound on core_clk skew, and the part of it that a moved SRAM clock tap leaves free
+set clock_max_skew 0.6
+set eco_skew_margin 0.05
 set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30

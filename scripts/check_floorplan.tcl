@@ -242,11 +242,12 @@ set westmost [lindex [lsort -real -index 1 $south_x] 0 0]
 report clock_entry [expr {$westmost eq $clock_entry_port}] "westmost south pin is $westmost"
 
 # Check the register-file fences
-# Lane N's fence is regfile_laneN. The fences stack from lane 0 in the south, each spanning its
-# band's full height, and hold only their own lane's register-file cells at no more than the fence
-# density, with up to 3 points for the buffers and upsizing of placement repair. By the final
-# layout the clock gate copies and the repair buffers inside a fence have joined it, which allows
-# 25 points.
+# Lane N's fence is regfile_laneN, made of one or more boxes. The fences stack from lane 0 in the
+# south, each spanning its band's full height, and hold only their own lane's register-file cells at
+# no more than the fence density, with up to 3 points for the buffers and upsizing of placement
+# repair. By the final layout the clock gate copies and the repair buffers inside a fence have joined
+# it, which allows 25 points. No box may reach into a row buffer's halo, the strip of rows on its pin
+# side or the channel east of it.
 set fences {}
 foreach region [$block getRegions] {
     if {[string match regfile_lane* [$region getName]]} {
@@ -254,9 +255,13 @@ foreach region [$block getRegions] {
     }
 }
 report fence_count [expr {[llength $fences] == $lane_count}] "[llength $fences] register-file fences for $lane_count lanes"
-set row_buffer_east 0.0
+set keepouts {}
 foreach inst $row_buffers {
-    set row_buffer_east [expr {max($row_buffer_east, [microns [[$inst getBBox] xMax]])}]
+    lassign [box_microns [$inst getBBox]] bx0 by0 bx1 by1
+    set south [expr {[pin_side $inst] eq "south" ? $macro_halo + $row_buffer_pin_strip : $macro_halo}]
+    set north [expr {[pin_side $inst] eq "north" ? $macro_halo + $row_buffer_pin_strip : $macro_halo}]
+    lappend keepouts [list [expr {$bx0 - $macro_halo}] [expr {$by0 - $south}] [expr {$bx1 + $macro_channel}] \
+        [expr {$by1 + $north}]]
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set region [$block findRegion regfile_lane$lane]
@@ -264,7 +269,23 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         report fence_regfile_lane$lane 0 "no fence"
         continue
     }
-    lassign [box_microns [lindex [$region getBoundaries] 0]] x0 y0 x1 y1
+    set boxes [lmap box [$region getBoundaries] {box_microns $box}]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set box_area 0.0
+    set intrusions 0
+    foreach box $boxes {
+        lassign $box fx0 fy0 fx1 fy1
+        set box_area [expr {$box_area + ($fx1 - $fx0) * ($fy1 - $fy0)}]
+        foreach keepout $keepouts {
+            lassign $keepout kx0 ky0 kx1 ky1
+            if {$fx0 < $kx1 - 1e-3 && $fx1 > $kx0 + 1e-3 && $fy0 < $ky1 - 1e-3 && $fy1 > $ky0 + 1e-3} {
+                incr intrusions
+            }
+        }
+    }
     set band_y0($lane) $y0
     set band_y1($lane) $y1
     set members 0
@@ -276,6 +297,55 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
             incr members
             lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
             set area [expr {$area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+            set inside 0
+            foreach box $boxes {
+                lassign $box fx0 fy0 fx1 fy1
+                if {$cx0 >= $fx0 - 1e-3 && $cy0 >= $fy0 - 1e-3 && $cx1 <= $fx1 + 1e-3 && $cy1 <= $fy1 + 1e-3} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                incr strays
+            }
+            if {[regexp $lane_regexp [$inst getName] -> owner] && $owner != $lane} {
+                incr foreign
+            }
+        }
+    }
+    set density [expr {$area / $box_area}]
+    set stacked [expr {$lane == 0 || ([info exists band_y1([expr {$lane - 1}])] \
+        && abs($y0 - $band_y1([expr {$lane - 1}])) < 1e-3 \
+        && abs(($y1 - $y0) - ($band_y1([expr {$lane - 1}]) - $band_y0([expr {$lane - 1}]))) < 1e-3)}]
+    set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 && $foreign == 0 \
+        && $stacked && $density <= $fence_density_limit + ($stage eq "placed" ? 0.03 : 0.25) \
+        && $intrusions == 0 && $x1 <= $core_x1 - $macro_channel + 1e-3}]
+    set fence_east($lane) $x1
+    report fence_regfile_lane$lane $ok [format \
+        "%s of %d boxes, x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, %d of other lanes, density %.2f, %d boxes into a row buffer's keep-out, %s; boxes %s" \
+        [$region getRegionType] [llength $boxes] $x0 $x1 $y0 $y1 $members $strays $foreign $density $intrusions \
+        [expr {$stacked ? "stacked on the lane below" : "not stacked on the lane below"}] \
+        [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]]
+}
+
+# Check the predictor regions
+# Lane N's predictor region is predictor_laneN, one inclusive box whose west edge is its fence's east
+# edge, inside the lane's band, holding only that lane's predictor cells.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set region [$block findRegion predictor_lane$lane]
+    if {$region eq "NULL" || ![info exists fence_east($lane)]} {
+        report predictor_region_lane$lane 0 "no predictor region or no fence"
+        continue
+    }
+    set boxes [$region getBoundaries]
+    lassign [box_microns [lindex $boxes 0]] x0 y0 x1 y1
+    set members 0
+    set strays 0
+    set foreign 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            incr members
+            lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
             if {$cx0 < $x0 - 1e-3 || $cy0 < $y0 - 1e-3 || $cx1 > $x1 + 1e-3 || $cy1 > $y1 + 1e-3} {
                 incr strays
             }
@@ -284,21 +354,16 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
             }
         }
     }
-    set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
-    set stacked [expr {$lane == 0 || ([info exists band_y1([expr {$lane - 1}])] \
-        && abs($y0 - $band_y1([expr {$lane - 1}])) < 1e-3 \
-        && abs(($y1 - $y0) - ($band_y1([expr {$lane - 1}]) - $band_y0([expr {$lane - 1}]))) < 1e-3)}]
-    set ok [expr {[$region getRegionType] eq "EXCLUSIVE" && $members > 0 && $strays == 0 && $foreign == 0 \
-        && $stacked && $density <= $fence_density + ($stage eq "placed" ? 0.03 : 0.25) \
-        && $x0 >= $row_buffer_east + $macro_channel - 1e-3 && $x1 <= $core_x1 - $macro_channel + 1e-3}]
-    report fence_regfile_lane$lane $ok [format \
-        "%s x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, %d of other lanes, density %.2f, %s" \
-        [$region getRegionType] $x0 $x1 $y0 $y1 $members $strays $foreign $density \
-        [expr {$stacked ? "stacked on the lane below" : "not stacked on the lane below"}]]
+    set ok [expr {[$region getRegionType] eq "INCLUSIVE" && [llength $boxes] == 1 && $members > 0 && $strays == 0 \
+        && $foreign == 0 && abs($x0 - $fence_east($lane)) < 1e-3 && $y0 >= $band_y0($lane) - 1e-3 \
+        && $y1 <= $band_y1($lane) + 1e-3}]
+    report predictor_region_lane$lane $ok [format \
+        "%s, x %.2f to %.2f, y %.2f to %.2f, %d cells, %d outside, %d of other lanes, west edge %.2f um from the fence" \
+        [$region getRegionType] $x0 $x1 $y0 $y1 $members $strays $foreign [expr {$x0 - $fence_east($lane)}]]
 }
 
 # Check that each row buffer faces its own lane
-# A lane's buffer lies in its lane's band, west of the fences, with its pins on the side away from
+# A lane's buffer lies in its lane's band, with its pins on the side away from
 # the band's edge. The buffers of lanes 2k and 2k+1 stand back to back.
 set facing {}
 foreach inst $row_buffers {

@@ -388,9 +388,10 @@ def read_def(path, masters, tech_vias, on_segment, wanted_layers):
                     layout.vias[words[1]] = rects
                     statement = []
             elif section == "REGIONS":
-                match = re.match(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+                match = re.match(r"- (\S+) ((?:\( -?\d+ -?\d+ \) ?)+)", stripped)
                 if match:
-                    layout.regions[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+                    values = [int(value) for value in re.findall(r"-?\d+", match.group(2))]
+                    layout.regions[match.group(1)] = [tuple(values[index:index + 4]) for index in range(0, len(values) - 3, 4)]
             elif section == "COMPONENTS":
                 match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", stripped)
                 if match:
@@ -574,9 +575,12 @@ def floorplan_features(layout):
         side = "south" if pins and sum((rect[1] + rect[3]) / 2 for rect in pins) / len(pins) < middle else "north"
         features["macros"].append({"name": short_macro_name(macro["name"]), "box": box, "pin_side": side,
                                    "kind": "histogram" if "u_hist" in macro["name"] else "row buffer"})
-    for name, box in sorted(layout.regions.items()):
+    features["predictors"] = []
+    for name, boxes in sorted(layout.regions.items()):
         lane = re.search(r"(\d+)$", name)
-        features["fences"].append({"name": name, "lane": int(lane.group(1)) if lane else None, "box": box})
+        kind = "predictors" if name.startswith("predictor") else "fences"
+        for box in boxes:
+            features[kind].append({"name": name, "lane": int(lane.group(1)) if lane else None, "box": box})
     steps = sorted({row[1] for row in layout.rows})
     height = min((b - a for a, b in zip(steps, steps[1:])), default=0)
     features["core"] = (min(row[0] for row in layout.rows), steps[0],
@@ -600,7 +604,15 @@ def describe(edge, features, layout):
     # Name the region
     inside = [fence for fence in fences if fence["box"][0] <= middle[0] <= fence["box"][2]
               and fence["box"][1] <= middle[1] <= fence["box"][3]]
-    if inside:
+    in_predictor = [region for region in features["predictors"] if region["box"][0] <= middle[0] <= region["box"][2]
+                    and region["box"][1] <= middle[1] <= region["box"][3]]
+    if in_predictor and not inside:
+        region = in_predictor[0]["box"]
+        side, distance = min({"west": middle[0] - region[0], "east": region[2] - middle[0],
+                              "south": middle[1] - region[1], "north": region[3] - middle[1]}.items(),
+                             key=lambda item: item[1])
+        parts.append(f"lane {in_predictor[0]['lane']} predictor region, {um(distance):.0f} um from its {side} edge")
+    elif inside:
         fence = inside[0]["box"]
         side, distance = min({"west": middle[0] - fence[0], "east": fence[2] - middle[0],
                               "south": middle[1] - fence[1], "north": fence[3] - middle[1]}.items(),
@@ -990,9 +1002,9 @@ def main():
         box = macro["box"]
         say(f"macro {macro['name']} x {um(box[0]):.2f} to {um(box[2]):.2f}, y {um(box[1]):.2f} to {um(box[3]):.2f}, "
             f"pins {macro['pin_side']}")
-    for fence in features["fences"]:
+    for fence in features["fences"] + features["predictors"]:
         box = fence["box"]
-        say(f"fence {fence['name']} x {um(box[0]):.2f} to {um(box[2]):.2f}, y {um(box[1]):.2f} to {um(box[3]):.2f}")
+        say(f"region box {fence['name']} x {um(box[0]):.2f} to {um(box[2]):.2f}, y {um(box[1]):.2f} to {um(box[3]):.2f}")
 
     # Place each edge on the gcell grid
     for edge in edges:
