@@ -25,16 +25,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical_before.txt
 
-# Record cells and connections
 set block [ord::get_db_block]
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-proc net_state {net} {
-    lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]
-}
 
 # Repair in rounds until setup and hold are met, then mend the limits on OpenRCX's wires
 # Each round repairs on the extracted wires and routes again only the nets whose cells or pins
@@ -57,16 +48,7 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         report_tns
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical_openrcx.txt
     }
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [cell_state $inst]
-    }
-    set nets_before [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set nets_before [$net getName] [net_state $net]
-        }
-    }
+    set before [layout_state]
 
     global_route -start_incremental
 
@@ -105,6 +87,77 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         puts "eco: ports buffered, $slow_gates clock gates over $eco_gate_slew ns buffered"
     }
 
+    # Move late SRAM clock taps to earlier tree nets in the first round
+    # Routing moves the tree's arrivals away from the estimates that chose each SRAM's tap. Where a
+    # macro's read data now reach their capture registers with less than the setup margin, its clock
+    # buffer moves to the tree net within sram_clock_radius that gains the missing time, or as much of
+    # it as the skew bound allows: the macro's latency, midway between early and late as the clock
+    # report takes it, stays within clock_max_skew less eco_skew_margin of the latest register's.
+    # This follows the gate buffers, whose delay counts in that latest latency.
+    if {$round == 1} {
+        set latest 0.0
+        foreach pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
+            set latest [expr {max($latest, [mid_arrival $pin])}]
+        }
+        set tree_nets {}
+        foreach driver [get_cells clkbuf_*_$clock_entry_port] {
+            set output [get_pins -of_objects $driver -filter "direction == output"]
+            set loads [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+            if {$loads < $clock_fanout} {
+                lappend tree_nets [list [get_nets -of_objects $output] [mid_arrival $output] \
+                    {*}[[sta::sta_to_db_inst $driver] getLocation]]
+            }
+        }
+        set radius [expr {$sram_clock_radius * [$block getDbUnitsPerMicron]}]
+        set moved 0
+        foreach buffer [get_cells sram_clock_*] {
+            set input [get_pins -of_objects $buffer -filter "direction == input"]
+            set output [get_pins -of_objects $buffer -filter "direction == output"]
+            set macro_pin [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
+            set paths [find_timing_paths -from $macro_pin -path_delay max]
+            if {![llength $paths]} {
+                continue
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            if {$slack >= $eco_setup_margin} {
+                continue
+            }
+            set wanted [expr {$eco_setup_margin - $slack}]
+            set allowed [expr {[mid_arrival $macro_pin] - ($latest - $clock_max_skew + $eco_skew_margin)}]
+            set present [mid_arrival [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $macro_pin]] getLocation] macro_x macro_y
+            set best ""
+            set best_gain 0.0
+            foreach candidate $tree_nets {
+                lassign $candidate net arrival x y
+                set gain [expr {$present - $arrival}]
+                if {$gain <= 0.0 || $gain > $allowed || abs($x - $macro_x) + abs($y - $macro_y) > $radius} {
+                    continue
+                }
+                if {$best eq "" || ($best_gain < $wanted && $gain > $best_gain) \
+                    || ($gain >= $wanted && $gain < $best_gain)} {
+                    set best $candidate
+                    set best_gain $gain
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: %s keeps its tap, read slack %.3f ns, no tree net earlier within %.3f ns of skew" \
+                    [get_full_name $buffer] $slack $allowed]
+                continue
+            }
+            lassign $best net arrival x y
+            set inst [sta::sta_to_db_inst $buffer]
+            set iterm [$inst findITerm A]
+            $iterm disconnect
+            $iterm connect [sta::sta_to_db_net $net]
+            $inst setLocation $x $y
+            incr moved
+            puts [format "eco: %s to %s, read slack %.3f ns, clock about %.3f ns earlier, %.3f ns allowed" \
+                [get_full_name $buffer] [get_full_name $net] $slack $best_gain $allowed]
+        }
+        puts "eco: $moved SRAM clock taps moved"
+    }
+
     # Repair slew, capacitance, setup and hold on the routes
     # The last round mends only what breaks a limit on OpenRCX's wires, with no margin: with the
     # margins of the other rounds it buffered 68 nets and took setup from -0.15 to -0.50 ns there.
@@ -120,32 +173,8 @@ for {set round 1} {$round <= $limits_round} {incr round} {
     check_placement
 
     # Take the wires off every net whose cells or pins changed
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    dict set touched [[$iterm getNet] getName] 1
-                }
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net])} {
-            dict set touched $name 1
-        }
-    }
-    set rewired 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rewired
-        }
-    }
-    puts "eco: round $round, [dict size $touched] nets touched, $rewired of them had wires taken off"
+    lassign [unwire_changed $before] touched rewired
+    puts "eco: round $round, $touched nets touched, $rewired of them had wires taken off"
     global_route -end_incremental
 
     # Route the touched nets again

@@ -79,3 +79,58 @@ proc read_scaled_corners {spef} {
         read_spef -corner $corner $scaled
     }
 }
+
+# Record every cell's place and every signal net's connections
+proc layout_state {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+                list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]]
+        }
+    }
+    list $cells $nets
+}
+
+# Take the wires off every net whose cells or pins changed since layout_state
+# Returns the number of nets touched and the number of them that had wires.
+proc unwire_changed {before} {
+    lassign $before cells_before nets_before
+    lassign [layout_state] cells_after nets_after
+    set block [ord::get_db_block]
+    set touched [dict create]
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    dict for {name state} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $state} {
+            dict set touched $name 1
+        }
+    }
+    set rewired 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    list [dict size $touched] $rewired
+}
+
+# Take a clock pin's latency midway between its early and late arrival
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
