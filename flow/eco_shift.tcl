@@ -8,6 +8,11 @@ read_db $build_dir/10_eco.odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 source $layer_rc
+
+# Keep the functional bound on data slew
+# The shift constraints carry none, and the hold repair would otherwise size drivers of nets that
+# the functional mode holds to it.
+set_max_transition $data_slew_limit -data_path [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -27,6 +32,7 @@ report_worst_slack -min
 report_tns -min
 
 # Repair hold with the stage's margin, then route the touched nets again
+# The cells that the repair adds or resizes are listed for the functional touch-up, which keeps them.
 set before [layout_state]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
@@ -35,6 +41,11 @@ detailed_placement
 check_placement
 lassign [unwire_changed $before] touched rewired
 puts "eco_shift: $touched nets touched, $rewired of them had wires taken off"
+set changed [changed_cells $before]
+set stream [open $eco_dir/shift_cells.txt w]
+puts $stream [join $changed \n]
+close $stream
+puts "eco_shift: [llength $changed] cells added or resized, listed in $eco_dir/shift_cells.txt"
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $eco_dir/shift_route_drc.rpt \

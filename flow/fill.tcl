@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build_dir/10_eco_shift.odb
+read_db $build_dir/10_eco_final.odb
 
 # Fill the rows without decap cells
 # The kit's decap cells break its Metal1 spacing rule beside some neighbours, so only plain

@@ -134,3 +134,16 @@ proc unwire_changed {before} {
 proc mid_arrival {pin} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
+
+# List the cells that are new or have another master since layout_state
+proc changed_cells {before} {
+    lassign $before cells_before
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}

@@ -150,6 +150,9 @@ set eco_cap_margin 10
 # Bound on core_clk skew, and the part of it that a moved SRAM clock tap leaves free
 set clock_max_skew 0.6
 set eco_skew_margin 0.05
+# Functional bound on data slew, and the setup margin of the touch-up after the shift ECO
+set data_slew_limit 0.65
+set eco_final_setup_margin 0.03
 set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
