@@ -20,7 +20,7 @@ space := $(subst ,, )
 FLOW_SETTINGS := flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn scan-swap place scan-stitch detail layout picture \
-	check-floorplan check-floorplan-final check-floorplan-bad equiv clock-tree shift-hold global-route detail-route eco eco-shift fill \
+	check-floorplan check-floorplan-final check-floorplan-bad equiv clock-tree shift-hold global-route detail-route eco eco-shift eco-final fill \
 	final route clock-report clock-report-bad equiv-final equiv-final-bad equiv-route equiv-chain equiv-route-bad
 
 # Synthesis
@@ -71,6 +71,7 @@ global-route: $(FLOW_BUILD)/9_global_route.odb
 detail-route: $(FLOW_BUILD)/10_detail_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
 eco-shift: $(FLOW_BUILD)/10_eco_shift.odb
+eco-final: $(FLOW_BUILD)/10_eco_final.odb
 fill: $(FLOW_BUILD)/11_fill.odb
 final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.png
 route: final
@@ -96,7 +97,11 @@ $(FLOW_BUILD)/10_eco_shift.odb: $(FLOW_BUILD)/10_eco.odb flow/eco_shift.tcl flow
 		constraints/shift.sdc $(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_eco_shift.log flow/eco_shift.tcl
 
-$(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_eco_shift.odb flow/fill.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/10_eco_final.odb: $(FLOW_BUILD)/10_eco_shift.odb flow/eco_final.tcl flow/helpers.tcl flow/extract.tcl \
+		$(FLOW_SETTINGS)
+	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_eco_final.log flow/eco_final.tcl
+
+$(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_eco_final.odb flow/fill.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
 $(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl flow/extract.tcl $(FLOW_SETTINGS)
