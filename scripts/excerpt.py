@@ -69,11 +69,17 @@ def fences(options):
         if not re.search(r" x [\d.]+ to [\d.]+, y [\d.]+ to [\d.]+,", lines[index]):
             fail(f"the lane {lane} fence line gives no bounds: {lines[index]}")
         picked.append(lines[index])
+    for lane in range(lanes):
+        index = find(lines, rf"^check_floorplan: (pass|FAIL)  predictor_region_lane{lane}: ", f"lane {lane} predictor region")
+        if lines[index].startswith("check_floorplan: FAIL"):
+            fail(f"the floorplan check refuses the lane {lane} predictor region: {lines[index]}")
+        picked.append(lines[index])
     picked.append(lines[find(lines, r"^check_floorplan: all checks passed$", "passing verdict of the floorplan check")])
     header = [
         "Register-file fences of the final layout, as the floorplan check prints them",
         f"({options.command}: scripts/check_floorplan.tcl on {options.layout}, sha256 {digest(options.layout)}).",
-        "Each fence line gives the fence's bounds in um, its cell count and density.",
+        "Each fence line gives the fence's bounds and boxes in um, its cell count and density, and each",
+        "predictor region line the region's bounds and its distance from the fence.",
     ]
     return header, picked
 
