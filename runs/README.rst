@@ -9,13 +9,14 @@ extraction in the routed rows, where hold is the worst over both corners and
 both modes. Cells count every instance of the netlist, macros included. The
 routed records and sign-off excerpts are in :doc:`routed`, :doc:`closure`,
 :doc:`equivalence`, :doc:`congestion` and :doc:`ci`,
-``signoff_run1.txt`` to ``signoff_run6.txt`` and ``checks_run3.txt`` to
-``checks_run6.txt``; runs 5 and 6 built the same layout from commits d01046b
-and 183d8d1. The excerpts ``regfile_fences.txt``,
+``signoff_run1.txt`` to ``signoff_run7.txt`` and ``checks_run3.txt`` to
+``checks_run7.txt``; runs 5 and 6 built the same layout from commits d01046b
+and 183d8d1, and run 7 the lane floorplan of :doc:`lane_floorplan` from
+commit e7aac60. The excerpts ``regfile_fences.txt``,
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
-excerpts`` on the release layout. ``signoff.csv`` holds the main figures of the sixth
-sign-off run, the release run, written by ``make signoff
-SIGNOFF_ARGS=--record``, against which the record check holds later runs.
+excerpts`` on the release layout of run 7. ``signoff.csv`` holds the main figures of the
+sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the seventh
+(Release 1.1) last, against which the record check holds later runs.
 
 .. list-table::
    :header-rows: 1
@@ -151,4 +152,40 @@ SIGNOFF_ARGS=--record``, against which the record check holds later runs.
      - 0
      - +0.071
      - 16 over adjusted
+     - 0
+   * - :doc:`lane_floorplan`, A2 to A7
+     - not kept
+     - placement
+     - 2
+     - n/a
+     - 28,533
+     - 5.552 (die)
+     - -7.43 to -0.37 (placed)
+     - -4,009 to -0.37
+     - not read
+     - not read
+     - not read
+   * - :doc:`lane_floorplan`, A8
+     - not kept
+     - final
+     - 2
+     - n/a
+     - 28,533
+     - 5.552 (die)
+     - +0.05 (flow)
+     - 0
+     - +0.04 (flow)
+     - 17 over adjusted
+     - not read
+   * - :doc:`lane_floorplan`, A9, release 1.1
+     - e7aac60
+     - final, sign-off PASS
+     - 2
+     - 148,409 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.047 (sign-off)
+     - 0
+     - +0.085
+     - 13 over adjusted
      - 0
