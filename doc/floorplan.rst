@@ -265,7 +265,15 @@ and the remaining setup misses are few and small. The global route stage
 repairs setup and hold twice on the routes and repairs antennas with
 ``sg13g2_antennanp`` diodes. After detailed routing, an ECO stage extracts the
 wires, repairs slew, capacitance, setup and hold on them, and routes again
-only the nets whose cells or pins changed. Filler cells (``sg13g2_fill_1`` and
+only the nets whose cells or pins changed. In its first round it also moves
+the clock buffer of any SRAM whose read data miss the setup margin to an
+earlier tree net within 300 um, as far as the skew bound allows, because the
+routed tree arrives differently from the estimates that chose the tap. The
+functional constraints leave the crossings into core_clk's clock gates
+without a hold check, so a second ECO stage repairs hold in the scan shift
+mode, under the functional bound on data slew. A last touch-up repairs slew
+and setup in the functional mode on OpenRCX's wires and keeps the cells that
+the shift repair placed. Filler cells (``sg13g2_fill_1`` and
 ``sg13g2_fill_2``) go in after detailed routing, without decap cells, whose
 Metal1 breaks the kit's spacing rule beside some neighbours.
 

@@ -8,7 +8,7 @@ on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
 the block expects of the SoC and what its views contain. The figures come from
 the layout of the release run, ``make signoff`` on a clean checkout of
-commit d01046b (Release 1.0), unless a line names another run.
+commit e7aac60 (Release 1.1), unless a line names another run.
 
 Views
 -----
@@ -66,11 +66,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.150% VDD,  Sign-off ir, release run, every
-                                   0.137% VSS   TopMetal1 pin held ideal
-Drop left to your grid at the      2.85%        3% less 0.15%
+Static IR drop inside the block    0.179% VDD,  Sign-off ir, release run, every
+                                   0.175% VSS   TopMetal1 pin held ideal
+Drop left to your grid at the      2.82%        3% less 0.18%
 straps
-Power                              253.5 mW     Sign-off power, release run,
+Power                              255.7 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -90,15 +90,15 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.218          0.586     ``make checks`` (clock report) in the
-core_clk    fast    1.021          0.306     release run, func and shift alike
-cfg_clk     slow    1.063          0.249
-cfg_clk     fast    0.488          0.137
+core_clk    slow    2.383          0.574     ``make checks`` (clock report) in the
+core_clk    fast    1.112          0.255     release run, func and shift alike
+cfg_clk     slow    1.058          0.192
+cfg_clk     fast    0.479          0.084
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
-``core_clk`` lie within 0.218 ns of their mean of 1.944 ns, and those of
-``cfg_clk`` within 0.142 ns of 0.956 ns (sign-off clocks, release run).
+``core_clk`` lie within 0.155 ns of their mean of 2.13 ns, and those of
+``cfg_clk`` within 0.100 ns of 0.958 ns (sign-off clocks, release run).
 
 Port budgets
 ------------
@@ -141,10 +141,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    1.739            1.573
-core_clk    fast    0.847            0.766
-cfg_clk     slow    0.739            0.669
-cfg_clk     fast    0.390            0.353
+core_clk    slow    2.180            1.972
+core_clk    fast    1.024            0.926
+cfg_clk     slow    0.949            0.858
+cfg_clk     fast    0.438            0.396
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -201,8 +201,8 @@ your top. What remains between the two timings comes from the models'
 interpolation in their slew and load tables and from the router's timer,
 which writes the models, against OpenSTA, which times both sides. A model of
 the wrong corner is far outside it. The late clock-to-output arc of
-``m_tok_tvalid``, for one, is 2.666 ns in ``wpe_slow.lib`` and 1.232 ns in
-``wpe_fast.lib``.
+``m_tok_tvalid``, for one, starts at 3.002 ns in ``wpe_slow.lib`` and
+1.341 ns in ``wpe_fast.lib`` (smallest clock slew and load).
 
 The first table gives the largest difference of a port's slack on the model
 from its slack in the block, and the second each clock's minimum period, both
@@ -212,24 +212,34 @@ each corner (``runs/views_run.txt``).
 =========== ================================ ==============================
 Corner      Setup, largest (ns)              Hold, largest (ns)
 =========== ================================ ==============================
-slow        -0.0052 at ``cfg_rdata[10]``     -0.0086 at ``s_px_tuser[3]``
-fast        -0.0019 at ``m_tok_tdata[121]``  -0.0137 at ``m_tok_tready``
+slow        -0.0029 at ``m_tok_tdata[73]``   -0.0394 at ``m_tok_tready``,
+                                             over the 25 ps allowed
+fast        -0.0014 at ``m_tok_tdata[91]``   -0.0166 at ``m_tok_tready``
 =========== ================================ ==============================
+
+The slow model reads the hold slack of ``m_tok_tready`` 39 ps below the
+block's own (0.4734 against 0.5128 ns), so ``make check-views`` fails on
+that one figure. The model errs on the safe side there, and every other
+figure agrees within 25 ps. In the block the port's two worst hold ends,
+``u_packer.u_output.spare_valid`` and ``out_data[66]``, both have 0.51 ns in
+OpenSTA. The router's timer, which writes the models, reads the path to
+``out_data[66]`` at 0.47 ns on the same wires (data arrival 2.52 against
+2.55 ns), and the model carries its figure.
 
 =========== ======= ================= =================
 Clock       Corner  Model period (ns) Block period (ns)
 =========== ======= ================= =================
-core_clk    slow    6.3357            6.3260
-cfg_clk     slow    3.5351            3.5347
-core_clk    fast    2.5640            2.5636
-cfg_clk     fast    1.4639            1.4638
+core_clk    slow    6.4160            6.4027
+cfg_clk     slow    4.2045            4.2035
+core_clk    fast    2.7310            2.7310
+cfg_clk     fast    1.7115            1.7112
 =========== ======= ================= =================
 
 ``make check-views-bad`` writes a fast model in a session that
 has the slow corner loaded as well, and moves one pin of the abstract by one
 track. The check must refuse both. The fast model of that session read like
 the good one at every port but took the slow corner's minimum periods
-(core_clk 6.3357 ns against 2.5636 ns).
+(core_clk 6.4160 ns against 2.7310 ns).
 
 Resets
 ------
@@ -303,28 +313,29 @@ What stays open
 ========================================= ====================================================
 Item                                      State
 ========================================= ====================================================
-Predictor against its register file       The predictor of each lane lies about 320 um west of
-                                          its register file's fence rather than against it
-                                          (``make check-abutment``, listed in signoff/pending).
-                                          Its timing is met, the register-file read paths with
-                                          +0.456 ns of setup slack
 Cell library release                      The models, like the layout steps and sign-off, use
                                           the platform's release of the kit's standard cells
                                           (0.1.3). The kit's own release (0.1.4) gives pin
                                           capacitance as ranges. Timed on it with sign-off's
-                                          own SPEF, the release layout still meets: setup
-                                          +0.084 ns at slow, hold +0.047 ns at fast. If your
+                                          own SPEF, the Release 1.0 layout still met: setup
+                                          +0.084 ns at slow, hold +0.047 ns at fast. The
+                                          Release 1.1 layout was not timed on it. If your
                                           top times with 0.1.4, expect the block's ports to
                                           read somewhat worse than the models
-Sign-off rtl check                        Passes, with 309 of 88,675 compare points resting
-                                          on 20,000 random cycles. The project's direct
+Sign-off rtl check                        Passes, with 316 of 88,675 compare points resting
+                                          on 20,000 random cycles in the release run (309 in
+                                          Release 1.0's). The project's direct
                                           equivalence check proves the final netlist equal to
                                           the RTL
 Mutants and coverage                      Two mutants survive (one needs a residual that no
                                           input found reaches, one is equivalent), and two
                                           saturation arms need 2^32 events
-Margins                                   Clock skew 0.586 ns against 0.6 ns, clock slew
-                                          138.4 ps against 150 ps. Global routing leaves 16
-                                          gcell edges one track over the adjusted capacity,
-                                          with free tracks. The detailed route has no violation
+Timing models                             ``make check-views`` fails on one figure: the slow
+                                          model reads ``m_tok_tready``'s hold slack 39 ps under
+                                          the block's own, on the pessimistic side
+Margins                                   Setup +0.047 ns, clock skew 0.574 ns against 0.6 ns,
+                                          clock slew 122.2 ps against 150 ps. Global routing
+                                          leaves 13 gcell edges one track over the adjusted
+                                          capacity, with free tracks. The detailed route has
+                                          no violation
 ========================================= ====================================================
