@@ -27,8 +27,12 @@ is a stage 1 flop and the read data reach only stage 1.
 Attempts
 --------
 
-The plan of the first run was reviewed before it ran (L1 to L4 in the
-design review). L1 predicted the failure of A3.
+The plan was reviewed before the first placement (L1 to L4 in the design
+review). Only the floorplan step had run, to print the draft fence's bounds
+for the review. L1 predicted the failure of A3. Two more placements with
+every region joined, on the outer 60% at 0.65 and the outer 70% at 0.75 with
+the fence at 0.60, read -1.67 and -2.99 ns; A9 is the second with the fence
+at 0.57.
 
 ==== ========================================== ================ ========== ============== ==========
 Run  Floorplan                                  Placed WNS / TNS Data WNS   Abutment       Result
@@ -51,11 +55,13 @@ A7   Predictor flops and their logic by cone,   -1.35 / -742;    -1.24      +17 
      the full height                            -5.56 / -3,091              0 / 0
 A8   A7 with the register file's own logic in   -2.42 / -107     -0.28      +4 / +9        routed,
      the fence, region on the outer 70% at 0.75                                            skew fails
-A9   A8 with repair buffers joining every       -1.67 / -155     -0.96      +16 / +19      routed,
+A9   A8 with repair buffers joining every       -2.64 / -489     -2.64      +7 / +7        routed,
      region, fence sized at 0.57                                                           kept
 ==== ========================================== ================ ========== ============== ==========
 
-A8 and A9 were routed. At global route A8 read setup +0.11 ns and hold
+A8 and A9 were routed. A9's worst placed ends were stage 1's error sums
+(-2.64 ns), the register-file read paths before the clock tree, which the
+repairs after the tree closed. At global route A8 read setup +0.11 ns and hold
 +0.06 ns with 17 gcell edges one track over their adjusted capacity, A9
 +0.06 and +0.06 ns with 13 edges, and neither had an edge short of tracks.
 Release 1.0 had 16 such edges.
