@@ -67,8 +67,8 @@ holds the register pins to 150 ps at the typical corner.
 Release 1.1 is commit c301875, which records the run. Its build inputs are
 those of commit e7aac60, whose clean `make signoff` gave the figures above;
 the commits after e7aac60 add only records, documents and the excerpt script,
-and the commit after c301875 brings this README and the documents up to
-date. `make views` on the same
+and the commits after c301875 bring this README, the documents and one
+record up to date. `make views` on the same
 layout writes the hand-off views (GDS, abstract, slow and fast timing models,
 netlist, scan description, SPEF and resolved constraints). `make check-views`
 found the abstract equal to the layout and every port's setup slack within
