@@ -68,6 +68,13 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "In test mode the reset synchronisers are bypassed so that the tester drives each reset pin directly, and the tester holds both resets inactive through shift and capture"
 
+# A test of the top whose unclamped prediction gives a residual past 32,767, which the locked bench never reaches
+[[extra_bench]]
+top = "residual_tb"
+files = ["model/wpe_model_pkg.sv", "tb/wpe_tb_scoreboard.sv", "tb/unit/residual_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=residual"]
+
 # Coverage
 [[coverage.exclude]]
 module = "wpe_learn_bin"
