@@ -103,7 +103,7 @@ checks: $(FLOW_BUILD)/final/wpe.gds
 
 bench: verilator-all
 
-units: unit
+units: unit-core
 
 # Rebuild everything and sign off
 # The checks and the sign-off run both go ahead when the other fails, and either failure fails.
