@@ -327,9 +327,12 @@ Sign-off rtl check                        Passes, with 316 of 88,675 compare poi
                                           Release 1.0's). The project's direct
                                           equivalence check proves the final netlist equal to
                                           the RTL
-Mutants and coverage                      Two mutants survive (one needs a residual that no
-                                          input found reaches, one is equivalent), and two
-                                          saturation arms need 2^32 events
+Mutants and coverage                      One mutant survives and is equivalent. A second,
+                                          in the tokenizer's mask, needs a residual of 32,768
+                                          or more. The large-residual test reaches 33,844 and
+                                          catches it, but a release run counts only the
+                                          locked bench, which does not. Two saturation arms
+                                          need 2^32 events
 Timing models                             ``make check-views`` fails on one figure: the slow
                                           model reads ``m_tok_tready``'s hold slack 39 ps under
                                           the block's own, on the pessimistic side

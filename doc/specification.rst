@@ -192,6 +192,22 @@ search on the largest values) reached a true error of 262,128 (limit
 least margin. The class totals of the learner reach at most 36 bits for one
 class and 40 bits over all classes.
 
+The clamp does not keep the packed residual below 65,536. A prediction that
+stands unclamped is a weighted mean of ``p0`` to ``p3``. ``p0`` alone keeps
+the residual within 32,766, but ``p1`` to ``p3`` carry the neighbours' true
+errors and can take the prediction further outside the sample range. A
+search that drove the unclamped prediction of one sample downward found a
+group of zeros with 36 other samples in rows 0 to 8, columns 120 to 127. At
+(127, 8) the true errors of N, W and NW are 128,232, 22,919 and 107, so the
+prediction stands. NE is N at the right edge, so ``p1`` is
+``8 N - (teW + 2 teN) / 2``, which is -139,691 with ``N = 0``, and only
+``p1`` has weight. The prediction is -17,461 against the sample 16,383,
+which gives a residual of 33,844 and a true error of 270,755, both within
+their fields. The packed residual 67,688 has its leading one at bit 16, so
+the tokenizer must find leading ones past bit 15. The large-residual test of
+the top (``residual_tb``) codes this group in every lane and compares each
+token with the reference model.
+
 Properties
 ~~~~~~~~~~
 

@@ -17,6 +17,9 @@ commit e7aac60. The excerpts ``regfile_fences.txt``,
 excerpts`` on the release layout of run 7. ``signoff.csv`` holds the main figures of the
 sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the seventh
 (Release 1.1) last, against which the record check holds later runs.
+:doc:`residual_test` records the search for a residual past 32,767, the
+test that it gave and the function groups' run that shows the test catching
+the tokenizer's last surviving mutant.
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,7 @@ reason from a report, a review or a failing test.
 | Setup margin | +0.047 ns at histogram H1's read, whose clock the ECO moved 0.105 ns earlier within the skew bound; the register-file read paths keep +0.142 ns, against +0.456 ns in Release 1.0 | runs/lane_floorplan.rst |
 | Clock skew margin | 0.574 ns passes the 0.6 ns bound by 26 ps; the moved H1 clock pin is the earliest sink | runs/lane_floorplan.rst |
 | Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). The kit's own release (0.1.4), which synthesis reads, gives pin capacitance as ranges. Release 1.0's layout still met on it (setup +0.084 ns, hold +0.047 ns); the Release 1.1 layout was not timed on it | runs/closure.rst |
-| Mutant survivors | `msb[4]` of the token mask needs a residual of 32,768 or more, which no input found reaches; `running` in the frame sequencer is equivalent by analysis | sign-off mutants |
+| Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
 | Coverage | two saturation arms need 2^32 events | sign-off coverage |
 | Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in run 7, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
@@ -112,7 +112,7 @@ each step.
 |---|---|
 | `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout and the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
 | `make bench` | Every bench run in Verilator |
-| `make units` | Unit tests of the shared units |
+| `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
