@@ -18,6 +18,23 @@ READ_PATH_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 	$(EXCERPT_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 LOOP_LOG ?= $(FLOW_BUILD)/checks/check_loop.txt
 
+# Kit cell release timing inputs
+# KIT_TIMING_LAYOUT and KIT_TIMING_SIGNOFF point the sessions at another build's final layout and sign-off
+# output. KIT_TIMING_COMMIT names the commit that built the layout, and KIT_TIMING_DEF_SHA, when set, refuses
+# any other DEF. Each session reads one corner, and make -j 2 runs two at once.
+KIT_TIMING_LAYOUT ?= $(FLOW_BUILD)/final
+KIT_TIMING_SIGNOFF ?= $(SIGNOFF_OUT)
+KIT_TIMING_BUILD ?= build/kit_timing
+KIT_TIMING_THREADS ?= 4
+KIT_TIMING_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+KIT_TIMING_DEF_SHA ?=
+KIT_TIMING_SESSIONS := $(foreach corner,slow fast,$(foreach mode,func shift,$(foreach release,0.1.3 0.1.4,\
+	kit-timing-$(corner)-$(mode)-$(release))))
+# Record the command with the settings given on its command line
+KIT_TIMING_COMMAND = make$(patsubst -j%, -j %,$(filter -j%,$(MAKEFLAGS))) kit-timing$(foreach name,FLOW_BUILD SIGNOFF_OUT KIT_TIMING_LAYOUT KIT_TIMING_SIGNOFF \
+	KIT_TIMING_BUILD KIT_TIMING_THREADS KIT_TIMING_COMMIT KIT_TIMING_DEF_SHA,$(if $(filter command line,$(origin $(name))), \
+	$(name)=$($(name))))
+
 # Congestion study inputs
 ROUTE_STUDY_OUT ?= build/route_study
 ROUTE_STUDY_REPORT ?= $(FLOW_BUILD)/reports/congestion.rpt
@@ -27,7 +44,8 @@ ROUTE_STUDY_WHAT_IF ?= --what-if-adjustments "Metal3 0.30" --what-if-adjustments
 
 # None of these targets lists a file under FLOW_BUILD as a prerequisite, so none of them can start the
 # flow, and each script refuses an input that is missing.
-.PHONY: excerpts excerpt-fences excerpt-read-paths excerpt-read-paths-bad excerpt-loop route-study
+.PHONY: excerpts excerpt-fences excerpt-read-paths excerpt-read-paths-bad excerpt-loop route-study kit-timing \
+	kit-timing-bad $(KIT_TIMING_SESSIONS)
 
 excerpts: excerpt-fences excerpt-read-paths excerpt-loop
 
@@ -65,6 +83,51 @@ excerpt-read-paths-bad:
 excerpt-loop:
 	mkdir -p $(EXCERPT_OUT)
 	python3 scripts/excerpt.py loop $(LOOP_LOG) --command "make excerpt-loop" --out $(EXCERPT_OUT)/loop_bound.txt
+
+# Setup and hold on both releases of the standard cells, held to sign-off's own figures on the platform's
+kit-timing: $(KIT_TIMING_SESSIONS)
+	python3 scripts/kit_release_timing.py --build $(KIT_TIMING_BUILD) --layout $(KIT_TIMING_LAYOUT) \
+		--signoff $(KIT_TIMING_SIGNOFF) --commit "$(KIT_TIMING_COMMIT)" --expect-def "$(KIT_TIMING_DEF_SHA)" \
+		--command "$(strip $(KIT_TIMING_COMMAND))" --out $(EXCERPT_OUT)/kit_release_timing.txt
+
+# One session: kit-timing-CORNER-MODE-RELEASE
+$(KIT_TIMING_SESSIONS): kit-timing-%:
+	mkdir -p $(KIT_TIMING_BUILD)
+	rm -rf $(KIT_TIMING_BUILD)/$* $(KIT_TIMING_BUILD)/$*.log
+	set -o pipefail; KIT_TIMING_CORNER=$(word 1,$(subst -, ,$*)) KIT_TIMING_MODE=$(word 2,$(subst -, ,$*)) \
+		KIT_TIMING_RELEASE=$(word 3,$(subst -, ,$*)) KIT_TIMING_LAYOUT=$(KIT_TIMING_LAYOUT) \
+		KIT_TIMING_SPEF_DIR=$(KIT_TIMING_SIGNOFF)/parasitics KIT_TIMING_OUT=$(KIT_TIMING_BUILD)/$* \
+		sta -no_splash -threads $(KIT_TIMING_THREADS) -exit scripts/kit_release_timing.tcl 2>&1 \
+		| tee $(KIT_TIMING_BUILD)/$*.log
+
+# A session must refuse parasitics it cannot find, a library it cannot read and constraints that do not take
+# The library is a stand-in written here with a valid header and a broken body, in a platform folder of its own.
+KIT_TIMING_BAD := $(KIT_TIMING_BUILD)/bad
+KIT_TIMING_BAD_SESSION = KIT_TIMING_CORNER=slow KIT_TIMING_MODE=func KIT_TIMING_RELEASE=0.1.3 \
+	KIT_TIMING_LAYOUT=$(KIT_TIMING_LAYOUT) KIT_TIMING_OUT=$(KIT_TIMING_BAD)/out \
+	sta -no_splash -threads $(KIT_TIMING_THREADS) -exit scripts/kit_release_timing.tcl
+
+# Run one bad case, which must fail with the line given: NAME, SETTINGS, LINE
+define kit_timing_bad_case
+	if env $(2) $(KIT_TIMING_BAD_SESSION) > $(KIT_TIMING_BAD)/$(1).log 2>&1; then \
+		echo "kit-timing-bad: $(1) passed"; exit 1; fi
+	grep -q "^kit_release_timing: FAIL  $(3)" $(KIT_TIMING_BAD)/$(1).log || \
+		{ echo "kit-timing-bad: $(1) was refused for another reason"; tail -n 3 $(KIT_TIMING_BAD)/$(1).log; exit 1; }
+	echo "kit-timing-bad: $(1) was refused, as it must be"
+endef
+
+kit-timing-bad:
+	rm -rf $(KIT_TIMING_BAD)
+	mkdir -p $(KIT_TIMING_BAD)/empty $(KIT_TIMING_BAD)/flow/platforms/ihp-sg13g2/lib
+	printf 'library (sg13g2_stdcell_slow_1p08V_125C) {\n  revision : "$$Revision: 0.1.3 $$";\n  cell (broken {\n' \
+		> $(KIT_TIMING_BAD)/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	{ cat constraints/func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(KIT_TIMING_BAD)/lost.sdc
+	$(call kit_timing_bad_case,no_parasitics,KIT_TIMING_SPEF_DIR=$(KIT_TIMING_BAD)/empty,missing parasitics)
+	$(call kit_timing_bad_case,broken_library,KIT_TIMING_SPEF_DIR=$(KIT_TIMING_SIGNOFF)/parasitics \
+		FLOW_HOME=$(KIT_TIMING_BAD)/flow,cannot read library)
+	$(call kit_timing_bad_case,lost_constraint,KIT_TIMING_SPEF_DIR=$(KIT_TIMING_SIGNOFF)/parasitics \
+		KIT_TIMING_SDC=$(KIT_TIMING_BAD)/lost.sdc,[0-9]* warnings while reading)
+	echo "kit-timing-bad: every bad case was refused"
 
 # Global-route overflow against the detailed route, with pictures
 route-study:
