@@ -14,7 +14,9 @@ routed records and sign-off excerpts are in :doc:`routed`, :doc:`closure`,
 and 183d8d1, and run 7 the lane floorplan of :doc:`lane_floorplan` from
 commit e7aac60. The excerpts ``regfile_fences.txt``,
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
-excerpts`` on the release layout of run 7. ``signoff.csv`` holds the main figures of the
+excerpts`` on the release layout of run 7. The record Kit cell release timing comes from
+``make kit-timing`` on the same layout: its setup and hold on both releases
+of the kit's standard cells, on run 7's own SPEF files. ``signoff.csv`` holds the main figures of the
 sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the seventh
 (Release 1.1) last, against which the record check holds later runs.
 :doc:`residual_test` records the search for a residual past 32,767, the

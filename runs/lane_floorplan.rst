@@ -185,4 +185,6 @@ Not run or not met
   is the pessimistic side. The cause was not found.
 - The attempts A2 to A7 were judged at placement and not routed. A8 was
   routed but not signed off.
-- The kit's 0.1.4 cell library was not timed on the new layout.
+- The kit's 0.1.4 cell library was not timed on the new layout in this run.
+  The record Kit cell release timing has it since: setup -0.069 ns at the
+  slow corner in func, hold +0.070 ns at fast.
