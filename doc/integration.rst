@@ -307,6 +307,66 @@ IR drop and power from the new sign-off run, the insertion delay and skew from
 the clock report, and the reference arrivals and the check's differences from
 ``make check-views``.
 
+Cell library release
+--------------------
+
+The layout steps and sign-off time with the platform's release of the kit's
+standard cells (0.1.3), and the models carry it. The kit's own release
+(0.1.4) gives input capacitance as a range, up to about 11% above the older
+single value, and the timer takes the top of the range for setup. The table
+gives the release layout timed on both in OpenSTA, on sign-off's own SPEF
+files and with sign-off's timing set-up, one corner a session (``make
+kit-timing`` on the release run's layout, run record *Kit cell release
+timing*). On 0.1.3 every figure, the failing counts and the constraints as the
+timer holds them equal sign-off's own. Slack is in ns, the worst over every
+check.
+
+====== ====== ============ ============ =========== ===========
+Corner Mode   Setup, 0.1.3 Setup, 0.1.4 Hold, 0.1.3 Hold, 0.1.4
+====== ====== ============ ============ =========== ===========
+slow   func   +0.047       -0.069       +0.270      +0.219
+slow   shift  +0.987       +0.852       +0.270      +0.219
+fast   func   +2.723       +2.631       +0.085      +0.070
+fast   shift  +4.337       +4.257       +0.085      +0.070
+====== ====== ============ ============ =========== ===========
+
+On 0.1.4, setup fails at the slow corner in func on 8 endpoints, with
+-0.391 ns in all. The figure is no sign-off miss, since sign-off times 0.1.3,
+but a top that times the block flat on 0.1.4 sees these paths (startpoint to
+endpoint):
+
+======= ============================================== =========================================================
+Slack   From                                           To
+======= ============================================== =========================================================
+-0.069  ``g_lane[0].u_lane.u_schedule.current[20]``    ``g_lane[0].u_lane.u_stage1.loop_start_err_sum2_q[14]``
+-0.064  ``g_lane[0].u_lane.u_schedule.current[25]``    ``g_lane[0].u_lane.u_stage1.loop_start_err_sum1_q[16]``
+-0.049  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8671`` (enable)
+-0.049  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8674`` (enable)
+-0.047  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8670`` (enable)
+-0.046  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell`` (enable)
+-0.044  ``u_core_reset.stage2``                        ``u_regs.g_staged[1].u_gate.u_cell_copy8633`` (enable)
+-0.024  ``g_lane[0].u_lane.u_bank2.u_data.q[48]``      ``g_lane[0].u_lane.u_props.values_q[129]``
+======= ============================================== =========================================================
+
+The worst is lane 0's register-file read path, which the read schedule
+selects and stage 1 captures. It keeps +0.162 ns on 0.1.3. The next five run
+from the core reset synchroniser to the enables of the clock gates of the
+staged tree registers (``u_regs.g_staged``), which the reset opens. Hold
+meets on 0.1.4 in both modes, worst +0.070 ns at the fast corner between two
+scan neighbours in lane 1's register file, from
+``g_window[5].g_entry[2].u_errors.q[67]`` to the scan input of the same bit
+in ``g_entry[4]``. Release 1.0's layout, timed the same way, met on 0.1.4:
+setup +0.084 ns, hold +0.047 ns (Closure on correlated timing, section Why
+the flow and sign-off disagreed).
+
+At the ports, 0.1.4 takes 0.161 ns from the worst setup slack of the paths
+from an input, ``m_tok_tready`` to ``u_packer.u_output.out_data[138]`` at the
+slow corner (+0.845 to +0.684 ns). The worst hold slack from an input falls
+from +0.110 ns (``cfg_addr[7]``) to +0.073 ns (``s_px_tdata[51]``) at the fast
+corner, and the worst paths to the outputs move by at most 0.014 ns. On 0.1.4
+the port budgets of ``core_clk`` count from another reference register than on
+0.1.3, the one nearest that release's mean clock arrival.
+
 What stays open
 ---------------
 
@@ -315,13 +375,17 @@ Item                                      State
 ========================================= ====================================================
 Cell library release                      The models, like the layout steps and sign-off, use
                                           the platform's release of the kit's standard cells
-                                          (0.1.3). The kit's own release (0.1.4) gives pin
-                                          capacitance as ranges. Timed on it with sign-off's
-                                          own SPEF, the Release 1.0 layout still met: setup
-                                          +0.084 ns at slow, hold +0.047 ns at fast. The
-                                          Release 1.1 layout was not timed on it. If your
-                                          top times with 0.1.4, expect the block's ports to
-                                          read somewhat worse than the models
+                                          (0.1.3). On the kit's own release (0.1.4) the
+                                          Release 1.1 layout misses setup at the slow corner
+                                          in func: -0.069 ns on 8 endpoints, the worst on lane
+                                          0's register-file read path from
+                                          ``u_schedule.current[20]`` to
+                                          ``u_stage1.loop_start_err_sum2_q[14]``. Hold meets
+                                          (+0.070 ns at fast). This is no sign-off miss, and
+                                          the section Cell library release above gives the
+                                          paths. If your top times with 0.1.4, expect these
+                                          paths and the block's inputs to read worse than
+                                          the models
 Sign-off rtl check                        Passes, with 316 of 88,675 compare points resting
                                           on 20,000 random cycles in the release run (309 in
                                           Release 1.0's). The project's direct

@@ -95,7 +95,7 @@ reason from a report, a review or a failing test.
 | Timing models | `make check-views` fails on `m_tok_tready`'s slow hold: model 0.4734 ns, block 0.5128 ns, 39 ps against 25 ps; every other figure within 17 ps. The router's timer, which writes the models, reads that path 0.04 ns tighter than OpenSTA on the same wires | runs/views_run.txt, doc/integration.rst |
 | Setup margin | +0.047 ns at histogram H1's read, whose clock the ECO moved 0.105 ns earlier within the skew bound; the register-file read paths keep +0.142 ns, against +0.456 ns in Release 1.0 | runs/lane_floorplan.rst |
 | Clock skew margin | 0.574 ns passes the 0.6 ns bound by 26 ps; the moved H1 clock pin is the earliest sink | runs/lane_floorplan.rst |
-| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). The kit's own release (0.1.4), which synthesis reads, gives pin capacitance as ranges. Release 1.0's layout still met on it (setup +0.084 ns, hold +0.047 ns); the Release 1.1 layout was not timed on it | runs/closure.rst |
+| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the Release 1.1 layout misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); Integration, section Cell library release |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
 | Coverage | two saturation arms need 2^32 events | sign-off coverage |
 | Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in run 7, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
@@ -119,6 +119,7 @@ each step.
 | `make signoff` | Everything from a clean checkout to GDS, the checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures) |
 | `make views` | The hand-off views in `build/views/`; `make check-views` and `make check-views-bad` check them |
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
+| `make kit-timing` | Setup and hold of the final layout at both corners and in both modes on both releases of the kit's standard cells, on sign-off's own SPEF files (after `make signoff`; `KIT_TIMING_LAYOUT` and `KIT_TIMING_SIGNOFF` point it at another build); `make kit-timing-bad` checks that a session refuses inputs it cannot read |
 | `make route-study` | The global route's over-capacity edges against the detailed route's free tracks |
 
 The project checks, run by `scripts/run_checks.py`, which holds each miss to
