@@ -70,13 +70,17 @@ proc extract_openrcx {spef} {
 
 # Give nominal wires to both corners
 # Sign-off takes the slow and fast corners' capacitance as the nominal extraction's scaled by
-# rc_scale, so each corner reads a scaled copy.
+# rc_scale, so each corner reads a scaled copy. Both copies are written by one command, on as
+# many processes as the session has threads, while the session waits.
 proc read_scaled_corners {spef} {
     global rc_scale
+    set triples {}
     foreach {corner factor} $rc_scale {
-        set scaled "[file rootname $spef]_$corner.spef"
-        puts [exec python3 scripts/scale_spef.py $factor $spef $scaled]
-        read_spef -corner $corner $scaled
+        lappend triples $factor $spef "[file rootname $spef]_$corner.spef"
+    }
+    puts [exec python3 scripts/scale_spef.py --jobs [thread_count] {*}$triples]
+    foreach {corner factor} $rc_scale {
+        read_spef -corner $corner "[file rootname $spef]_$corner.spef"
     }
 }
 
