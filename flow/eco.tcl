@@ -186,7 +186,8 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         extract_parasitics -ext_model_file $extraction_rules
         read_extracted_corners $eco_dir/round$round.spef
     } else {
-        extract_openrcx $eco_dir/limits.spef
+        # A last round that changed nothing leaves the DEF as extracted at its start, and the same wires
+        extract_openrcx $eco_dir/limits.spef $eco_dir/openrcx.spef
     }
     puts "eco: after round $round"
     report_worst_slack -max

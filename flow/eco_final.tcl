@@ -14,8 +14,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Time the functional mode on OpenRCX's wires
+# The layout is the one whose wires the shift ECO extracted last, and those are taken when its DEF is
+# the same byte for byte.
 set eco_dir $build_dir/eco
-extract_openrcx $eco_dir/final_openrcx.spef
+extract_openrcx $eco_dir/final_openrcx.spef $eco_dir/shift_openrcx.spef
 puts "eco_final: before repair"
 report_worst_slack -max
 report_worst_slack -min

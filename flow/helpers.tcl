@@ -52,20 +52,46 @@ proc read_extracted_corners {spef} {
 
 # Extract the routed wires by OpenRCX and give them to both corners
 # OpenRCX extracts the layout, written out as a DEF, in a session of its own; flow/extract.tcl
-# says where its wires differ from the router's own extraction.
-proc extract_openrcx {spef} {
-    global threads
+# says where its wires differ from the router's own extraction. Beside each SPEF file goes the
+# sha256 of the DEF that it was extracted from. Where an earlier extraction is named as reuse and
+# its DEF was byte for byte the one written now, its wires are copied instead: OpenRCX runs on one
+# thread for about a minute, and the same DEF gives it the same wires (an ECO round that changed
+# nothing, or the next stage reading the layout that the last one extracted).
+proc extract_openrcx {spef {reuse ""}} {
     set def "[file rootname $spef]_extract.def"
-    file delete -force $spef $def
+    file delete -force $spef $spef.def-sha256 $def
     write_def $def
+    set sum [lindex [exec sha256sum $def] 0]
+    if {$reuse ne "" && [file exists $reuse] && [file exists $reuse.def-sha256]
+            && [string trim [file_text $reuse.def-sha256]] eq $sum} {
+        file copy -force $reuse $spef
+        puts "extract: the layout is the one of $reuse, its wires copied to $spef"
+    } else {
+        extract_openrcx_def $def $spef
+    }
+    set stream [open $spef.def-sha256 w]
+    puts $stream $sum
+    close $stream
+    file delete $def
+    read_scaled_corners $spef
+}
+
+# Extract a DEF by OpenRCX into a SPEF file
+proc extract_openrcx_def {def spef} {
+    global threads
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl >@ stdout 2>@ stderr
     if {![file exists $spef]} {
         error "extraction wrote no $spef"
     }
-    file delete $def
-    read_scaled_corners $spef
+}
+
+proc file_text {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    return $text
 }
 
 # Give nominal wires to both corners
