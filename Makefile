@@ -98,7 +98,7 @@ ci-route: $(FLOW_BUILD)/final/wpe.gds
 		--out $(CI_OUT)/route)
 
 # Run every project check, then every bad case
-checks: $(FLOW_BUILD)/final/wpe.gds
+checks: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.spef
 	python3 scripts/run_checks.py --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES)
 
 bench: verilator-all

@@ -1,4 +1,7 @@
-# Final files and timing
+# Final files
+#
+# The layout, DEF and netlist are all that the GDS merge and sign-off read, so they go ahead of the
+# extraction and timing of flow/final_timing.tcl.
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -15,23 +18,3 @@ write_db $final_dir/wpe.odb
 write_def $final_dir/wpe.def
 write_verilog -remove_cells $fill_cells $final_dir/wpe.v
 puts "final: wrote $final_dir/wpe.def and $final_dir/wpe.v"
-
-# Extract the routed wires by OpenRCX, as sign-off does
-extract_openrcx $final_dir/wpe.spef
-
-# Report timing on the extracted wires
-file mkdir $build_dir/reports
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/reports/final_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/reports/final_hold.txt
-report_clock_latency
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-foreach corner {slow fast} {
-    puts "final: worst ends at the $corner corner"
-    report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
-}
-report_design_area
