@@ -73,7 +73,7 @@ eco: $(FLOW_BUILD)/10_eco.odb
 eco-shift: $(FLOW_BUILD)/10_eco_shift.odb
 eco-final: $(FLOW_BUILD)/10_eco_final.odb
 fill: $(FLOW_BUILD)/11_fill.odb
-final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.png
+final: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.spef $(FLOW_BUILD)/final/wpe.png
 route: final
 
 $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_placed.odb flow/clock_tree.tcl flow/helpers.tcl \
@@ -104,8 +104,13 @@ $(FLOW_BUILD)/10_eco_final.odb: $(FLOW_BUILD)/10_eco_shift.odb flow/eco_final.tc
 $(FLOW_BUILD)/11_fill.odb: $(FLOW_BUILD)/10_eco_final.odb flow/fill.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
-$(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl flow/extract.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/final/wpe.def: $(FLOW_BUILD)/11_fill.odb flow/final.tcl flow/helpers.tcl $(FLOW_SETTINGS)
 	$(LAYPNR) -log $(FLOW_BUILD)/12_final.log flow/final.tcl
+
+# Final wires and timing, beside the GDS merge and the sign-off groups that read the layout alone
+$(FLOW_BUILD)/final/wpe.spef: $(FLOW_BUILD)/final/wpe.def flow/final_timing.tcl flow/helpers.tcl flow/extract.tcl \
+		$(FLOW_SETTINGS)
+	$(LAYPNR) -log $(FLOW_BUILD)/12_final_timing.log flow/final_timing.tcl
 
 $(FLOW_BUILD)/final/wpe.gds: $(FLOW_BUILD)/final/wpe.def flow/merge_gds.py
 	set -o pipefail; $(MEASURE) klayout -b -zz -r flow/merge_gds.py 2>&1 | tee $(FLOW_BUILD)/12_merge_gds.log
@@ -114,13 +119,13 @@ $(FLOW_BUILD)/final/wpe.png: $(FLOW_BUILD)/final/wpe.def flow/picture.tcl
 	FLOW_STAGE=final/wpe $(PICTURE) flow/picture.tcl
 
 # Clock insertion and skew on the routed layout, and one bound that it must refuse
-clock-report: $(FLOW_BUILD)/final/wpe.def
+clock-report: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
 	mkdir -p $(FLOW_BUILD)/reports
 	set -o pipefail; CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef $(MEASURE) \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(FLOW_BUILD)/reports/clock_report.txt
 
-clock-report-bad: $(FLOW_BUILD)/final/wpe.def
+clock-report-bad: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
 	set -o pipefail; if CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef CLOCK_SKEW_LIMIT=0.01 \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(FLOW_BUILD)/reports/clock_report_bad.txt; then \
@@ -306,5 +311,5 @@ equiv-route-bad: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
 		echo "equiv-route-bad: the job ended with exit $$status, not 1 or 2"; exit 1; \
 	fi
 
-# Files that the final stage writes beside the DEF
-$(FLOW_BUILD)/final/wpe.v $(FLOW_BUILD)/final/wpe.spef: $(FLOW_BUILD)/final/wpe.def ;
+# File that the final stage writes beside the DEF
+$(FLOW_BUILD)/final/wpe.v: $(FLOW_BUILD)/final/wpe.def ;
