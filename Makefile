@@ -52,6 +52,7 @@ CI_FUNCTION_CORES := 5
 CI_EARLY_CORES := 2
 CI_ROUTE_CORES := 6
 CI_CHECK_JOBS := 2
+CI_CHECK_FIRST := clock_tree clock_tree_bad views equivalence_steps equivalence
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
 CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,routing,slack
 
@@ -81,14 +82,18 @@ ci-early: $(FLOW_BUILD)/6_placed.odb
 	$(call ci_part,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $(FLOW_BUILD)/6_placed.def \
 		--out $(CI_OUT)/early)
 
-# Run the project checks two at a time, the final-netlist equivalence first as the longest
+# Run the project checks two at a time, the longest lanes first
+# CI_CHECK_FIRST gives the lanes to start ahead, longest first by the checks' times in the last run:
+# the clock report (about 300 s) and its bad case (about 290 s) in lanes of their own, then the
+# view check with its bad case, the equivalence steps and the direct equivalence job with theirs
+# (about 230 to 290 s each). The short checks then fill in behind them.
 # Each check runs as a make of its own, and -o keeps every one of them from rebuilding the stages
 # that they all read, which two of them could otherwise do at once. The checks wait for the picture
 # as well, to keep its threads out of their share.
 CI_BUILT := $(FLOW_BUILD)/6_placed.odb $(FLOW_NETLIST) $(addprefix $(FLOW_BUILD)/final/wpe.,def v spef gds)
 
 ci-checks: $(CI_BUILT) | $(FLOW_BUILD)/final/wpe.png
-	$(call ci_part,checks,python3 scripts/run_checks.py --jobs $(CI_CHECK_JOBS) --first equivalence \
+	$(call ci_part,checks,python3 scripts/run_checks.py --jobs $(CI_CHECK_JOBS) $(addprefix --first ,$(CI_CHECK_FIRST)) \
 		$(addprefix --old ,$(CI_BUILT)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES))
 
 # Hold the routed layout to the sign-off groups that a layout change can break
