@@ -9,16 +9,15 @@ largest process to ``build/ci/NAME.time``. The console gets one line when a
 part starts and one when it ends, and the last 40 lines of its log when it
 fails. The checks part also keeps each check's log in ``build/flow/checks``,
 and prints the last 30 lines of every check that fails. The layout stages
-print to the console as before, each with its own log in ``build/flow``.
-``.ci/run`` samples the memory in use every 10 s into ``build/ci/memory.txt``
-and prints the highest figure at the end.
+print to the console as before, each with its own log in ``build/flow`` and
+its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
+use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
+the end.
 
-The times below come from ``.ci/run`` on a clean clone of commit d01046b
-with an empty home, started at 06:21 on 2026-12-25. It passed in 29 minutes
-16 seconds, against 82.6 minutes for the last CI run before the parts ran
-side by side (commit d6192cf). A clean ``make signoff`` of the same commit
-shared the machine with it for the whole run, so the times are those of a
-loaded machine.
+The latest measured run, on commit 0d01402, passed in 28 minutes 27 seconds
+(1,707 s) against 34 minutes 56 seconds (2,096 s) on commit 2733111, with the
+view check and its bad case added to the project checks in between. The
+layout and every DEF that it writes are the same as before, byte for byte.
 
 Parts and cores
 ---------------
@@ -34,11 +33,12 @@ Part      Starts after                   Runs                            Cores
 function  nothing                        sign-off groups lock, design,   5
                                          bench, coverage, mutants
 layout    nothing                        synthesis, the stages to the    4, or 8 in global route,
-                                         final files, GDS merge, picture detailed route and ECO
+                                         final files, final wires, GDS   detailed route and the
+                                         merge, picture                  three ECO stages
 early     the placed layout              sign-off ``--early`` on         2
                                          ``6_placed.def``
-checks    the final files and picture    ``scripts/run_checks.py``,      4 a check, about 5 for
-                                         two lanes                       the equivalence checker
+checks    the final files, wires and     ``scripts/run_checks.py``,      4 a check, about 5 for
+          picture                        two lanes                       the equivalence checker
 route     the final GDS                  sign-off groups constrained,    6
                                          exceptions, macros, grid,
                                          routing, slack
@@ -51,71 +51,211 @@ Phase                           Parts running                     Cores
 =============================== ================================= =====
 Synthesis                       function, synthesis               9
 Placement to global route       function, early, one stage        15
-ECO                             function (about 8 minutes), ECO   13
-Final files to the end          route, checks                     15
+ECO                             function (about 2 of the ECO's    13
+                                9 minutes), ECO
+Final wires                     route, final wires (4), GDS merge 15
+                                (1), picture (4)
+Checks to the end               route, checks                     15
 =============================== ================================= =====
 
-The checks wait for the picture of the final layout, so that its 4 threads
-do not add to those of the route part and the checks. Each check runs as a
-make of its own, called with ``-o`` for the placed layout, the synthesized
-netlist and the final files. A check then never rebuilds a stage, even where
-a file date would ask for it, and two checks can never rebuild the same stage
-at once. The job server of the make above is taken off each check, so its
-recipe runs one step at a time, as in ``make checks``.
+The final files (layout, DEF and netlist) are written ahead of their
+extraction, so the GDS merge, the picture and the route part start while
+OpenRCX extracts the final wires (stage ``wpe.spef``, a single-threaded
+OpenRCX session in a session of 4 threads). The checks wait for the wires and
+the picture. Each check runs as a make of its own, called with ``-o`` for the
+placed layout, the synthesized netlist and the final files. A check then
+never rebuilds a stage, even where a file date would ask for it, and two
+checks can never rebuild the same stage at once. The job server of the make
+above is taken off each check, so its recipe runs one step at a time, as in
+``make checks``.
 
-The first lane starts with the direct final-netlist equivalence job and its
-bad case, the second takes the other checks in their usual order. A bad case
-runs in its check's lane right after its check, because ``scan-shift`` and
-``scan-shift-bad`` both write the traced chain list in ``build/flow/gate``.
+The lanes start with the longest checks (``CI_CHECK_FIRST``): the clock report
+and its bad case in lanes of their own (both only read the final wires), then
+the view check, the equivalence steps and the direct equivalence job, each
+with its bad case right after it, then the short checks in their usual order.
+A bad case otherwise runs in its check's lane right after its check, because
+``scan-shift`` and ``scan-shift-bad`` both write the traced chain list in
+``build/flow/gate``.
 
-Measured schedule
------------------
+Where the time went on commit 2733111
+-------------------------------------
 
-======== ======== ========== ================ =================================
-Part     Started  Ended      Wall (s)         Largest process
-======== ======== ========== ================ =================================
-function 06:21:43 06:28:51   427              1.6 GB
-early    06:23:00 06:26:56   236              1.1 GB
-layout   06:21:43 06:36:30   about 887        2.9 GB (ECO, ``stage_times.txt``)
-checks   06:36:30 06:47:58   687              2.7 GB
-route    06:36:30 06:50:57   866              8.3 GB
-======== ======== ========== ================ =================================
+The last CI run before these changes: ``.ci/run`` on a clean clone of commit
+2733111, started at 15:05 on 2026-12-25, passed in 2,096 s. Its console log
+also holds lines of a second CI run that failed after 152 s, when its build
+folder could not be written, so at least its first minutes were shared. Its
+parts, from the log:
 
-The layout's time is from the start of CI to the start of the checks and
-route parts, synthesis included. The most memory in use on the machine was
-21.1 GB at 06:43, with the clean ``make signoff`` beside CI. The lines that
-CI printed at the end::
+======== ======== ======== ================ ===================
+Part     Started  Ended    Wall (s)         Largest process
+======== ======== ======== ================ ===================
+function 15:05:27 15:13:17 470              1.6 GB
+early    15:06:41 15:11:18 276              1.1 GB
+layout   15:05:27 15:25:30 about 1,203      (stages below)
+checks   15:25:30 15:37:05 695              2.5 GB
+route    15:25:30 15:40:21 891              8.4 GB
+======== ======== ======== ================ ===================
 
-    ci: checks passed at 06:47:58, 687.40 s wall, 2655932 kB largest process
-    ci: route passed at 06:50:57, 866.38 s wall, 8332788 kB largest process
+The critical path is the layout (1,203 s) and then the route part (891 s);
+the checks ended 196 s before the route part. The build folder of that run
+is gone, so the stage times below come from ``build/flow/stage_times.txt``
+of the seventh whole run (clean ``make signoff`` of commit e7aac60, which has
+the same flow, RTL and constraints as 2733111). Its final DEF has the sha256
+c355383a that the CI run's log prints, so the stages did the same work; their
+sum, 1,166 s with synthesis about 20 s and the picture about 13 s more, fits
+the 1,203 s of the CI run.
+
+================== ========= =============================================
+Stage              Wall (s)  Where it goes
+================== ========= =============================================
+synthesis to       about 74  the CI run's early part started 74 s in;
+detailed placement           placement 24, detailed placement 24
+clock tree         87
+shift hold         7
+global route       75
+detailed route     21
+ECO                475       OpenRCX twice (about 75 and 79 s), scaling SPEF
+                             files for the corners 12 times (113 s), round
+                             one's gate buffers and SRAM taps (about 140 s)
+ECO shift          147       scaling 4 times, one OpenRCX session
+ECO final          191       OpenRCX twice (79 and 73 s), scaling 4 times
+fill               2
+final              91        OpenRCX (69 s), scaling twice (15 s)
+GDS merge          19
+picture            about 13  beside the GDS merge, on the checks' path only
+================== ========= =============================================
+
+The ECO figures are from the dates of the files that the stage writes in
+``build/flow/eco`` in that run. Two costs stand out, both single-threaded:
+
+- Six OpenRCX sessions of about 69 to 79 s each (with the DEF written for
+  them), about 7 minutes in all. OpenRCX runs
+  on one thread whatever ``-threads`` says: on the release layout's final DEF
+  it took 66.4 s at 4 threads and 70.5 s at 8, with a CPU time equal to the
+  wall time and the same SPEF file but for its date line. Two of the six
+  extract a DEF that the session before had already extracted: the log of
+  the 2733111 run gives ``openrcx_extract.def`` and ``limits_extract.def``
+  one sha256 (the ECO's last round changed nothing), and
+  ``shift_openrcx_extract.def`` and ``final_openrcx_extract.def`` another (the
+  functional touch-up reads the layout that the shift ECO extracted last).
+- Eleven pairs of scaled SPEF files (slow and fast corner), each file about
+  10 s in one Python process, one after the other: about 190 s in all.
+
+Before the routed ECO stages, in the release run (clean ``make signoff`` of
+commit d01046b), the ECO took 499 s and the final stage 110 s. The shift ECO
+and the functional touch-up added 338 s to the layout, and with the route
+part's 891 s against 866 s that took CI from 29 to 35 minutes.
+
+What changed
+------------
+
+============================================== ======================================
+Change                                         Gain on the critical path (measured)
+============================================== ======================================
+Both corners' SPEF files written by one        about 15 s a pair, 11 pairs; 7.4 s for
+command, the file cut at net headers and the   both files of an ECO round at 8
+pieces scaled side by side on the session's    processes against 22 s; same output,
+threads (``scale_spef.py --jobs``)             byte for byte
+An OpenRCX extraction is copied when its DEF   the ECO's last round: 9 s against 94 s;
+has the sha256 of an earlier one               the functional touch-up: 95 s against
+                                               191 s
+The final files are written ahead of their     the route part starts about 85 s
+extraction and timing, which become a stage    earlier (final 4 s against 91 s, the
+of their own (``wpe.spef``)                    wires 78 s beside the route part)
+Check lanes start with the longest checks      checks part 697 s with the view check,
+                                               against 695 s without it
+============================================== ======================================
+
+No stage, sign-off group or project check was dropped, and the view check
+and its bad case run in the checks part. No thread count changed: the long
+steps of the ECO stages (OpenRCX, the Tcl loops of round one, scaling before
+this change) run on one thread, so the function part's 5 cores, free from
+about 2 minutes into the ECO, would not shorten them. The new scaling uses
+the ECO session's 8 threads (4 in the final stages) only while that session
+waits for it. The route part keeps 6 cores: its tail is the routing group,
+whose six router-check tiles run one after the other at 4 threads each
+(17:15:37 to 17:28:07 in the run below). The checks keep two lanes, since
+with the route part's 6 cores a third would go over 15.
+
+Measured run on commit 0d01402
+------------------------------
+
+``.ci/run`` on a clean clone of commit 0d01402 with an empty home, started at
+16:59:54 on 2026-12-25 (``env -i``, build folder a link outside the clone).
+It passed in 28 minutes 27 seconds (1,707 s). The machine was shared: the
+load average was 6.1 at the start with four other single-threaded jobs and
+another layout session running, rose to 15 to 16.7 between 17:03 and 17:07
+and to 14 to 15 between 17:17 and 17:23, and was 5.8 at the end (17:29:30).
+The clock tree (109 s against 87) and global route (100 s against 75) show
+the load.
+
+======== ======== ======== ================ ===================
+Part     Started  Ended    Wall (s)         Largest process
+======== ======== ======== ================ ===================
+function 16:59:59 17:07:20 441              1.6 GB
+early    17:01:11 17:05:18 247              1.1 GB
+layout   16:59:59 17:14:18 about 859        3.1 GB (ECO)
+checks   17:15:18 17:26:56 697              2.5 GB
+route    17:14:18 17:28:24 846              8.4 GB
+======== ======== ======== ================ ===================
+
+The layout's time is from the start of CI to the start of the route part.
+The most memory in use on the machine, other work included, was 22.3 GB at
+17:19:30. The lines that CI printed at the end::
+
+    ci: checks passed at 17:26:56, 697.32 s wall, 2546188 kB largest process
+    ci: route passed at 17:28:24, 845.84 s wall, 8440608 kB largest process
     ci: all parts passed
-    ci: most memory in use: 21.1 GB at 06:43:24
-    real	29m16.352s
+    ci: most memory in use: 22.3 GB at 17:19:30
+    real	28m27.427s
 
-Every group that CI ran before still runs: lock, design, bench, coverage and
-mutants in the function part; lock, sdc, constrained and exceptions in the
-early part; constrained, exceptions, macros, grid, routing and slack in the
-route part; and every project check with its bad case. Two changes of the
-same commit series shortened the path as well as the schedule. The direct
-equivalence job now decides in about 20 s instead of running into its
-20-minute budget (``runs/equivalence.rst``), and the routing group took 864 s
-on the new layout against 1,328 s before.
+Stages of that run (``build/flow/stage_times.txt``), against the seventh
+whole run:
 
-================ ======================== ========================
-Part             In line (commit d6192cf) Side by side (d01046b)
-================ ======================== ========================
-function         296 s at 15 cores        427 s at 5
-checks           2,231 s, one at a time   687 s in two lanes
-route            1,328 s (routing group)  866 s at 6
-total            82.6 minutes             29.3 minutes
-================ ======================== ========================
+================== ============ ============
+Stage              e7aac60 (s)  0d01402 (s)
+================== ============ ============
+floorplan to       52           57
+detailed placement
+clock tree         87           109
+shift hold         7            9
+global route       75           100
+detailed route     21           34
+ECO                475          313
+ECO shift          147          104
+ECO final          191          95
+fill               2            1
+final              91           4
+final wires        (in final)   78, beside the route part
+GDS merge          19           17
+================== ============ ============
 
-A second run on commit 183d8d1, which adds the predictor abutment check
-(listed OPEN, its bad case refused), started at 07:35 and passed in 25
-minutes 34 seconds, again beside a clean ``make signoff``; the most memory in
-use was 20.2 GB::
+Every DEF that the run wrote, from ``1_floorplan.def`` to
+``final/wpe.def``, has the sha256 that the 2733111 run's log prints for it;
+the final DEF's is c355383a4c4c115b24bce53c12d6eaae512a7c7329957666b5538e090113f3c0.
+The final SPEF file is that of the seventh whole run but for its date line.
+Both reuses were taken (``extract: the layout is the one of ...`` in the log).
+In the checks, the clock report took 296 s, its bad case 294 s, the view
+check 137 s (OPEN, as pending lists) and its bad case 17 s (refused); every
+other check passed and every bad case was refused.
 
-    ci: checks passed at 07:57:57, 556.20 s wall, 2503452 kB largest process
-    ci: route passed at 08:01:25, 763.96 s wall, 8332940 kB largest process
-    ci: all parts passed
-    real	25m33.746s
+History
+-------
+
+=================================== ================ ==========================
+Commit                              CI wall          Note
+=================================== ================ ==========================
+d6192cf                             82.6 minutes     parts in line
+d01046b                             29.3 minutes     parts side by side, beside
+                                                     a clean ``make signoff``
+183d8d1                             25.6 minutes     beside a clean
+                                                     ``make signoff``
+2733111                             34.9 minutes     routed shift ECO and
+                                                     functional touch-up added
+0d01402                             28.5 minutes     view check added; this
+                                                     record
+=================================== ================ ==========================
+
+Not measured: a CI run of commit 0d01402 on an idle machine, and whether the
+route part's routing tiles would overlap with more cores (the sign-off
+command runs them in turn here and in a whole sign-off run).
