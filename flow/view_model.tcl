@@ -23,6 +23,11 @@ read_spef $spef
 # top adds its own drivers.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# VIEW_MODEL_TCL may set the timer of the tool that writes the model the way sign-off reads the block
+if {[info exists ::env(VIEW_MODEL_TCL)]} {
+    source $::env(VIEW_MODEL_TCL)
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -55,7 +55,7 @@ $(VIEW_WORK)/func_model.sdc: constraints/func.sdc scripts/view_sdc.py
 	python3 scripts/view_sdc.py no-drivers $< $@
 
 $(VIEWS_DIR)/wpe_%.lib $(VIEWS_DIR)/wpe_%.spef: $(VIEW_LAYOUT)/wpe.odb $(VIEW_LAYOUT)/wpe.spef \
-		$(VIEW_WORK)/func_model.sdc flow/view_model.tcl flow/settings.tcl scripts/scale_spef.py
+		$(VIEW_WORK)/func_model.sdc flow/view_model.tcl flow/settings.tcl scripts/scale_spef.py $(VIEW_MODEL_TCL)
 	mkdir -p $(VIEW_WORK)
 	VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
 		$(LAYPNR) -log $(VIEW_WORK)/model_$*.log flow/view_model.tcl
@@ -118,7 +118,8 @@ check-views: $(VIEW_CHECK)/block_slow.tsv $(VIEW_CHECK)/block_fast.tsv $(VIEWS_D
 
 # Refuse a fast model written with the slow corner loaded, and an abstract with one pin moved
 check-views-bad: $(VIEW_CHECK)/block_fast.tsv $(VIEW_WORK)/func_model.sdc $(VIEWS_DIR)/wpe_slow.spef \
-		$(VIEWS_DIR)/wpe_fast.spef $(VIEWS_DIR)/wpe.lef $(VIEW_LAYOUT)/wpe.def tests/cases/fast_model_both_corners.tcl
+		$(VIEWS_DIR)/wpe_fast.spef $(VIEWS_DIR)/wpe.lef $(VIEW_LAYOUT)/wpe.def tests/cases/fast_model_both_corners.tcl \
+		$(VIEW_MODEL_TCL)
 	mkdir -p $(VIEW_CHECK)/bad
 	VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
 		$(LAYPNR) -log $(VIEW_CHECK)/bad/model.log tests/cases/fast_model_both_corners.tcl
@@ -126,3 +127,26 @@ check-views-bad: $(VIEW_CHECK)/block_fast.tsv $(VIEW_WORK)/func_model.sdc $(VIEW
 	$(call REFUSE,$(call VIEW_COMPARE,fast,$(VIEW_CHECK)/bad/wpe_fast.lib,$(VIEW_CHECK)/bad),$(VIEW_CHECK)/bad/timing.txt,FAIL  fast,the fast model written with both corners loaded)
 	python3 scripts/move_lef_pin.py $(VIEWS_DIR)/wpe.lef $(VIEW_CHECK)/bad/wpe.lef 's_px_tdata[0]' 0 0.42
 	$(call REFUSE,$(call VIEW_LEF_CHECK,$(VIEW_CHECK)/bad/wpe.lef),$(VIEW_CHECK)/bad/lef.txt,FAIL  pin s_px_tdata,the moved pin)
+
+# Hold path of the port with the least model margin, as the model's session and the view check time it
+# The model's session runs once with the model's own timer settings and once without them.
+VIEW_PATH_FROM ?= m_tok_tready
+VIEW_PATH_TO ?= u_packer.u_output.out_data?66?*
+VIEW_PATH_DIR := $(VIEW_CHECK)/path
+VIEW_PATH = VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/wpe_slow.spef VIEW_PATH_FROM=$(VIEW_PATH_FROM) \
+	VIEW_PATH_TO='$(VIEW_PATH_TO)'
+
+.PHONY: view-path
+view-path: MEASURE = $(VIEW_MEASURE)
+view-path: $(VIEW_WORK)/func_model.sdc $(VIEW_CHECK)/block_slow.tsv $(VIEWS_DIR)/wpe_slow.lib \
+		scripts/view_path.tcl scripts/compare_paths.py $(VIEW_MODEL_TCL)
+	mkdir -p $(VIEW_PATH_DIR)
+	$(VIEW_PATH) VIEW_PATH_ROLE=model VIEW_MODEL_TCL= VIEW_TIMING_SDC=$(VIEW_WORK)/func_model.sdc \
+		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model_joint.txt $(LAYPNR) -log $(VIEW_PATH_DIR)/model_joint.log scripts/view_path.tcl
+	$(VIEW_PATH) VIEW_PATH_ROLE=model VIEW_TIMING_SDC=$(VIEW_WORK)/func_model.sdc \
+		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model.txt $(LAYPNR) -log $(VIEW_PATH_DIR)/model.log scripts/view_path.tcl
+	$(VIEW_PATH) VIEW_PATH_ROLE=block VIEW_NETLIST=$(VIEWS_DIR)/wpe.v VIEW_TIMING_SDC=$(VIEW_CHECK)/block_slow.sdc \
+		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/block.txt $(VIEW_STA) scripts/view_path.tcl > $(VIEW_PATH_DIR)/block.log 2>&1
+	python3 scripts/compare_paths.py --port $(VIEW_PATH_FROM) --model $(VIEWS_DIR)/wpe_slow.lib \
+		--report block $(VIEW_PATH_DIR)/block.txt --report writer $(VIEW_PATH_DIR)/model.txt \
+		--report joint $(VIEW_PATH_DIR)/model_joint.txt --out $(VIEW_PATH_DIR)/compare.txt

@@ -13,6 +13,9 @@ foreach corner [dict keys $rc_scale] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+if {[info exists ::env(VIEW_MODEL_TCL)]} {
+    source $::env(VIEW_MODEL_TCL)
+}
 
 # Name the fast corner, with the slow one still loaded
 write_timing_model -corner fast -library_name wpe_fast $case_dir/wpe_fast.lib
