@@ -65,6 +65,10 @@ $(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_scan_stitch.odb flow/detail.tcl $(FL
 CTS_ARGS ?= -max_skew 0
 PRE_CTS_TCL ?= tools/pre_cts.tcl
 export CTS_ARGS PRE_CTS_TCL
+
+# The timing model's own settings, which flow/view_model.tcl sources after the constraints
+VIEW_MODEL_TCL ?= tools/view_model.tcl
+export VIEW_MODEL_TCL
 clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
 shift-hold: $(FLOW_BUILD)/8_shift_hold.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
