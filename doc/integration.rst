@@ -159,7 +159,14 @@ its own corner's libraries, the corner's SPEF and the functional constraints
 without ``set_driving_cell``. A driving cell would be counted into every arc,
 and your top adds its own drivers. ``make views`` derives these constraints
 from the functional constraint file on every build, so no second copy is kept
-by hand.
+by hand. The session times the inputs of a gate one by one, as sign-off does.
+The router's timer can also count two inputs of one gate that carry the same
+signal as switching together, which is faster on the early side. At
+``m_tok_tready``, whose path ends in a multiplexer with the ready signal and
+its complement on two inputs, that reading gives 0.4739 ns of hold slack at
+the slow corner against sign-off's 0.5146 ns for the same register. Keep
+the difference (41 ps) as margin on that port if your top times for such
+switching.
 
 A model holds the setup and hold of every input against its clock, early and
 late clock-to-output arcs of every output, the pin capacitances and limits,
@@ -212,19 +219,14 @@ each corner (``runs/views_run.txt``).
 =========== ================================ ==============================
 Corner      Setup, largest (ns)              Hold, largest (ns)
 =========== ================================ ==============================
-slow        -0.0029 at ``m_tok_tdata[73]``   -0.0394 at ``m_tok_tready``,
-                                             over the 25 ps allowed
-fast        -0.0014 at ``m_tok_tdata[91]``   -0.0166 at ``m_tok_tready``
+slow        -0.0029 at ``m_tok_tdata[73]``   -0.0010 at ``cfg_wdata[10]``
+fast        -0.0014 at ``m_tok_tdata[91]``   -0.0007 at ``m_tok_tdata[228]``
 =========== ================================ ==============================
 
-The slow model reads the hold slack of ``m_tok_tready`` 39 ps below the
-block's own (0.4734 against 0.5128 ns), so ``make check-views`` fails on
-that one figure. The model errs on the safe side there, and every other
-figure agrees within 25 ps. In the block the port's two worst hold ends,
-``u_packer.u_output.spare_valid`` and ``out_data[66]``, both have 0.51 ns in
-OpenSTA. The router's timer, which writes the models, reads the path to
-``out_data[66]`` at 0.47 ns on the same wires (data arrival 2.52 against
-2.55 ns), and the model carries its figure.
+Before the model sessions timed gate inputs one by one, the slow model read
+the hold slack of ``m_tok_tready`` 39 ps below the block's (0.4734 against
+0.5128 ns) and the check failed on that figure. It now reads 0.5122 ns.
+``make view-path`` prints that port's path pin by pin in both timers.
 
 =========== ======= ================= =================
 Clock       Corner  Model period (ns) Block period (ns)
@@ -397,9 +399,6 @@ Mutants and coverage                      One mutant survives and is equivalent.
                                           catches it, but a release run counts only the
                                           locked bench, which does not. Two saturation arms
                                           need 2^32 events
-Timing models                             ``make check-views`` fails on one figure: the slow
-                                          model reads ``m_tok_tready``'s hold slack 39 ps under
-                                          the block's own, on the pessimistic side
 Margins                                   Setup +0.047 ns, clock skew 0.574 ns against 0.6 ns,
                                           clock slew 122.2 ps against 150 ps. Global routing
                                           leaves 13 gcell edges one track over the adjusted
