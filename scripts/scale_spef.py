@@ -1,19 +1,15 @@
 #!/usr/bin/env python3
 # Capacitance scaling of a SPEF file
-#
-#   scale_spef.py [--jobs N] FACTOR IN.spef OUT.spef [FACTOR IN.spef OUT.spef ...]
-#
-# Each triple writes OUT.spef as IN.spef with every net's total, ground and coupling capacitance
-# times FACTOR. The file is cut into pieces at net headers, where no section runs on, and up to N
-# processes scale the pieces of all triples side by side; the output is the same, byte for byte,
-# as that of one pass through the whole file.
 
 import argparse
 import multiprocessing
 import os
 import sys
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(
+    description="Write each OUT.spef as IN.spef with every net's total, ground and coupling capacitance times FACTOR. "
+    "The files are cut into pieces at net headers and scaled side by side; the output is the same, byte for byte, "
+    "as that of one pass.")
 parser.add_argument("--jobs", type=int, default=1, help="processes that scale pieces side by side")
 parser.add_argument("triples", nargs="+", metavar="FACTOR IN OUT")
 arguments = parser.parse_args()
