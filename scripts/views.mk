@@ -105,8 +105,8 @@ VIEW_COMPARE = python3 scripts/check_view_timing.py --corner $(1) --block $(VIEW
 
 # Compare both models with the block, and the abstract with the layout
 # Every comparison runs, and any failure fails the check.
-check-views: $(VIEW_CHECK)/block_slow.tsv $(VIEW_CHECK)/block_fast.tsv $(VIEWS_DIR)/wpe_slow.lib \
-		$(VIEWS_DIR)/wpe_fast.lib $(VIEWS_DIR)/wpe.lef $(VIEW_LAYOUT)/wpe.def
+# Every view is built first, so that a run of the checks writes the whole hand-off.
+check-views: $(VIEW_FILES) $(VIEW_CHECK)/block_slow.tsv $(VIEW_CHECK)/block_fast.tsv $(VIEW_LAYOUT)/wpe.def
 	$(call view_top,slow,$(VIEWS_DIR)/wpe_slow.lib,$(VIEW_CHECK))
 	$(call view_top,fast,$(VIEWS_DIR)/wpe_fast.lib,$(VIEW_CHECK))
 	status=0; \
