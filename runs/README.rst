@@ -9,16 +9,21 @@ extraction in the routed rows, where hold is the worst over both corners and
 both modes. Cells count every instance of the netlist, macros included. The
 routed records and sign-off excerpts are in :doc:`routed`, :doc:`closure`,
 :doc:`equivalence`, :doc:`congestion` and :doc:`ci`,
-``signoff_run1.txt`` to ``signoff_run7.txt`` and ``checks_run3.txt`` to
-``checks_run7.txt``; runs 5 and 6 built the same layout from commits d01046b
-and 183d8d1, and run 7 the lane floorplan of :doc:`lane_floorplan` from
-commit e7aac60. The excerpts ``regfile_fences.txt``,
+``signoff_run1.txt`` to ``signoff_run9.txt`` and ``checks_run3.txt`` to
+``checks_run9.txt``; runs 5 and 6 built the same layout from commits d01046b
+and 183d8d1, run 7 the lane floorplan of :doc:`lane_floorplan` from
+commit e7aac60, and runs 8 and 9 the same layout, byte for byte, from commits
+d20c9af and b8cc471, with the hand-off views among the project checks (run 8
+built all but the GDS copy, the scan description and the shift constraints,
+which the view check did not yet ask for). :doc:`view_model_hold` gives the
+cause of the timing model's hold figure at ``m_tok_tready``, and
+``views_run.txt`` the views and their check from run 9. The excerpts ``regfile_fences.txt``,
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
 excerpts`` on the release layout of run 7. The record Kit cell release timing comes from
 ``make kit-timing`` on the same layout: its setup and hold on both releases
 of the kit's standard cells, on run 7's own SPEF files. ``signoff.csv`` holds the main figures of the
-sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the seventh
-(Release 1.1) last, against which the record check holds later runs.
+sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the ninth
+(Release 1.2) last; runs 7 to 9 wrote the same figures.
 :doc:`residual_test` records the search for a residual past 32,767, the
 test that it gave and the function groups' run that shows the test catching
 the tokenizer's last surviving mutant.
@@ -185,6 +190,18 @@ the tokenizer's last surviving mutant.
    * - :doc:`lane_floorplan`, A9, release 1.1
      - e7aac60
      - final, sign-off PASS
+     - 2
+     - 148,409 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.047 (sign-off)
+     - 0
+     - +0.085
+     - 13 over adjusted
+     - 0
+   * - ``signoff_run8.txt``, ``signoff_run9.txt``, release 1.2
+     - d20c9af, b8cc471
+     - final, sign-off PASS, every view
      - 2
      - 148,409 placed
      - 28,533
