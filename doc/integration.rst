@@ -8,7 +8,8 @@ on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
 the block expects of the SoC and what its views contain. The figures come from
 the layout of the release run, ``make signoff`` on a clean checkout of
-commit e7aac60 (Release 1.1), unless a line names another run.
+commit b8cc471 (Release 1.2), unless a line names another run. Its layout is
+Release 1.1's, byte for byte (DEF sha256 c355383a4c4c).
 
 Views
 -----
@@ -378,7 +379,7 @@ Item                                      State
 Cell library release                      The models, like the layout steps and sign-off, use
                                           the platform's release of the kit's standard cells
                                           (0.1.3). On the kit's own release (0.1.4) the
-                                          Release 1.1 layout misses setup at the slow corner
+                                          release layout misses setup at the slow corner
                                           in func: -0.069 ns on 8 endpoints, the worst on lane
                                           0's register-file read path from
                                           ``u_schedule.current[20]`` to

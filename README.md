@@ -10,25 +10,24 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off** (Release 1.1). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit e7aac60 with `build/` empty rebuilt the block
-from the RTL to GDS, and its whole sign-off run ended in SIGNOFF PASS
-(29 groups), with every project check of that run passing and each bad case
-refused
-([runs/signoff_run7.txt](runs/signoff_run7.txt),
-[runs/checks_run7.txt](runs/checks_run7.txt)). Each lane's register file is
-now an L-shaped fence under and beside its row buffer, with the predictor in
-a region against the fence's east edge
-([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The hand-off views'
-own check (`make check-views`), which that run does not include, fails on
-one figure, listed below. The RTL is frozen, with the
-outline recorded below.
+The design is **signed off** (Release 1.2). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit b8cc471 with `build/` empty rebuilt the block
+from the RTL to GDS, wrote the hand-off views, and ended in SIGNOFF PASS
+(29 groups), with every project check of that run passing, the view check
+included, and each bad case refused
+([runs/signoff_run9.txt](runs/signoff_run9.txt),
+[runs/checks_run9.txt](runs/checks_run9.txt)). The layout is Release 1.1's,
+byte for byte (DEF sha256 c355383a4c4c): each lane's register file is an
+L-shaped fence under and beside its row buffer, with the predictor in a
+region against the fence's east edge
+([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The RTL is frozen, with
+the outline recorded below.
 
 ## Targets and results
 
 Figures come from that run (2026-12-25, figures in
-[runs/signoff.csv](runs/signoff.csv)), and from `make views`,
-`make check-views` and `make excerpts` on the same layout. The runs that led
+[runs/signoff.csv](runs/signoff.csv)), the view check included, and from
+`make excerpts` on the same layout. The runs that led
 there are in [runs/](runs/README.rst), the last ones in
 [runs/lane_floorplan.rst](runs/lane_floorplan.rst).
 
@@ -36,7 +35,7 @@ there are in [runs/](runs/README.rst), the last ones in
 |---|---|---|---|---|
 | Clock, every mode and corner | 155 MHz (6.45 ns), no negative setup or hold slack | setup +0.047 ns (func, slow), hold +0.085 ns (func and shift, fast) | met | sign-off slack |
 | Throughput | at least 970 samples a lane per 1,000 cycles | 975 | met | bench `test=workload` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 15 of 15 bench items, 100% lines and 99.5% branches (one exclusion), 28 of 30 and 20 of 20 | met | sign-off bench, coverage, mutants |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 15 of 15 bench items, 100% lines and 99.5% branches (one exclusion), 28 of 30 by the bench alone (29 with the large-residual test) and 20 of 20 | met | sign-off bench, coverage, mutants |
 | Predictor loop | 10 cycles, no exception on it | 2 + 8 register steps in both lanes, no exception ([runs/loop_bound.txt](runs/loop_bound.txt)) | met | `make checks` (check_loop) |
 | Register-file read paths | met with no exception | worst +0.142 ns (lane 1; lane 0 +0.162 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
 | Register-file regions | one region a lane, bounds recorded | one exclusive fence of two boxes a lane, bounds printed by the floorplan script and in [runs/regfile_fences.txt](runs/regfile_fences.txt) | met | floorplan check |
@@ -50,7 +49,7 @@ there are in [runs/](runs/README.rst), the last ones in
 | DRC, LVS, antennas | clean | 0, clean, 0 | met | sign-off drc, lvs, antenna |
 | Global route | no gcell edge short of tracks | 13 edges one track over the adjusted capacity, none short, detailed route 0 violations | met | global route log, router DRC check |
 | Equivalence with the RTL | proved | the final netlist proved equal to the RTL directly, registers paired by name; also in two steps through the synthesized netlist; sign-off equiv and rtl pass | met | `make checks` (equiv-final, equiv-chain) |
-| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; setup within 3 ps; hold within 17 ps but at `m_tok_tready` on the slow model, 39 ps under the block's | not met | `make check-views` ([runs/views_run.txt](runs/views_run.txt)) |
+| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; setup within 2.9 ps and hold within 1.0 ps at both corners; `m_tok_tready`'s slow hold 0.5122 ns on the model, 0.5128 ns in the block ([runs/view_model_hold.rst](runs/view_model_hold.rst)) | met | `make checks` (check-views, [runs/views_run.txt](runs/views_run.txt)) |
 | Power | reported | 255.7 mW on `test=workload`, typical corner | reported | sign-off power |
 
 Clock-path slew at every tree pin is not checked by a project script,
@@ -62,22 +61,28 @@ holds the register pins to 150 ps at the typical corner.
 | Release | Commit | Built from | Verdict |
 |---|---|---|---|
 | 1.0 | 5adb521 | 183d8d1 | SIGNOFF PASS, not signed off: the predictor abutment check failed (324 and 316 um) |
-| 1.1 | c301875 | e7aac60 | SIGNOFF PASS and every check of `make checks`: signed off; `make check-views` fails on one figure |
+| 1.1 | c301875 | e7aac60 | SIGNOFF PASS and every check of `make checks` then; `make check-views`, not yet among them, failed on one figure |
+| 1.2 | 05e1f31 | b8cc471 | SIGNOFF PASS and every check of `make checks`, the view check included: signed off |
 
-Release 1.1 is commit c301875, which records the run. Its build inputs are
-those of commit e7aac60, whose clean `make signoff` gave the figures above;
-the commits after e7aac60 add only records, documents and the excerpt script,
-and the commits after c301875 bring this README, the documents and one
-record up to date. `make views` on the same
-layout writes the hand-off views (GDS, abstract, slow and fast timing models,
-netlist, scan description, SPEF and resolved constraints). `make check-views`
-found the abstract equal to the layout and every port's setup slack within
-3 ps, but the slow model's hold slack at `m_tok_tready` 39 ps under the
-block's own (0.4734 against 0.5128 ns), against 25 ps allowed. The model is the pessimistic side. The router's
-timer, which writes the models, reads the port's worst hold path (to
-`u_packer.u_output.out_data[66]`) at 0.47 ns where OpenSTA reads 0.51 ns on
-the same wires, so the model carries the router's figure. `make check-views-bad`
-refused both bad views. The integrator's guide is
+Release 1.2 is commit 05e1f31, which records the run. Its build inputs are
+those of commit b8cc471, whose clean `make signoff` gave the figures above in
+59 minutes; the commits after b8cc471 add only records and documents. The
+layout did not change from Release 1.1 (DEF sha256 c355383a4c4c in both),
+though the ECO's extractions and the final stage were reordered to shorten CI.
+What changed is the hand-off: `make checks`, and so `make signoff` and CI,
+now write every hand-off view (GDS, abstract, slow and fast timing models,
+netlist, scan description, SPEF and resolved constraints) and run
+`make check-views` and `make check-views-bad`. The slow model's hold figure
+at `m_tok_tready`, 39 ps under the block's in Release 1.1, came from the
+router's timer timing two inputs of the packer's multiplexer that carry one
+signal as switching together, which sign-off does not. The models are now
+written with gate inputs timed one by one, and agree with the block within
+3 ps at every port ([runs/view_model_hold.rst](runs/view_model_hold.rst)).
+`make check-views-bad` refused both bad views. The large-residual test
+catches mutant `msb[4]` ([runs/residual_test.rst](runs/residual_test.rst)),
+and the release layout was timed on the kit's 0.1.4 cells
+([runs/kit_release_timing.txt](runs/kit_release_timing.txt)).
+The integrator's guide is
 [doc/integration.rst](doc/integration.rst).
 
 ## Frozen outline
@@ -92,10 +97,9 @@ reason from a report, a review or a failing test.
 
 | Item | Figure | Where |
 |---|---|---|
-| Timing models | `make check-views` fails on `m_tok_tready`'s slow hold: model 0.4734 ns, block 0.5128 ns, 39 ps against 25 ps; every other figure within 17 ps. The router's timer, which writes the models, reads that path 0.04 ns tighter than OpenSTA on the same wires | runs/views_run.txt, doc/integration.rst |
 | Setup margin | +0.047 ns at histogram H1's read, whose clock the ECO moved 0.105 ns earlier within the skew bound; the register-file read paths keep +0.142 ns, against +0.456 ns in Release 1.0 | runs/lane_floorplan.rst |
 | Clock skew margin | 0.574 ns passes the 0.6 ns bound by 26 ps; the moved H1 clock pin is the earliest sink | runs/lane_floorplan.rst |
-| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the Release 1.1 layout misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); Integration, section Cell library release |
+| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the release layout (Release 1.1's and 1.2's) misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); Integration, section Cell library release |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
 | Coverage | two saturation arms need 2^32 events | sign-off coverage |
 | Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in run 7, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
@@ -103,7 +107,7 @@ reason from a report, a review or a failing test.
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, and 28.5 on commit 0d01402 with the view check added ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 69 minutes on commit e7aac60. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, and 28.5 on commit 0d01402 with the view check added ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471. You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
@@ -118,6 +122,7 @@ each step.
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
 | `make signoff` | Everything from a clean checkout to GDS, the checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures) |
 | `make views` | The hand-off views in `build/views/`; `make check-views` and `make check-views-bad` check them |
+| `make view-path` | `m_tok_tready`'s hold path pin by pin in the model's session, with and without the model's timer settings, and in the view check's timer |
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
 | `make kit-timing` | Setup and hold of the final layout at both corners and in both modes on both releases of the kit's standard cells, on sign-off's own SPEF files (after `make signoff`; `KIT_TIMING_LAYOUT` and `KIT_TIMING_SIGNOFF` point it at another build); `make kit-timing-bad` checks that a session refuses inputs it cannot read |
 | `make route-study` | The global route's over-capacity edges against the detailed route's free tracks |
@@ -137,6 +142,7 @@ a row of signoff/pending:
 | Four-state reset, control outputs known | `tb/gate/xcheck_tb.sv` |
 | Final netlist against the RTL, directly, registers paired by name | job `equiv-final` in `tools/tools.mk` |
 | Final netlist against the synthesized netlist, then that against the RTL | jobs `equiv-route` and `equiv` in `tools/tools.mk` |
+| Hand-off views: both timing models against the block's own timing at every port, the abstract against the DEF | `scripts/views.mk`, `scripts/check_view_timing.py`, `scripts/check_lef.py` |
 
 The documents are in [doc/](doc/): the specification, the interface, the
 floorplan, the lane and the design review.
