@@ -14,10 +14,14 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit 0d01402, passed in 28 minutes 27 seconds
-(1,707 s) against 34 minutes 56 seconds (2,096 s) on commit 2733111, with the
-view check and its bad case added to the project checks in between. The
-layout and every DEF that it writes are the same as before, byte for byte.
+The latest measured run, on commit 7431239 (the CI of Release 1.2, whose
+build inputs are those of commit b8cc471), passed in 26 minutes 37 seconds
+(1,597 s) on an idle machine, against 34 minutes 56 seconds (2,096 s) on
+commit 2733111, with the view check and its bad case added to the project
+checks in between. The layout and every DEF that it writes are the same as
+before, byte for byte. The changes were first measured at 28 minutes 27
+seconds on a loaded machine, on commit 0d01402 of a clone that was later
+placed on top of other work as commit 9e1fa62, with the same changes.
 
 Parts and cores
 ---------------
@@ -239,6 +243,41 @@ In the checks, the clock report took 296 s, its bad case 294 s, the view
 check 137 s (OPEN, as pending lists) and its bad case 17 s (refused); every
 other check passed and every bad case was refused.
 
+Measured run on commit 7431239
+------------------------------
+
+``.ci/run`` on a clean clone of commit 7431239 with an empty home
+(``env -i``, build folder a link outside the clone), started at 20:26:33 on
+2026-12-25 with nothing else running (load average 1.2 at the start, 5.2 at
+the end). It passed in 26 minutes 37 seconds. Against the run on 0d01402,
+the check part also builds the GDS copy, the scan description and the shift
+constraints of the views, and the function part runs the large-residual test
+as a second bench.
+
+======== ======== ======== ================ ===================
+Part     Started  Ended    Wall (s)         Largest process
+======== ======== ======== ================ ===================
+function 20:26:35 20:33:55 440              1.6 GB
+early    20:27:34 20:31:13 220              1.1 GB
+layout   20:26:35 20:39:14 about 759        3.1 GB (ECO)
+checks   20:40:27 20:51:28 661              2.5 GB
+route    20:39:14 20:53:10 835              8.4 GB
+======== ======== ======== ================ ===================
+
+The layout's stages took 80.6 s (clock tree), 61.3 s (global route), 312 s
+(ECO), 107 s (ECO shift), 92 s (ECO final), 3.9 s (final files) and 91 s
+(final wires, beside the route part). The final DEF has sha256
+c355383a4c4c. The most memory in use was 19.5 GB at 20:49:36. The lines that
+CI printed at the end::
+
+    ci: checks passed at 20:51:28, 661.14 s wall, 2497632 kB largest process
+    ci: route passed at 20:53:10, 835.49 s wall, 8441004 kB largest process
+    ci: all parts passed
+    ci: most memory in use: 19.5 GB at 20:49:36
+    real	26m36.653s
+
+The route part is still the tail, 102 s after the checks.
+
 History
 -------
 
@@ -252,10 +291,12 @@ d01046b                             29.3 minutes     parts side by side, beside
                                                      ``make signoff``
 2733111                             34.9 minutes     routed shift ECO and
                                                      functional touch-up added
-0d01402                             28.5 minutes     view check added; this
-                                                     record
+0d01402 (later 9e1fa62)             28.5 minutes     view check added, loaded
+                                                     machine
+7431239                             26.6 minutes     every view built, second
+                                                     bench; idle machine
 =================================== ================ ==========================
 
-Not measured: a CI run of commit 0d01402 on an idle machine, and whether the
-route part's routing tiles would overlap with more cores (the sign-off
-command runs them in turn here and in a whole sign-off run).
+Not measured: whether the route part's routing tiles would overlap with more
+cores (the sign-off command runs them in turn here and in a whole sign-off
+run).
