@@ -11,33 +11,6 @@ source $layer_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc is_repeater {inst} {
-    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc pin_location {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Take the SRAM clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked apart from the flops that
 # capture their read data, so their pins join the register tree after it is built.
@@ -55,23 +28,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock_tree: [llength $sram_clock_pins] SRAM clock pins taken off $clock_entry_port"
-
-# Split items into clusters of nearby pins
-# Each cut halves the cluster count along the wider side, so clusters end with at most size items.
-proc cluster {items size} {
-    set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
-    set groups [expr {($count + $size - 1) / $size}]
-    set left [expr {round(double($count) * ($groups / 2) / $groups)}]
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $wide $items]
-    concat [cluster [lrange $sorted 0 $left-1] $size] [cluster [lrange $sorted $left end] $size]
-}
 
 # Split items into nearby groups no wider than span
 # span is the half perimeter of a group's box, in database units.
@@ -149,106 +105,6 @@ foreach gate [$block getInsts] {
 }
 global_connect
 puts "clock_tree: $copies copies of $split_gates clock gates, each driving at most $clock_fanout registers within $clock_gate_span um"
-
-# Put a cell at the middle of a group and drive the group from it
-proc drive_group {group master name input output} {
-    global block
-    set sum_x 0
-    set sum_y 0
-    foreach item $group {
-        incr sum_x [lindex $item 1]
-        incr sum_y [lindex $item 2]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set cell [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$cell findITerm $output] connect $net
-    foreach item $group {
-        [lindex $item 0] connect $net
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    list [$cell findITerm $input] $x $y
-}
-
-# Cluster items level by level until at most a fanout's worth is left
-proc build_levels {items prefix} {
-    global clock_fanout tree_leaf_buffer tree_buffer
-    set level 0
-    while {[llength $items] > $clock_fanout} {
-        set master [[ord::get_db] findMaster [expr {$level ? $tree_buffer : $tree_leaf_buffer}]]
-        set index 0
-        set items [lmap group [cluster $items $clock_fanout] {
-            drive_group $group $master "${prefix}_${level}_[incr index]" A X
-        }]
-        incr level
-    }
-    return $items
-}
-
-# Rebuild a wide net as a buffer tree by location
-# The placement repair buffers such nets as long chains of buffers and inverter pairs, up to 40
-# stages deep on the reset, so the cone below the net's driver is taken down and its loads are
-# clustered afresh, eight at a time. Loads that the cone inverted get a tree behind one inverter.
-proc build_buffer_tree {root prefix} {
-    global block clock_fanout tree_buffer tree_root_buffer
-    set sinks {}
-    set old_repeaters {}
-    set work [list [list $root 0]]
-    while {[llength $work]} {
-        lassign [lindex $work 0] net inverted
-        set work [lrange $work 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
-                set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
-                lappend old_repeaters $inst
-                lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
-            } else {
-                lappend sinks [list $iterm $inverted]
-            }
-        }
-    }
-    foreach sink $sinks {
-        [lindex $sink 0] disconnect
-    }
-    foreach inst $old_repeaters {
-        set net [output_net $inst]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    set true_items {}
-    set inverted_items {}
-    foreach sink $sinks {
-        lassign $sink iterm inverted
-        lappend [expr {$inverted ? "inverted_items" : "true_items"}] [concat [list $iterm] [pin_location $iterm]]
-    }
-    set top [build_levels $true_items ${prefix}]
-    if {[llength $inverted_items]} {
-        set inverter [[ord::get_db] findMaster [string map {buf inv} $tree_buffer]]
-        lappend top [drive_group [build_levels $inverted_items ${prefix}_inverted] $inverter ${prefix}_invert A Y]
-        set top [build_levels $top ${prefix}_top]
-    }
-    set root_buffer [drive_group $top [[ord::get_db] findMaster $tree_root_buffer] ${prefix}_root A X]
-    [lindex $root_buffer 0] connect $root
-
-    # Keep the repairs off the tree
-    # The placement repair would cut its long upper nets into chains again, against crosstalk on the
-    # reset pins that no limit asks about, so the tree's own nets are held.
-    set held 0
-    foreach net [$block getNets] {
-        if {[string match "${prefix}_*" [$net getName]]} {
-            set_dont_touch [get_nets [$net getName]]
-            incr held
-        }
-    }
-    puts "clock_tree: [$root getName] rebuilt, [llength $old_repeaters] repeaters taken down,\
-        [llength $true_items] loads and [llength $inverted_items] inverted loads, $held nets held"
-}
 
 # Give scan_en its own tree
 build_buffer_tree [[$block findBTerm $scan_enable_port] getNet] scan_enable
@@ -453,7 +309,7 @@ report_wns
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-foreach corner {slow fast} {
+foreach corner $timed_corners {
     puts "clock_tree: worst ends at the $corner corner"
     report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
 }

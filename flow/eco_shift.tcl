@@ -57,7 +57,7 @@ puts "eco_shift: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-foreach corner {slow fast} {
+foreach corner $timed_corners {
     puts "eco_shift: worst ends at the $corner corner"
     report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
 }

@@ -28,7 +28,7 @@ report_wns
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-foreach corner {slow fast} {
+foreach corner $timed_corners {
     puts "final: worst ends at the $corner corner"
     report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
 }

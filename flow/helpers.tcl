@@ -1,14 +1,15 @@
 # Shared layout steps
 
-# Read both corners' libraries
-proc read_corners {} {
-    global slow_libs fast_libs
-    define_corners slow fast
-    foreach lib $slow_libs {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $fast_libs {
-        read_liberty -corner fast $lib
+# Read the corners' libraries
+# The layout steps time the slow corner on both releases of the standard cells, and so repair for
+# the worse of the two. Sessions that write views or budgets name the corners that they need.
+proc read_corners {{corners {slow slow_kit fast}}} {
+    set ::timed_corners $corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -94,19 +95,20 @@ proc file_text {path} {
     return $text
 }
 
-# Give nominal wires to both corners
+# Give nominal wires to every corner
 # Sign-off takes the slow and fast corners' capacitance as the nominal extraction's scaled by
 # rc_scale, so each corner reads a scaled copy. Both copies are written by one command, on as
-# many processes as the session has threads, while the session waits.
+# many processes as the session has threads, while the session waits. The kit's release of the
+# slow corner reads the slow copy.
 proc read_scaled_corners {spef} {
-    global rc_scale
+    global rc_scale corner_wires timed_corners
     set triples {}
     foreach {corner factor} $rc_scale {
         lappend triples $factor $spef "[file rootname $spef]_$corner.spef"
     }
     puts [exec python3 scripts/scale_spef.py --jobs [thread_count] {*}$triples]
-    foreach {corner factor} $rc_scale {
-        read_spef -corner $corner "[file rootname $spef]_$corner.spef"
+    foreach corner $timed_corners {
+        read_spef -corner $corner "[file rootname $spef]_[dict get $corner_wires $corner].spef"
     }
 }
 
@@ -176,4 +178,249 @@ proc changed_cells {before} {
         }
     }
     return $changed
+}
+
+# Buffer trees by location
+
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split items into clusters of nearby pins
+# Each cut halves the cluster count along the wider side, so clusters end with at most size items.
+proc cluster {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set groups [expr {($count + $size - 1) / $size}]
+    set left [expr {round(double($count) * ($groups / 2) / $groups)}]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $wide $items]
+    concat [cluster [lrange $sorted 0 $left-1] $size] [cluster [lrange $sorted $left end] $size]
+}
+
+# Place a new cell and drive a net from it
+proc place_cell {master name x y} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Put a cell at the middle of a group and drive the group from it
+proc drive_group {group master name input output} {
+    set block [ord::get_db_block]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set cell [place_cell [$master getName] $name $x $y]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm $output] connect $net
+    foreach item $group {
+        [lindex $item 0] connect $net
+    }
+    list [$cell findITerm $input] $x $y
+}
+
+# Cluster items level by level until at most a fanout's worth is left
+proc build_levels {items prefix} {
+    global clock_fanout tree_leaf_buffer tree_buffer
+    set level 0
+    while {[llength $items] > $clock_fanout} {
+        set master [[ord::get_db] findMaster [expr {$level ? $tree_buffer : $tree_leaf_buffer}]]
+        set index 0
+        set items [lmap group [cluster $items $clock_fanout] {
+            drive_group $group $master "${prefix}_${level}_[incr index]" A X
+        }]
+        incr level
+    }
+    return $items
+}
+
+# Index of the region box that holds a point, or -1
+proc region_box {x y} {
+    set index 0
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return $index
+            }
+            incr index
+        }
+    }
+    return -1
+}
+
+# Count the loads below a net through its repeaters
+proc cone_loads {root} {
+    set loads 0
+    set work [list $root]
+    while {[llength $work]} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+                lappend work [output_net $inst]
+            } else {
+                incr loads
+            }
+        }
+    }
+    return $loads
+}
+
+# Take down the repeaters below a net and return its loads with their polarity
+proc take_down_cone {root} {
+    set sinks {}
+    set old_repeaters {}
+    set work [list [list $root 0]]
+    while {[llength $work]} {
+        lassign [lindex $work 0] net inverted
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+                set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
+                lappend old_repeaters $inst
+                lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
+            } else {
+                lappend sinks [list $iterm $inverted]
+            }
+        }
+    }
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+    }
+    foreach inst $old_repeaters {
+        set net [output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    list $sinks [llength $old_repeaters]
+}
+
+# Rebuild a wide net as a buffer tree by location
+# The placement repair buffers such nets as long chains of buffers and inverter pairs, up to 40
+# stages deep on the reset, so the cone below the net's driver is taken down and its loads are
+# clustered afresh, eight at a time. Loads that the cone inverted get a tree behind an inverter.
+# With by_box set, the loads in each region box, and those outside every box, get a branch of their
+# own, so that no net of the tree crosses between the boxes of a fence.
+proc build_buffer_tree {root prefix {by_box 0}} {
+    global tree_buffer tree_root_buffer tree_branch_buffer
+    lassign [take_down_cone $root] sinks taken_down
+    set groups [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm inverted
+        set item [concat [list $iterm] [pin_location $iterm]]
+        set box [expr {$by_box ? [region_box {*}[lrange $item 1 2]] : "all"}]
+        dict lappend groups [list $inverted $box] $item
+    }
+    set top {}
+    set inverted_count 0
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key inverted box
+        set items [dict get $groups $key]
+        set name [expr {$by_box ? "${prefix}_box[string map {- x} $box]" : $prefix}]
+        if {$inverted} {
+            incr inverted_count [llength $items]
+            set master [expr {$by_box ? $tree_branch_buffer : $tree_buffer}]
+            set inverter [[ord::get_db] findMaster [string map {buf inv} $master]]
+            lappend top [drive_group [build_levels $items ${name}_inverted] $inverter ${name}_invert A Y]
+        } elseif {$by_box} {
+            set branch [[ord::get_db] findMaster $tree_branch_buffer]
+            lappend top [drive_group [build_levels $items $name] $branch ${name}_branch A X]
+        } else {
+            lappend top {*}[build_levels $items $name]
+        }
+    }
+    set top [build_levels $top ${prefix}_top]
+    set root_buffer [drive_group $top [[ord::get_db] findMaster $tree_root_buffer] ${prefix}_root A X]
+    set leads [lead_to_root $root $root_buffer $prefix]
+
+    # Keep the repairs off the tree
+    # The placement repair would cut its long upper nets into chains again, against crosstalk on the
+    # reset pins that no limit asks about, so the tree's own nets are held.
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match "${prefix}_*" [$net getName]]} {
+            set_dont_touch [get_nets [$net getName]]
+            incr held
+        }
+    }
+    puts "tree: [$root getName] rebuilt, $taken_down repeaters taken down,\
+        [expr {[llength $sinks] - $inverted_count}] loads and $inverted_count inverted loads,\
+        [dict size $groups] branches, $leads repeaters to the root, $held nets held"
+}
+
+# Drive a tree's root from its net through a repeated wire
+# A root at the middle of its loads can stand a long way from the net's driver, and the placement
+# repair cut that wire into chains of up to 24 small buffers. Repeaters at even steps along the
+# wire, the first beside the driver, take their place. Returns the number of repeaters.
+proc lead_to_root {root root_buffer prefix} {
+    global tree_lead_buffer tree_lead_spacing
+    lassign $root_buffer input x1 y1
+    set driver [driver_of $root]
+    if {$driver eq "NULL"} {
+        $input connect $root
+        return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [pin_location $driver] x0 y0
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(round($length / ($tree_lead_spacing * double($dbu))))}]
+    set net $root
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages)}]
+        set step_x [expr {min($along, abs($x1 - $x0))}]
+        set x [expr {round($x0 + ($x1 >= $x0 ? $step_x : -$step_x))}]
+        set step_y [expr {$along - $step_x}]
+        set y [expr {round($y0 + ($y1 >= $y0 ? $step_y : -$step_y))}]
+        set name ${prefix}_lead_[expr {$stage + 1}]
+        set cell [place_cell $tree_lead_buffer $name $x $y]
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+        [$cell findITerm X] connect $net
+    }
+    $input connect $net
+    return $stages
 }

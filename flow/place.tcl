@@ -1,10 +1,9 @@
 # Global placement
 
 source flow/settings.tcl
+source flow/helpers.tcl
 set_thread_count $threads
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_corners {slow slow_kit}
 read_db $build_dir/3_scan_swap.odb
 read_sdc $func_sdc
 source $layer_rc

@@ -30,6 +30,12 @@ set fast_libs [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${row_buffer_master}_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/${histogram_master}_fast_1p32V_m55C.lib]
+# The kit's own release of the slow corner's cells, which the layout steps time as a corner of its own
+# A top timed on that release sees the block's paths through its larger input capacitance.
+set slow_kit_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${row_buffer_master}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${histogram_master}_slow_1p08V_125C.lib]
 set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set macro_gds [list $kit/sg13g2_sram/gds/$row_buffer_master.gds $kit/sg13g2_sram/gds/$histogram_master.gds]
 set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -40,6 +46,7 @@ set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # Capacitance of the slow and fast corners against the nominal extraction, as sign-off takes it
 set rc_scale {slow 1.12 fast 0.88}
+set corner_wires {slow slow slow_kit slow fast fast}
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 set threads 4
@@ -115,6 +122,9 @@ set chain_track_height 15.12
 
 # Placement
 set place_density 0.60
+# Registers whose wide nets get a buffer tree by location, one branch for each region box
+set select_registers {*u_schedule.current*}
+set select_tree_loads 64
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
@@ -136,6 +146,9 @@ set reset_pin RESET_B
 set tree_leaf_buffer sg13g2_buf_4
 set tree_buffer sg13g2_buf_8
 set tree_root_buffer sg13g2_buf_16
+set tree_branch_buffer sg13g2_buf_16
+set tree_lead_buffer sg13g2_buf_16
+set tree_lead_spacing 500
 
 # Routing
 set eco_rounds 3

@@ -33,7 +33,7 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-foreach corner {slow fast} {
+foreach corner $timed_corners {
     puts "shift_hold: worst ends at the $corner corner"
     report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
 }

@@ -9,7 +9,7 @@ set_thread_count $threads
 # Time both corners on the scaled extraction
 # The port budgets then count from the register nearest the mean clock arrival at both corners,
 # as one file must serve either corner.
-read_corners
+read_corners {slow fast}
 read_db $build_dir/final/wpe.odb
 foreach corner [dict keys $rc_scale] {
     read_spef -corner $corner $view_dir/wpe_$corner.spef
