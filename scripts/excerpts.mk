@@ -139,3 +139,45 @@ route-study:
 		--macro-lef $(EXCERPT_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 		--settings flow/settings.tcl --out $(ROUTE_STUDY_OUT) --caption "make route-study on $(ROUTE_STUDY_DEF)" \
 		$(ROUTE_STUDY_WHAT_IF) 2>&1 | tee $(ROUTE_STUDY_OUT)/route_study.log
+
+# Read-select and reset tree study inputs
+# SELECT_TREE_LAYOUT and SELECT_TREE_SIGNOFF point the sessions at another build's final layout and sign-off
+# output, and SELECT_TREE_COMMIT names the commit that built the layout. The slow 0.1.3 session also measures
+# the layout, and the slow 0.1.4 session compares its paths with that session's.
+SELECT_TREE_LAYOUT ?= $(FLOW_BUILD)/final
+SELECT_TREE_SIGNOFF ?= $(SIGNOFF_OUT)
+SELECT_TREE_BUILD ?= build/select_tree
+SELECT_TREE_THREADS ?= 2
+SELECT_TREE_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+SELECT_TREE_SESSIONS := select-tree-slow-func-0.1.3 select-tree-slow-func-0.1.4 select-tree-fast-shift-0.1.3 \
+	select-tree-fast-func-0.1.3
+SELECT_TREE_COMMAND = make$(patsubst -j%, -j %,$(filter -j%,$(MAKEFLAGS))) select-tree$(foreach name,FLOW_BUILD \
+	SIGNOFF_OUT SELECT_TREE_LAYOUT SELECT_TREE_SIGNOFF SELECT_TREE_BUILD SELECT_TREE_THREADS SELECT_TREE_COMMIT, \
+	$(if $(filter command line,$(origin $(name))), $(name)=$($(name))))
+.PHONY: select-tree $(SELECT_TREE_SESSIONS)
+
+# Read-select cones, the reset chain and their paths on both releases of the standard cells
+select-tree: $(SELECT_TREE_SESSIONS)
+	mkdir -p $(EXCERPT_OUT)
+	{ echo "Read-select and reset buffer trees of the final layout"; \
+	  echo "Made by: $(strip $(SELECT_TREE_COMMAND))"; \
+	  echo "  (four openroad sessions of scripts/select_tree_report.tcl, one per corner, mode and cell release)"; \
+	  echo "Layout: $(SELECT_TREE_LAYOUT)/wpe.def, sha256 $$(sha256sum $(SELECT_TREE_LAYOUT)/wpe.def | cut -c1-12)," \
+	    "built from commit $(SELECT_TREE_COMMIT); sign-off output $(SELECT_TREE_SIGNOFF)"; \
+	  for session in $(SELECT_TREE_SESSIONS:select-tree-%=%); do \
+	    echo; cat $(SELECT_TREE_BUILD)/$$session/report.txt || exit 1; done; \
+	} > $(EXCERPT_OUT)/select_tree_paths.txt
+
+select-tree-slow-func-0.1.4: select-tree-slow-func-0.1.3
+
+# One session: select-tree-CORNER-MODE-RELEASE
+$(SELECT_TREE_SESSIONS): select-tree-%:
+	mkdir -p $(SELECT_TREE_BUILD)
+	rm -rf $(SELECT_TREE_BUILD)/$* $(SELECT_TREE_BUILD)/$*.log
+	set -o pipefail; SELECT_TREE_CORNER=$(word 1,$(subst -, ,$*)) SELECT_TREE_MODE=$(word 2,$(subst -, ,$*)) \
+		SELECT_TREE_RELEASE=$(word 3,$(subst -, ,$*)) SELECT_TREE_LAYOUT=$(SELECT_TREE_LAYOUT) \
+		SELECT_TREE_SIGNOFF=$(SELECT_TREE_SIGNOFF) SELECT_TREE_OUT=$(SELECT_TREE_BUILD)/$* \
+		SELECT_TREE_PARTS="$(if $(filter slow-func-0.1.3,$*),layout timing,timing)" \
+		SELECT_TREE_BEFORE=$(if $(filter slow-func-0.1.4,$*),$(SELECT_TREE_BUILD)/slow-func-0.1.3/splits.tsv) \
+		openroad -no_init -no_splash -threads $(SELECT_TREE_THREADS) -exit scripts/select_tree_report.tcl 2>&1 \
+		| tee $(SELECT_TREE_BUILD)/$*.log
