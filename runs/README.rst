@@ -21,7 +21,9 @@ cause of the timing model's hold figure at ``m_tok_tready``, and
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
 excerpts`` on the release layout of run 7. The record Kit cell release timing comes from
 ``make kit-timing`` on the same layout: its setup and hold on both releases
-of the kit's standard cells, on run 7's own SPEF files. ``signoff.csv`` holds the main figures of the
+of the kit's standard cells, on run 7's own SPEF files. :doc:`select_tree_study` gives the
+cause of the read-select and reset paths that fail on the kit's release, from
+``make select-tree`` (``select_tree_paths.txt``). ``signoff.csv`` holds the main figures of the
 sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the ninth
 (Release 1.2) last; runs 7 to 9 wrote the same figures.
 :doc:`residual_test` records the search for a residual past 32,767, the
