@@ -13,6 +13,8 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(FLOW_BUILD)/stage_times.txt
 LAYPNR = $(MEASURE) laypnr -no_splash -threads 4 -exit
 LAYPNR_ROUTE = $(MEASURE) laypnr -no_splash -threads 8 -exit
+# Layout session for the recipes outside tools/
+LAYOUT_SESSION = $(LAYPNR)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 TEE = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 comma := ,
