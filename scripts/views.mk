@@ -37,7 +37,7 @@ $(VIEWS_DIR)/wpe.gds: $(VIEW_LAYOUT)/wpe.gds
 # Abstract and netlist
 $(VIEW_WORK)/wpe_abstract.lef $(VIEWS_DIR)/wpe.v &: $(VIEW_LAYOUT)/wpe.odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(VIEW_WORK)
-	VIEW_DIR=$(VIEWS_DIR) $(LAYPNR) -log $(VIEW_WORK)/views.log flow/views.tcl
+	VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_SESSION) -log $(VIEW_WORK)/views.log flow/views.tcl
 
 $(VIEWS_DIR)/wpe.lef: $(VIEW_WORK)/wpe_abstract.lef scripts/view_lef.py scripts/lef_shapes.py
 	python3 scripts/view_lef.py $< $@ --free TopMetal1
@@ -58,12 +58,12 @@ $(VIEWS_DIR)/wpe_%.lib $(VIEWS_DIR)/wpe_%.spef: $(VIEW_LAYOUT)/wpe.odb $(VIEW_LA
 		$(VIEW_WORK)/func_model.sdc flow/view_model.tcl flow/settings.tcl scripts/scale_spef.py $(VIEW_MODEL_TCL)
 	mkdir -p $(VIEW_WORK)
 	VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
-		$(LAYPNR) -log $(VIEW_WORK)/model_$*.log flow/view_model.tcl
+		$(LAYOUT_SESSION) -log $(VIEW_WORK)/model_$*.log flow/view_model.tcl
 
 # Constraints of each mode, resolved on both corners
 $(VIEW_WORK)/wpe_%.sdc: $(VIEW_LAYOUT)/wpe.odb $(VIEWS_DIR)/wpe_slow.spef $(VIEWS_DIR)/wpe_fast.spef \
 		constraints/%.sdc flow/view_constraints.tcl flow/settings.tcl flow/helpers.tcl
-	VIEW_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(LAYPNR) -log $(VIEW_WORK)/constraints_$*.log flow/view_constraints.tcl
+	VIEW_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(LAYOUT_SESSION) -log $(VIEW_WORK)/constraints_$*.log flow/view_constraints.tcl
 
 $(VIEWS_DIR)/wpe_%.sdc: $(VIEW_WORK)/wpe_%.sdc scripts/view_sdc.py
 	python3 scripts/view_sdc.py any-corner $< $@
@@ -122,7 +122,7 @@ check-views-bad: $(VIEW_CHECK)/block_fast.tsv $(VIEW_WORK)/func_model.sdc $(VIEW
 		$(VIEW_MODEL_TCL)
 	mkdir -p $(VIEW_CHECK)/bad
 	VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
-		$(LAYPNR) -log $(VIEW_CHECK)/bad/model.log tests/cases/fast_model_both_corners.tcl
+		$(LAYOUT_SESSION) -log $(VIEW_CHECK)/bad/model.log tests/cases/fast_model_both_corners.tcl
 	$(call view_top,fast,$(VIEW_CHECK)/bad/wpe_fast.lib,$(VIEW_CHECK)/bad)
 	$(call REFUSE,$(call VIEW_COMPARE,fast,$(VIEW_CHECK)/bad/wpe_fast.lib,$(VIEW_CHECK)/bad),$(VIEW_CHECK)/bad/timing.txt,FAIL  fast,the fast model written with both corners loaded)
 	python3 scripts/move_lef_pin.py $(VIEWS_DIR)/wpe.lef $(VIEW_CHECK)/bad/wpe.lef 's_px_tdata[0]' 0 0.42
@@ -142,9 +142,9 @@ view-path: $(VIEW_WORK)/func_model.sdc $(VIEW_CHECK)/block_slow.tsv $(VIEWS_DIR)
 		scripts/view_path.tcl scripts/compare_paths.py $(VIEW_MODEL_TCL)
 	mkdir -p $(VIEW_PATH_DIR)
 	$(VIEW_PATH) VIEW_PATH_ROLE=model VIEW_MODEL_TCL= VIEW_TIMING_SDC=$(VIEW_WORK)/func_model.sdc \
-		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model_joint.txt $(LAYPNR) -log $(VIEW_PATH_DIR)/model_joint.log scripts/view_path.tcl
+		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model_joint.txt $(LAYOUT_SESSION) -log $(VIEW_PATH_DIR)/model_joint.log scripts/view_path.tcl
 	$(VIEW_PATH) VIEW_PATH_ROLE=model VIEW_TIMING_SDC=$(VIEW_WORK)/func_model.sdc \
-		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model.txt $(LAYPNR) -log $(VIEW_PATH_DIR)/model.log scripts/view_path.tcl
+		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/model.txt $(LAYOUT_SESSION) -log $(VIEW_PATH_DIR)/model.log scripts/view_path.tcl
 	$(VIEW_PATH) VIEW_PATH_ROLE=block VIEW_NETLIST=$(VIEWS_DIR)/wpe.v VIEW_TIMING_SDC=$(VIEW_CHECK)/block_slow.sdc \
 		VIEW_PATH_OUT=$(VIEW_PATH_DIR)/block.txt $(VIEW_STA) scripts/view_path.tcl > $(VIEW_PATH_DIR)/block.log 2>&1
 	python3 scripts/compare_paths.py --port $(VIEW_PATH_FROM) --model $(VIEWS_DIR)/wpe_slow.lib \
