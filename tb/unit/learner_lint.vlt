@@ -1,6 +1,6 @@
 `verilator_config
 // Kit models and cell stand-ins are not ours to lint
-lint_off -file "/opt/pdk/*"
+lint_off -file "*/ihp-sg13g2/libs.ref/*"
 lint_off -file "*tb/cells/*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/wpe_sram_*.sv"
 
