@@ -54,6 +54,12 @@ def digest(path, stop=None):
     return hasher.hexdigest()
 
 
+def shown(path):
+    """A path as the record gives it, relative to the checkout when it lies inside."""
+    here = os.getcwd() + os.sep
+    return path[len(here):] if path.startswith(here) else path
+
+
 def one(lines, pattern, what):
     found = [match for match in (re.match(PREFIX + pattern + "$", line) for line in lines) if match]
     if len(found) != 1:
@@ -357,7 +363,7 @@ def main():
         key = min((key for key in sessions if key[2] == "0.1.4"), key=lambda key: sessions[key][check]["wns"])
         corner, mode, release = key
         excerpts.append(f"Worst {check} path on 0.1.4 of all four sessions ({corner} corner, {mode} mode, "
-                        f"{sessions[key]['out']}/{check}_worst.rpt), shortened where marked:")
+                        f"{shown(sessions[key]['out'])}/{check}_worst.rpt), shortened where marked:")
         excerpts.append("")
         excerpts.extend(shorten(sessions[key][check]["report"]))
         excerpts.append("")
@@ -372,9 +378,10 @@ def main():
         "  timing set-up: SPEF read before and after the constraints, the clock tree taken as built, every real clock",
         "  propagated, on-chip variation with the constraints' own derates (0.95 early, 1.05 late), recovery, removal",
         "  and gated-clock checks on.",
-        f"Layout: {layout_def}, commit {options.commit}, DEF sha256 {layout_digest[:12]}; netlist "
-        f"{os.path.join(options.layout, 'wpe.v')}; it equals sign-off's copy {signoff_def} up to the order of its groups.",
-        f"Parasitics: {os.path.join(options.signoff, 'parasitics')}/<corner>.spef, sign-off's own, one per corner "
+        f"Layout: {shown(layout_def)}, commit {options.commit}, DEF sha256 {layout_digest[:12]}; netlist "
+        f"{shown(os.path.join(options.layout, 'wpe.v'))}; it equals sign-off's copy {shown(signoff_def)} up to the order "
+        "of its groups.",
+        f"Parasitics: {shown(os.path.join(options.signoff, 'parasitics'))}/<corner>.spef, sign-off's own, one per corner "
         f"(every driver with a load annotated; {first['annotation']} drivers without loads have none).",
         "Standard cells: 0.1.3, the platform's release that the layout steps and sign-off read; 0.1.4, the kit's own",
         "  release that synthesis reads. SRAM views: the kit's, as the layout steps read them. Libraries of each session:",
@@ -396,7 +403,7 @@ def main():
     ] + paths + [
         "",
         "0.1.3 against sign-off's own timing of the same layout (WNS in ns, failing endpoints), from each mode and",
-        f"corner's facts under {os.path.join(options.signoff, 'timing')}:",
+        f"corner's facts under {shown(os.path.join(options.signoff, 'timing'))}:",
         "Corner Mode   Check        Here   Sign-off  Here  Sign-off",
     ] + comparison + [
         "",

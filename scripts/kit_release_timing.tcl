@@ -25,6 +25,28 @@ proc need_file {what path} {
     return $path
 }
 
+# Spell a path by the kit's or the platform's root, or relative to the checkout
+# The longer root is tried first, in case one root lies inside the other.
+proc spelled {path} {
+    set roots {}
+    foreach name {PDK_ROOT FLOW_HOME} {
+        if {[info exists ::env($name)] && $::env($name) ne ""} {
+            set prefix [string trimright $::env($name) /]
+            lappend roots [list [string length $prefix] $name $prefix]
+        }
+    }
+    foreach root [lsort -decreasing -integer -index 0 $roots] {
+        lassign $root length name prefix
+        if {[string first $prefix/ $path] == 0} {
+            return "\$$name[string range $path $length end]"
+        }
+    }
+    if {[string first [pwd]/ $path] == 0} {
+        return [string range $path [string length [pwd]/] end]
+    }
+    return $path
+}
+
 proc ns {seconds} {
     format %.6f [expr {$seconds * 1e9}]
 }
@@ -90,7 +112,7 @@ say "netlist $netlist_file"
 say "parasitics $spef_file"
 say "constraints $sdc_file"
 foreach lib $lib_files {
-    say "library $lib"
+    say "library [spelled $lib]"
 }
 
 # Read the libraries and the netlist
