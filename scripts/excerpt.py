@@ -43,6 +43,16 @@ def digest(path, stop=None):
     return hasher.hexdigest()[:12]
 
 
+def spelled(path):
+    """A path spelled by the kit's or the platform's root, the longer root first."""
+    roots = sorted(((os.environ.get(name, "").rstrip("/"), name) for name in ("PDK_ROOT", "FLOW_HOME")),
+                   key=lambda root: -len(root[0]))
+    for prefix, name in roots:
+        if prefix and path.startswith(prefix + "/"):
+            return f"${name}{path[len(prefix):]}"
+    return path
+
+
 def find(lines, pattern, what, start=0):
     for index in range(start, len(lines)):
         if re.search(pattern, lines[index]):
@@ -86,6 +96,17 @@ def fences(options):
 
 # Register-file read paths
 
+def origin(path, signoff):
+    """Where a library of sign-off's list comes from, in a few words."""
+    copied = path.startswith(signoff + "/liberty/")
+    source = spelled("/" + path[len(signoff + "/liberty/"):]) if copied else path
+    owner = "the platform's" if source.startswith("$FLOW_HOME/") else "the kit's" if source.startswith("$PDK_ROOT/") else None
+    if owner is None:
+        return path
+    return f"sign-off's run-time copy of {owner} {os.path.basename(source)}" if copied else \
+        f"{owner} {os.path.basename(source)}"
+
+
 def read_paths(options):
     lines = read_lines(options.log)
     if options.signoff_layout:
@@ -97,10 +118,16 @@ def read_paths(options):
                           (r"constraints ", "constraints line"), (r"\d+ exceptions read from ", "exception count"),
                           (r"worst setup slack of the design ", "design's worst slack")):
         picked.append(lines[find(lines, "^" + prefix + pattern, what)])
+    session_line = lines[find(lines, "^" + prefix + "libraries of sign-off's session ", "sign-off's session line")]
+    session = session_line.split("libraries of sign-off's session ", 1)[1]
     libraries = find_all(lines, "^" + prefix + "library ")
     if not libraries:
         fail("no library line in the input")
-    picked[3:3] = libraries
+    picked[3:3] = [session_line] + libraries
+    signoff = session
+    for _ in range(4):
+        signoff = os.path.dirname(signoff)
+    described = [origin(line.split("library ", 1)[1], signoff) for line in libraries]
     lanes = [re.search(r"lane (\d+):", line).group(1) for line in find_all(lines, "^" + prefix + r"lane \d+: .* read ports")]
     if not lanes:
         fail("no lane in the input")
@@ -133,6 +160,8 @@ def read_paths(options):
     if options.signoff_layout:
         header.append(f"The layout equals sign-off's copy {options.signoff_layout}, from which the parasitics were "
                       "extracted, up to the order of its groups.")
+    header.append(f"The libraries are sign-off's own list, read from its slow functional timing session {session}: "
+                  + ", ".join(described[:-1]) + (" and " if len(described) > 1 else "") + described[-1] + ".")
     return header, picked
 
 

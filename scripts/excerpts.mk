@@ -9,13 +9,12 @@ EXCERPT_THREADS ?= 2
 EXCERPT_OPENROAD = openroad -no_init -no_splash -threads $(EXCERPT_THREADS) -exit
 EXCERPT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Sign-off's extraction and libraries, from its last whole run
-# Sign-off reads its own copy of the row buffer's slow Liberty file, which stands beside its outputs.
+# Sign-off's extraction, and its slow functional timing session, from its last whole run
+# The read paths take their libraries from the session's own list, which holds sign-off's run-time
+# copy of the row buffer's Liberty file beside the platform's and the kit's files.
 SIGNOFF_OUT ?= build/signoff/wpe
 READ_PATH_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-READ_PATH_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(SIGNOFF_OUT)/liberty/opt/orfs/flow/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(EXCERPT_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+READ_PATH_SESSION ?= $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tcl
 LOOP_LOG ?= $(FLOW_BUILD)/checks/check_loop.txt
 
 # Kit cell release timing inputs
@@ -60,7 +59,7 @@ excerpt-fences:
 # Worst read path of each lane's register file on sign-off's wires
 excerpt-read-paths:
 	mkdir -p $(EXCERPT_BUILD) $(EXCERPT_OUT)
-	set -o pipefail; READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_LIBS="$(READ_PATH_LIBS)" \
+	set -o pipefail; READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_SESSION=$(READ_PATH_SESSION) \
 		$(EXCERPT_OPENROAD) scripts/regfile_read_paths.tcl 2>&1 | tee $(EXCERPT_BUILD)/regfile_read_paths.log
 	python3 scripts/excerpt.py read-paths $(EXCERPT_BUILD)/regfile_read_paths.log --layout $(EXCERPT_DEF) \
 		--signoff-layout $(SIGNOFF_OUT)/layout/final.def --parasitics $(READ_PATH_SPEF) \
@@ -71,7 +70,7 @@ excerpt-read-paths-bad:
 	mkdir -p $(EXCERPT_BUILD)/bad
 	{ cat constraints/func.sdc; echo 'set_false_path -from [get_cells -hierarchical {*u_schedule.current*}]'; } \
 		> $(EXCERPT_BUILD)/bad/false_path.sdc
-	if READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_LIBS="$(READ_PATH_LIBS)" \
+	if READ_PATH_DEF=$(EXCERPT_DEF) READ_PATH_SPEF=$(READ_PATH_SPEF) READ_PATH_SESSION=$(READ_PATH_SESSION) \
 		READ_PATH_SDC=$(EXCERPT_BUILD)/bad/false_path.sdc $(EXCERPT_OPENROAD) scripts/regfile_read_paths.tcl \
 		> $(EXCERPT_BUILD)/bad/false_path.log 2>&1; then \
 		echo "excerpt-read-paths-bad: the false path passed"; exit 1; fi

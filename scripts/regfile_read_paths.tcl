@@ -51,16 +51,38 @@ proc spelled {path} {
 set def_file [need_file layout [setting READ_PATH_DEF $build_dir/final/wpe.def]]
 set spef_file [need_file "parasitics, READ_PATH_SPEF" [setting READ_PATH_SPEF ""]]
 set sdc_file [need_file constraints [setting READ_PATH_SDC $func_sdc]]
-set lib_files [setting READ_PATH_LIBS ""]
-if {![llength $lib_files]} {
-    quit_with "no Liberty files in READ_PATH_LIBS"
+
+# Take the libraries from sign-off's own slow functional session
+# Files inside sign-off's output folder are taken from the folder that holds the session now, since
+# that folder can have moved since sign-off ran, or be reached through a link.
+set session_file [need_file "sign-off's timing session, READ_PATH_SESSION" [setting READ_PATH_SESSION ""]]
+set stream [open $session_file]
+set session [read $stream]
+close $stream
+if {![regexp -line {^set ::so::here "([^"$\[\]\\]+)"$} $session -> session_dir]} {
+    quit_with "no session folder (set ::so::here) in $session_file"
 }
-foreach lib $lib_files {
-    need_file library $lib
+if {[lrange [file split $session_dir] end-2 end] ne {timing func slow_1p08V_125C}} {
+    quit_with "$session_file is the session of $session_dir, not of timing/func/slow_1p08V_125C"
 }
+if {![regexp -line {^set ::so::libs \[list ([^$\[\]\\]*)\]$} $session -> listed] ||
+        ![string is list $listed] || ![llength $listed]} {
+    quit_with "no library list (set ::so::libs \[list ...\]) in $session_file"
+}
+set signoff_then [file dirname [file dirname [file dirname $session_dir]]]
+set signoff_now [file dirname [file dirname [file dirname [file dirname $session_file]]]]
+set lib_files {}
+foreach lib $listed {
+    if {[string first $signoff_then/ $lib] == 0} {
+        set lib $signoff_now[string range $lib [string length $signoff_then] end]
+    }
+    lappend lib_files [need_file library $lib]
+}
+
 say "layout $def_file"
 say "parasitics $spef_file"
 say "constraints $sdc_file, with the clock tree taken as built"
+say "libraries of sign-off's session [spelled $session_file]"
 foreach lib $lib_files {
     say "library [spelled $lib]"
 }
