@@ -104,7 +104,7 @@ set cells_found [cell_release [lindex $lib_files 0]]
 if {$cells_found ne $release} {
     quit_with "[lindex $lib_files 0] is release $cells_found, not $release"
 }
-set spef_file [need_file parasitics $spef_dir/$corner_name.spef]
+set spef_file [need_file parasitics [setting KIT_TIMING_SPEF $spef_dir/$corner_name.spef]]
 file mkdir $out_dir
 
 say "corner $corner ($corner_name), mode $mode, standard cells $release"
