@@ -18,11 +18,12 @@ CHECKS_OUT := $(FLOW_BUILD)/checks
 # Project checks on the final layout, by pending-list name, and the bad inputs that each must refuse
 CHECKS := clock_tree=clock-report floorplan=check-floorplan-final router_drc=check-route-drc \
 	predictor_loop=check-loop top_metal2=check-topmetal2 scan_shift=scan-shift reset_x=xcheck \
-	equivalence=equiv-final equivalence_steps=equiv-chain predictor_abutment=check-abutment views=check-views
+	equivalence=equiv-final equivalence_steps=equiv-chain predictor_abutment=check-abutment views=check-views \
+	kit_timing=check-kit-timing
 BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad router_drc_bad=check-route-drc-bad \
 	predictor_loop_bad=check-loop-bad top_metal2_bad=check-topmetal2-bad scan_shift_bad=scan-shift-bad \
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
-	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad
+	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
 .PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route checks signoff bench units views
 
@@ -52,7 +53,7 @@ CI_FUNCTION_CORES := 5
 CI_EARLY_CORES := 2
 CI_ROUTE_CORES := 6
 CI_CHECK_JOBS := 2
-CI_CHECK_FIRST := clock_tree clock_tree_bad views equivalence_steps equivalence
+CI_CHECK_FIRST := kit_timing clock_tree clock_tree_bad views equivalence_steps equivalence
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
 CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,routing,slack
 
@@ -84,9 +85,10 @@ ci-early: $(FLOW_BUILD)/6_placed.odb
 
 # Run the project checks two at a time, the longest lanes first
 # CI_CHECK_FIRST gives the lanes to start ahead, longest first by the checks' times in the last run:
-# the clock report (about 300 s) and its bad case (about 290 s) in lanes of their own, then the
-# view check with its bad case, the equivalence steps and the direct equivalence job with theirs
-# (about 230 to 290 s each). The short checks then fill in behind them.
+# the kit cell check with its bad case (about 365 s), the clock report (about 300 s) and its bad case
+# (about 290 s) in lanes of their own, then the view check with its bad case, the equivalence steps
+# and the direct equivalence job with theirs (about 230 to 290 s each). The short checks then fill in
+# behind them.
 # Each check runs as a make of its own, and -o keeps every one of them from rebuilding the stages
 # that they all read, which two of them could otherwise do at once. The checks wait for the picture
 # as well, to keep its threads out of their share.

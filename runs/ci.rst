@@ -73,10 +73,15 @@ checks can never rebuild the same stage at once. The job server of the make
 above is taken off each check, so its recipe runs one step at a time, as in
 ``make checks``.
 
-The lanes start with the longest checks (``CI_CHECK_FIRST``): the clock report
-and its bad case in lanes of their own (both only read the final wires), then
-the view check, the equivalence steps and the direct equivalence job, each
-with its bad case right after it, then the short checks in their usual order.
+The lanes start with the longest checks (``CI_CHECK_FIRST``): the kit cell
+check with its bad case right after it, the clock report and its bad case in
+lanes of their own (both only read the final wires), then the view check, the
+equivalence steps and the direct equivalence job, each with its bad case right
+after it, then the short checks in their usual order. The kit cell check took
+184 s and its bad case 181 s on the Release 1.2 layout, on 4 cores each (two
+sessions of 2 threads) on a shared machine. With them the checks part should
+take about 840 s, near the route part's 835 to 891 s. CI has not been
+measured with them yet.
 A bad case otherwise runs in its check's lane right after its check, because
 ``scan-shift`` and ``scan-shift-bad`` both write the traced chain list in
 ``build/flow/gate``.
