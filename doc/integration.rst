@@ -362,6 +362,12 @@ in ``g_entry[4]``. Release 1.0's layout, timed the same way, met on 0.1.4:
 setup +0.084 ns, hold +0.047 ns (Closure on correlated timing, section Why
 the flow and sign-off disagreed).
 
+``make check-kit-timing``, one of the project checks, times the final layout
+on 0.1.4 alone in the same sessions, at both corners and in both modes, on the
+flow's own final wires (``wpe_slow.spef`` and ``wpe_fast.spef``), and fails on
+any negative setup or hold slack. On the release layout it reads the same
+-0.069 ns at the slow corner in func, so it is listed in ``signoff/pending``.
+
 At the ports, 0.1.4 takes 0.161 ns from the worst setup slack of the paths
 from an input, ``m_tok_tready`` to ``u_packer.u_output.out_data[138]`` at the
 slow corner (+0.845 to +0.684 ns). The worst hold slack from an input falls

@@ -99,7 +99,7 @@ reason from a report, a review or a failing test.
 |---|---|---|
 | Setup margin | +0.047 ns at histogram H1's read, whose clock the ECO moved 0.105 ns earlier within the skew bound; the register-file read paths keep +0.142 ns, against +0.456 ns in Release 1.0 | runs/lane_floorplan.rst |
 | Clock skew margin | 0.574 ns passes the 0.6 ns bound by 26 ps; the moved H1 clock pin is the earliest sink | runs/lane_floorplan.rst |
-| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the release layout (Release 1.1's and 1.2's) misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); Integration, section Cell library release |
+| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the release layout (Release 1.1's and 1.2's) misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); `make check-kit-timing`, listed in signoff/pending; Integration, section Cell library release |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
 | Coverage | two saturation arms need 2^32 events | sign-off coverage |
 | Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in runs 7 to 9, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
@@ -143,6 +143,7 @@ a row of signoff/pending:
 | Final netlist against the RTL, directly, registers paired by name | job `equiv-final` in `tools/tools.mk` |
 | Final netlist against the synthesized netlist, then that against the RTL | jobs `equiv-route` and `equiv` in `tools/tools.mk` |
 | Hand-off views: both timing models against the block's own timing at every port, the abstract against the DEF | `scripts/views.mk`, `scripts/check_view_timing.py`, `scripts/check_lef.py` |
+| Setup and hold on the kit's own cell release (0.1.4) at both corners and in both modes, on the flow's final wires, none negative | `scripts/check_kit_timing.py`, `scripts/kit_release_timing.tcl` |
 
 The documents are in [doc/](doc/): the specification, the interface, the
 floorplan, the lane and the design review.
