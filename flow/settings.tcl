@@ -125,6 +125,8 @@ set place_density 0.60
 # Registers whose wide nets get a buffer tree by location, one branch for each region box
 set select_registers {*u_schedule.current*}
 set select_tree_loads 64
+# Distance of an SRAM's read-data registers from its pin edge, in um
+set sram_capture_offset 4.0
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
