@@ -176,11 +176,15 @@ proc output_pins {instance} {
 
 # Find the read ports, where read data leave the fence
 # A read port is an output of a register-file cell whose net reaches a cell outside the fence,
-# directly or through buffers inside it.
+# directly or through buffers inside it. The register file's clock gates are left out: their
+# outputs carry the gated clock, and the ECO's clock buffers on them can stand outside the fence.
 foreach lane $lanes {
     set read_pins($lane) {}
     set outside_loads($lane) [dict create]
     foreach cell $regfile_cells($lane) {
+        if {[get_property $cell ref_name] eq $clock_gate_cell} {
+            continue
+        }
         foreach pin [output_pins $cell] {
             set leaves 0
             set work [list [$pin net]]
