@@ -177,6 +177,29 @@ count and density, and the floorplan check holds the placed and final layouts
 to them. ``make check-abutment`` measures the distance between each lane's
 predictor and its fence on the final layout, and allows 50 um.
 
+Placement
+---------
+
+The layout steps time the slow corner on both releases of the kit's
+standard cells: the platform's 0.1.3, which sign-off reads, and the kit's own
+0.1.4, whose input capacitance is up to about 11% higher (corner
+``slow_kit``, on the slow corner's wires). Each repair from global placement
+to the final ECO then works on the worse of the two, so that a top timed on
+either release sees the block meet.
+
+Each SRAM's read takes 5.6 ns of the 6.45 ns period at the slow corner, so the
+352 registers that capture SRAM outputs are fixed 4 um outside their macro's
+pin edge while the rest of the netlist is placed around them. Left free, the
+placer pulled them up to 700 um toward their loads.
+
+The schedule's one-hot read selects each reach 378 or 772 of the register
+file's read multiplexers, spread over both boxes of the fence. Before the
+placement repairs, every net of a ``u_schedule.current`` register that
+reaches more than 64 loads is rebuilt as a buffer tree by location, with one
+branch for each box and one for loads outside the boxes, and held from the
+repairs. The repairs had buffered these nets as chains whose levels crossed
+the fence back and forth, 2.5 ns from the register to the multiplexers.
+
 Pins
 ----
 
@@ -245,7 +268,11 @@ which counts the SRAM pins too.
 tree of their own, built by location eight loads at a time, with a
 ``sg13g2_buf_16`` at the top. The repairs leave these trees alone, because
 the placement repair would otherwise cut their long upper nets into chains of
-up to 40 buffers against crosstalk on the reset pins.
+up to 40 buffers against crosstalk on the reset pins. Where a tree's root
+stands far from its driver, the driver reaches it through repeaters every
+500 um, the first beside the driver. The core reset's synchroniser stands in
+the southwest corner, 1.9 mm from its tree's root, and the repairs had
+bridged that distance with 23 small buffers (3.0 ns).
 
 After the tree, the constraints are read again with the tree marked as
 built, and setup and hold are repaired at both corners with a hold margin of

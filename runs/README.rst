@@ -213,3 +213,27 @@ the tokenizer's last surviving mutant.
      - +0.085
      - 13 over adjusted
      - 0
+   * - :doc:`kit_release_closure`, B1
+     - 97c00de
+     - final, sign-off groups
+     - 2
+     - n/a
+     - 28,533
+     - 5.552 (die)
+     - +0.078 (sign-off), +0.025 on 0.1.4
+     - 0
+     - +0.083
+     - 17 edges at the first route
+     - not read
+   * - :doc:`kit_release_closure`, B2
+     - 2a98552
+     - final, sign-off groups, every project check
+     - 2
+     - 147,043 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.343 (sign-off), +0.308 on 0.1.4
+     - 0
+     - +0.083
+     - 10 edges at the first route
+     - 0

@@ -102,7 +102,7 @@ the cause would rebuild each select net as a tree by location, as
 tree would have one branch for each fence box (310 and 66 loads) and be
 sized at the slow corner. It must also be held from later repairs, which
 would otherwise chain it again. At a fan-out of 8, the 378 loads need three
-levels. This was not tried here.
+levels. :doc:`kit_release_closure` records the fix.
 
 Reset to clock-gate enables
 ---------------------------
@@ -170,7 +170,7 @@ evenly spaced large buffers, held from the repairs like the tree's own
 nets. The hold pad can be moved onto the cfg_clk leg of the enable, ahead
 of the ``o21ai``, where it still meets the shift-mode check. If that
 crossing needs no hold check in shift mode, an exception like func's
-removes the pad. Neither fix was tried.
+removes the pad. :doc:`kit_release_closure` records the fix that was made, a repeated wire to the root.
 
 Buffer count
 ------------

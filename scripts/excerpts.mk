@@ -143,6 +143,9 @@ route-study:
 # SELECT_TREE_LAYOUT and SELECT_TREE_SIGNOFF point the sessions at another build's final layout and sign-off
 # output, and SELECT_TREE_COMMIT names the commit that built the layout. The slow 0.1.3 session also measures
 # the layout, and the slow 0.1.4 session compares its paths with that session's.
+# The reset paths that the study splits end at clock-gate copies and pass hold cells of the Release 1.2
+# layout by name. On a later layout the sessions still write the cones, the select paths and the buffer
+# count, and then stop at the first of those names that the layout lacks.
 SELECT_TREE_LAYOUT ?= $(FLOW_BUILD)/final
 SELECT_TREE_SIGNOFF ?= $(SIGNOFF_OUT)
 SELECT_TREE_BUILD ?= build/select_tree
