@@ -8,8 +8,9 @@ on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
 the block expects of the SoC and what its views contain. The figures come from
 the layout of the release run, ``make signoff`` on a clean checkout of
-commit b8cc471 (Release 1.2), unless a line names another run. Its layout is
-Release 1.1's, byte for byte (DEF sha256 c355383a4c4c).
+commit 2a98552 (Release 1.3, DEF sha256 5bb948dccfec), unless a line names
+another run. Its outline, pins, macros and fences are those of Releases 1.1
+and 1.2.
 
 Views
 -----
@@ -67,11 +68,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.179% VDD,  Sign-off ir, release run, every
-                                   0.175% VSS   TopMetal1 pin held ideal
-Drop left to your grid at the      2.82%        3% less 0.18%
+Static IR drop inside the block    0.196% VDD,  Sign-off ir, release run, every
+                                   0.167% VSS   TopMetal1 pin held ideal
+Drop left to your grid at the      2.80%        3% less 0.20%
 straps
-Power                              255.7 mW     Sign-off power, release run,
+Power                              258.1 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -91,10 +92,10 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.383          0.574     ``make checks`` (clock report) in the
-core_clk    fast    1.112          0.255     release run, func and shift alike
-cfg_clk     slow    1.058          0.192
-cfg_clk     fast    0.479          0.084
+core_clk    slow    2.280          0.518     ``make checks`` (clock report) in the
+core_clk    fast    1.013          0.238     release run, func and shift alike
+cfg_clk     slow    1.125          0.254
+cfg_clk     fast    0.502          0.128
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
@@ -142,10 +143,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    2.180            1.972
-core_clk    fast    1.024            0.926
-cfg_clk     slow    0.949            0.858
-cfg_clk     fast    0.438            0.396
+core_clk    slow    2.014            1.822
+core_clk    fast    0.925            0.837
+cfg_clk     slow    0.873            0.789
+cfg_clk     fast    0.424            0.384
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -313,68 +314,44 @@ the clock report, and the reference arrivals and the check's differences from
 Cell library release
 --------------------
 
-The layout steps and sign-off time with the platform's release of the kit's
-standard cells (0.1.3), and the models carry it. The kit's own release
-(0.1.4) gives input capacitance as a range, up to about 11% above the older
-single value, and the timer takes the top of the range for setup. The table
-gives the release layout timed on both in OpenSTA, on sign-off's own SPEF
-files and with sign-off's timing set-up, one corner a session (``make
-kit-timing`` on the release run's layout, run record *Kit cell release
-timing*). On 0.1.3 every figure, the failing counts and the constraints as the
-timer holds them equal sign-off's own. Slack is in ns, the worst over every
-check.
+The platform's release of the kit's standard cells (0.1.3) is what sign-off
+and the models time. The kit's own release (0.1.4) gives input capacitance as
+a range, up to about 11% above the older single value, and the timer takes
+the top of the range for setup. The layout steps time the slow corner on both
+releases, so the block meets on either. The table gives the release layout
+timed on both in OpenSTA, on sign-off's own SPEF files and with sign-off's
+timing set-up, one corner a session (``make kit-timing`` on the release run's
+layout, run record *Kit cell release timing*). On 0.1.3 every figure, the
+failing counts and the constraints as the timer holds them equal sign-off's
+own. Slack is in ns, the worst over every check.
 
 ====== ====== ============ ============ =========== ===========
 Corner Mode   Setup, 0.1.3 Setup, 0.1.4 Hold, 0.1.3 Hold, 0.1.4
 ====== ====== ============ ============ =========== ===========
-slow   func   +0.047       -0.069       +0.270      +0.219
-slow   shift  +0.987       +0.852       +0.270      +0.219
-fast   func   +2.723       +2.631       +0.085      +0.070
-fast   shift  +4.337       +4.257       +0.085      +0.070
+slow   func   +0.343       +0.308       +0.233      +0.193
+slow   shift  +1.249       +1.153       +0.233      +0.193
+fast   func   +2.702       +2.608       +0.083      +0.072
+fast   shift  +4.415       +4.352       +0.083      +0.072
 ====== ====== ============ ============ =========== ===========
 
-On 0.1.4, setup fails at the slow corner in func on 8 endpoints, with
--0.391 ns in all. The figure is no sign-off miss, since sign-off times 0.1.3,
-but a top that times the block flat on 0.1.4 sees these paths (startpoint to
-endpoint):
-
-======= ============================================== =========================================================
-Slack   From                                           To
-======= ============================================== =========================================================
--0.069  ``g_lane[0].u_lane.u_schedule.current[20]``    ``g_lane[0].u_lane.u_stage1.loop_start_err_sum2_q[14]``
--0.064  ``g_lane[0].u_lane.u_schedule.current[25]``    ``g_lane[0].u_lane.u_stage1.loop_start_err_sum1_q[16]``
--0.049  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8671`` (enable)
--0.049  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8674`` (enable)
--0.047  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell_copy8670`` (enable)
--0.046  ``u_core_reset.stage2``                        ``u_regs.g_staged[6].u_gate.u_cell`` (enable)
--0.044  ``u_core_reset.stage2``                        ``u_regs.g_staged[1].u_gate.u_cell_copy8633`` (enable)
--0.024  ``g_lane[0].u_lane.u_bank2.u_data.q[48]``      ``g_lane[0].u_lane.u_props.values_q[129]``
-======= ============================================== =========================================================
-
-The worst is lane 0's register-file read path, which the read schedule
-selects and stage 1 captures. It keeps +0.162 ns on 0.1.3. The next five run
-from the core reset synchroniser to the enables of the clock gates of the
-staged tree registers (``u_regs.g_staged``), which the reset opens. Hold
-meets on 0.1.4 in both modes, worst +0.070 ns at the fast corner between two
-scan neighbours in lane 1's register file, from
-``g_window[5].g_entry[2].u_errors.q[67]`` to the scan input of the same bit
-in ``g_entry[4]``. Release 1.0's layout, timed the same way, met on 0.1.4:
-setup +0.084 ns, hold +0.047 ns (Closure on correlated timing, section Why
-the flow and sign-off disagreed).
+The worst setup path on both releases is histogram 4's read, from the
+macro's ``A_DOUT[0]`` to ``u_learner.g_node[4].u_node.u_hist.rdata[0]``, which
+the SRAM's 5.6 ns access bounds. The worst hold path at the fast corner runs
+between two scan neighbours of lane 1's register file. Release 1.2's layout
+missed setup on 0.1.4 by 0.069 ns on 8 endpoints, on lane 0's register-file
+read path and on the core reset's paths to the staged clock gates' enables
+(run record *Closing on both cell releases*).
 
 ``make check-kit-timing``, one of the project checks, times the final layout
 on 0.1.4 alone in the same sessions, at both corners and in both modes, on the
 flow's own final wires (``wpe_slow.spef`` and ``wpe_fast.spef``), and fails on
-any negative setup or hold slack. On the release layout it reads the same
--0.069 ns at the slow corner in func, so it is listed in ``signoff/pending``.
+any negative setup or hold slack. The release run read +0.308 ns of setup
+and +0.072 ns of hold there.
 
-At the ports, 0.1.4 takes 0.161 ns from the worst setup slack of the paths
-from an input, ``m_tok_tready`` to ``u_packer.u_output.out_data[138]`` at the
-slow corner (+0.845 to +0.684 ns). The worst hold slack from an input falls
-from +0.110 ns (``cfg_addr[7]``) to +0.073 ns (``s_px_tdata[51]``) at the fast
-corner, and the worst paths to the outputs move by at most 0.014 ns. On 0.1.4
-the port budgets of ``core_clk`` count from another reference register than on
-0.1.3, the one nearest that release's mean clock arrival.
+On 0.1.4 the port budgets of ``core_clk`` count from another reference
+register than on 0.1.3, the one nearest that release's mean clock arrival.
+The typical corner, and the slew and capacitance limits, were not timed on
+0.1.4.
 
 What stays open
 ---------------
@@ -382,22 +359,16 @@ What stays open
 ========================================= ====================================================
 Item                                      State
 ========================================= ====================================================
-Cell library release                      The models, like the layout steps and sign-off, use
-                                          the platform's release of the kit's standard cells
-                                          (0.1.3). On the kit's own release (0.1.4) the
-                                          release layout misses setup at the slow corner
-                                          in func: -0.069 ns on 8 endpoints, the worst on lane
-                                          0's register-file read path from
-                                          ``u_schedule.current[20]`` to
-                                          ``u_stage1.loop_start_err_sum2_q[14]``. Hold meets
-                                          (+0.070 ns at fast). This is no sign-off miss, and
-                                          the section Cell library release above gives the
-                                          paths. If your top times with 0.1.4, expect these
-                                          paths and the block's inputs to read worse than
-                                          the models
-Sign-off rtl check                        Passes, with 316 of 88,675 compare points resting
-                                          on 20,000 random cycles in the release run (309 in
-                                          Release 1.0's). The project's direct
+Cell library release                      The models carry the platform's release of the
+                                          kit's standard cells (0.1.3). On the kit's own
+                                          release (0.1.4) the block meets at both corners
+                                          and in both modes, with setup +0.308 ns and hold
+                                          +0.072 ns (section Cell library release). If your
+                                          top times with 0.1.4, expect the block's paths to
+                                          read up to 0.1 ns worse than the models
+Sign-off rtl check                        Passes, with 308 of 88,675 compare points resting
+                                          on 20,000 random cycles in the release run (316 in
+                                          Release 1.2's). The project's direct
                                           equivalence check proves the final netlist equal to
                                           the RTL
 Mutants and coverage                      One mutant survives and is equivalent. A second,
@@ -406,9 +377,10 @@ Mutants and coverage                      One mutant survives and is equivalent.
                                           catches it, but a release run counts only the
                                           locked bench, which does not. Two saturation arms
                                           need 2^32 events
-Margins                                   Setup +0.047 ns, clock skew 0.574 ns against 0.6 ns,
-                                          clock slew 122.2 ps against 150 ps. Global routing
-                                          leaves 13 gcell edges one track over the adjusted
-                                          capacity, with free tracks. The detailed route has
-                                          no violation
+Margins                                   Setup +0.343 ns, clock skew 0.518 ns against 0.6 ns,
+                                          clock slew 115.0 ps against 150 ps. Global routing
+                                          leaves 27 gcell edges over the adjusted capacity,
+                                          and at one of them the detailed route takes one
+                                          track more than the route study counts free. The
+                                          detailed route has no violation
 ========================================= ====================================================

@@ -9,23 +9,24 @@ extraction in the routed rows, where hold is the worst over both corners and
 both modes. Cells count every instance of the netlist, macros included. The
 routed records and sign-off excerpts are in :doc:`routed`, :doc:`closure`,
 :doc:`equivalence`, :doc:`congestion` and :doc:`ci`,
-``signoff_run1.txt`` to ``signoff_run9.txt`` and ``checks_run3.txt`` to
-``checks_run9.txt``; runs 5 and 6 built the same layout from commits d01046b
+``signoff_run1.txt`` to ``signoff_run10.txt`` and ``checks_run3.txt`` to
+``checks_run10.txt``; runs 5 and 6 built the same layout from commits d01046b
 and 183d8d1, run 7 the lane floorplan of :doc:`lane_floorplan` from
 commit e7aac60, and runs 8 and 9 the same layout, byte for byte, from commits
 d20c9af and b8cc471, with the hand-off views among the project checks (run 8
 built all but the GDS copy, the scan description and the shift constraints,
-which the view check did not yet ask for). :doc:`view_model_hold` gives the
+which the view check did not yet ask for). Run 10 built the layout of
+:doc:`kit_release_closure` from commit 2a98552, Release 1.3. :doc:`view_model_hold` gives the
 cause of the timing model's hold figure at ``m_tok_tready``, and
-``views_run.txt`` the views and their check from run 9. The excerpts ``regfile_fences.txt``,
+``views_run.txt`` the views and their check from run 10. The excerpts ``regfile_fences.txt``,
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
-excerpts`` on the release layout of run 7. The record Kit cell release timing comes from
+excerpts`` on the release layout of run 10. The record Kit cell release timing comes from
 ``make kit-timing`` on the same layout: its setup and hold on both releases
-of the kit's standard cells, on run 7's own SPEF files. :doc:`select_tree_study` gives the
-cause of the read-select and reset paths that fail on the kit's release, from
-``make select-tree`` (``select_tree_paths.txt``). ``signoff.csv`` holds the main figures of the
-sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the ninth
-(Release 1.2) last; runs 7 to 9 wrote the same figures.
+of the kit's standard cells, on run 10's own SPEF files. :doc:`select_tree_study` gives the
+cause of the read-select and reset paths that failed on the kit's release in
+Release 1.2, from ``make select-tree`` on that layout (``select_tree_paths.txt``). ``signoff.csv`` holds the main figures of the
+sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the tenth
+(Release 1.3) last.
 :doc:`residual_test` records the search for a residual past 32,767, the
 test that it gave and the function groups' run that shows the test catching
 the tokenizer's last surviving mutant.
@@ -236,4 +237,16 @@ the tokenizer's last surviving mutant.
      - 0
      - +0.083
      - 10 edges at the first route
+     - 0
+   * - ``signoff_run10.txt``, release 1.3
+     - 2a98552
+     - final, sign-off PASS, every view and check
+     - 2
+     - 147,043 placed
+     - 28,533
+     - 5.552 (die)
+     - +0.343 (sign-off), +0.308 on 0.1.4
+     - 0
+     - +0.083
+     - 27 over adjusted
      - 0

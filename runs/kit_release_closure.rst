@@ -200,6 +200,17 @@ Power rose by 5.5 mW in B1, and B2 gave 3.2 mW of it back. The select trees draw
 moves on every issue), against 2.5 mW for the repair cones that they
 replaced, and the clock tree 2.1 mW more (1,885 buffers against 1,838).
 
-Not run: the typical corner was not timed on 0.1.4, and B1 and B2 were not
-taken through the whole sign-off run or the project checks; the release run
-in the README is.
+The release run (run 10, ``signoff_run10.txt``) rebuilt B2's layout byte
+for byte from a clean checkout of commit 2a98552 (DEF sha256 5bb948dccfec)
+and gave SIGNOFF PASS with every project check passing. ``make route-study``
+on it finds 27 gcell edges over the adjusted capacity by 28 tracks, against
+13 in Release 1.2, 20 of them in lane 0's band east of its predictor at the
+TopMetal1 strap near x = 2214 um. The detailed route's wires fit the free
+tracks at 26 of them and take one track more than the study counts free at
+one (x 2210, y 850). The detailed route has 0 violations and sign-off's DRC
+is clean. That edge stays open in the README.
+
+B1 was taken through sign-off's slack, electrical, corners, clocks and power
+groups only, B2 through those and every project check with its bad case.
+The typical corner, and the slew and capacitance limits, were not timed on
+0.1.4.

@@ -10,47 +10,52 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off** (Release 1.2). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit b8cc471 with `build/` empty rebuilt the block
+The design is **signed off** (Release 1.3). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 2a98552 with `build/` empty rebuilt the block
 from the RTL to GDS, wrote the hand-off views, and ended in SIGNOFF PASS
-(29 groups), with every project check of that run passing, the view check
-included, and each bad case refused
-([runs/signoff_run9.txt](runs/signoff_run9.txt),
-[runs/checks_run9.txt](runs/checks_run9.txt)). The layout is Release 1.1's,
-byte for byte (DEF sha256 c355383a4c4c): each lane's register file is an
-L-shaped fence under and beside its row buffer, with the predictor in a
+(29 groups), with every project check of that run passing, the view check and
+the check on the kit's 0.1.4 cells included, and each bad case refused
+([runs/signoff_run10.txt](runs/signoff_run10.txt),
+[runs/checks_run10.txt](runs/checks_run10.txt)). Each lane's register file is
+an L-shaped fence under and beside its row buffer, with the predictor in a
 region against the fence's east edge
-([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The RTL is frozen, with
-the outline recorded below.
+([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The layout steps time
+the slow corner on both releases of the kit's standard cells, the read
+selects reach the register file through buffer trees built by location, and
+each SRAM's read-data registers stand at its pins
+([runs/kit_release_closure.rst](runs/kit_release_closure.rst)); the DEF
+changed from Release 1.2's (sha256 c355383a4c4c) to 5bb948dccfec. The RTL is
+frozen, with the outline recorded below.
 
 ## Targets and results
 
 Figures come from that run (2026-12-25, figures in
-[runs/signoff.csv](runs/signoff.csv)), the view check included, and from
-`make excerpts` on the same layout. The runs that led
-there are in [runs/](runs/README.rst), the last ones in
-[runs/lane_floorplan.rst](runs/lane_floorplan.rst).
+[runs/signoff.csv](runs/signoff.csv)), its project checks, and `make excerpts`
+and `make kit-timing` on the same layout. The runs that led there are in
+[runs/](runs/README.rst), the last ones in
+[runs/kit_release_closure.rst](runs/kit_release_closure.rst).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Clock, every mode and corner | 155 MHz (6.45 ns), no negative setup or hold slack | setup +0.047 ns (func, slow), hold +0.085 ns (func and shift, fast) | met | sign-off slack |
+| Clock, every mode and corner | 155 MHz (6.45 ns), no negative setup or hold slack | setup +0.343 ns (func, slow), hold +0.083 ns (func and shift, fast) | met | sign-off slack |
+| Kit's own cell release (0.1.4) | no negative setup or hold slack at both corners, in both modes | setup +0.308 ns (func, slow), hold +0.072 ns (fast); +0.308 ns on sign-off's SPEF too ([runs/kit_release_timing.txt](runs/kit_release_timing.txt)) | met | `make checks` (check-kit-timing) |
 | Throughput | at least 970 samples a lane per 1,000 cycles | 975 | met | bench `test=workload` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 15 of 15 bench items, 100% lines and 99.5% branches (one exclusion), 28 of 30 by the bench alone (29 with the large-residual test) and 20 of 20 | met | sign-off bench, coverage, mutants |
 | Predictor loop | 10 cycles, no exception on it | 2 + 8 register steps in both lanes, no exception ([runs/loop_bound.txt](runs/loop_bound.txt)) | met | `make checks` (check_loop) |
-| Register-file read paths | met with no exception | worst +0.142 ns (lane 1; lane 0 +0.162 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
+| Register-file read paths | met with no exception | worst +0.654 ns (lane 0; lane 1 +0.720 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
 | Register-file regions | one region a lane, bounds recorded | one exclusive fence of two boxes a lane, bounds printed by the floorplan script and in [runs/regfile_fences.txt](runs/regfile_fences.txt) | met | floorplan check |
 | Predictor abutting its register file | at most 50 um from the region's edge | +17 um (lane 0) and +18 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
 | Die | 5,545,000 to 5,560,000 um2, 1.6:1, 62% start | 2,979.36 x 1,863.54 um, 5.552 mm2 | met | floorplan, sign-off goals |
-| Insertion delay | 3.0 ns, every register and SRAM pin | 2.383 ns (slow), 1.112 ns (fast) | met | `make checks` (clock_report) |
-| Clock skew | 0.6 ns, every register and SRAM pin | 0.574 ns (slow), 0.255 ns (fast), func and shift | met | `make checks` (clock_report) |
-| Clock slew at registers | 150 ps at the typical corner | 122.2 ps | met | sign-off clocks |
-| Data slew | 0.65 ns | 0.533 ns worst (slow) | met | sign-off electrical |
-| Static IR drop | 3% a rail | 0.179% VDD, 0.175% VSS | met | sign-off ir |
+| Insertion delay | 3.0 ns, every register and SRAM pin | 2.280 ns (slow), 1.013 ns (fast) | met | `make checks` (clock_report) |
+| Clock skew | 0.6 ns, every register and SRAM pin | 0.518 ns (slow), 0.238 ns (fast), func and shift; no useful skew spent | met | `make checks` (clock_report) |
+| Clock slew at registers | 150 ps at the typical corner | 115.0 ps | met | sign-off clocks |
+| Data slew | 0.65 ns | 0.476 ns worst (slow) | met | sign-off electrical |
+| Static IR drop | 3% a rail | 0.196% VDD, 0.167% VSS | met | sign-off ir |
 | DRC, LVS, antennas | clean | 0, clean, 0 | met | sign-off drc, lvs, antenna |
-| Global route | no gcell edge short of tracks | 13 edges one track over the adjusted capacity, none short, detailed route 0 violations | met | global route log, router DRC check |
+| Global route | no gcell edge short of tracks | 27 edges over the adjusted capacity by 28 tracks; the detailed route's wires fit the free tracks at 26 of them and take one track more than is free at one (x 2210, y 850, in lane 0's band east of its predictor, at a TopMetal1 strap); detailed route 0 violations, sign-off DRC clean | not met at one edge | `make route-study`, router DRC check |
 | Equivalence with the RTL | proved | the final netlist proved equal to the RTL directly, registers paired by name; also in two steps through the synthesized netlist; sign-off equiv and rtl pass | met | `make checks` (equiv-final, equiv-chain) |
-| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; setup within 2.9 ps and hold within 1.0 ps at both corners; `m_tok_tready`'s slow hold 0.5122 ns on the model, 0.5128 ns in the block ([runs/view_model_hold.rst](runs/view_model_hold.rst)) | met | `make checks` (check-views, [runs/views_run.txt](runs/views_run.txt)) |
-| Power | reported | 255.7 mW on `test=workload`, typical corner | reported | sign-off power |
+| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 3.5 ps and hold within 1.6 ps, fast within 1.9 and 0.7 ps ([runs/view_model_hold.rst](runs/view_model_hold.rst) gives the model's timer settings) | met | `make checks` (check-views, [runs/views_run.txt](runs/views_run.txt)) |
+| Power | reported | 258.1 mW on `test=workload`, typical corner (Release 1.2: 255.7 mW) | reported | sign-off power |
 
 Clock-path slew at every tree pin is not checked by a project script,
 because the constraints set no clock-path slew limit; sign-off's clocks check
@@ -63,27 +68,42 @@ holds the register pins to 150 ps at the typical corner.
 | 1.0 | 5adb521 | 183d8d1 | SIGNOFF PASS, not signed off: the predictor abutment check failed (324 and 316 um) |
 | 1.1 | c301875 | e7aac60 | SIGNOFF PASS and every check of `make checks` then; `make check-views`, not yet among them, failed on one figure |
 | 1.2 | 05e1f31 | b8cc471 | SIGNOFF PASS and every check of `make checks`, the view check included: signed off |
+| 1.3 | c683659 | 2a98552 | SIGNOFF PASS and every check of `make checks`, the check on the kit's 0.1.4 cells included: signed off |
 
-Release 1.2 is commit 05e1f31, which records the run. Its build inputs are
-those of commit b8cc471, whose clean `make signoff` gave the figures above in
-59 minutes; the commits after b8cc471 add only records and documents. The
-layout did not change from Release 1.1 (DEF sha256 c355383a4c4c in both),
-though the ECO's extractions and the final stage were reordered to shorten CI.
-What changed is the hand-off: `make checks`, and so `make signoff` and CI,
-now write every hand-off view (GDS, abstract, slow and fast timing models,
-netlist, scan description, SPEF and resolved constraints) and run
-`make check-views` and `make check-views-bad`. The slow model's hold figure
-at `m_tok_tready`, 39 ps under the block's in Release 1.1, came from the
-router's timer timing two inputs of the packer's multiplexer that carry one
-signal as switching together, which sign-off does not. The models are now
-written with gate inputs timed one by one, and agree with the block within
-3 ps at every port ([runs/view_model_hold.rst](runs/view_model_hold.rst)).
-`make check-views-bad` refused both bad views. The large-residual test
-catches mutant `msb[4]` ([runs/residual_test.rst](runs/residual_test.rst)),
-and the release layout was timed on the kit's 0.1.4 cells
-([runs/kit_release_timing.txt](runs/kit_release_timing.txt)).
-The integrator's guide is
-[doc/integration.rst](doc/integration.rst).
+Release 1.3 is commit c683659, which records the run. Its build
+inputs are those of commit 2a98552, whose clean `make signoff` gave the
+figures above in 68 minutes on a machine shared for its first 20; the commits
+after 2a98552 add records and documents, and one of them leaves the register file's clock
+gates out of the read-path excerpt's read ports
+([runs/kit_release_closure.rst](runs/kit_release_closure.rst) gives the
+reason). Release 1.2's layout met sign-off with +0.047 ns of setup but missed
+setup by 0.069 ns on 8 endpoints when timed on the kit's own cell release
+(0.1.4), which a top may read. Release 1.3 closes on both releases, fixed at
+the cause ([runs/select_tree_study.rst](runs/select_tree_study.rst)):
+
+- The layout steps time the slow corner on both releases, so every repair
+  works on the worse of the two.
+- The schedule's read selects, which the repairs had buffered as chains
+  crossing the register-file fence back and forth (2.5 ns from register to
+  multiplexer), are rebuilt before the repairs as buffer trees by location
+  with one branch for each fence box. The core reset reaches its tree
+  through repeaters every 500 um in place of a chain of 23 small buffers.
+- Each SRAM's read-data registers are held at its output pins during
+  placement; the placer had pulled them up to 700 um away.
+
+Setup rose from +0.047 to +0.343 ns on 0.1.3 and from -0.069 to +0.308 ns
+on 0.1.4, hold is +0.083 ns (0.1.4: +0.072 ns), skew fell from 0.574 to
+0.518 ns, and power rose from 255.7 to 258.1 mW. The repairs' buffers and
+inverters fell from 27,570 to 22,794, with 3,073 cells in the select trees;
+all buffers, inverters and delay cells together went from 51,383 to 49,225
+(546,746 to 556,364 um2). `make check-kit-timing`, now a project check,
+holds the final layout to 0.1.4 at both corners and in both modes. The
+integrator's guide is [doc/integration.rst](doc/integration.rst).
+
+Release 1.2 (commit 05e1f31, built from b8cc471) made `make checks` write
+every hand-off view and run the view check, with the models' gate inputs
+timed one by one ([runs/view_model_hold.rst](runs/view_model_hold.rst)), and
+added the large-residual test ([runs/residual_test.rst](runs/residual_test.rst)).
 
 ## Frozen outline
 
@@ -97,12 +117,13 @@ reason from a report, a review or a failing test.
 
 | Item | Figure | Where |
 |---|---|---|
-| Setup margin | +0.047 ns at histogram H1's read, whose clock the ECO moved 0.105 ns earlier within the skew bound; the register-file read paths keep +0.142 ns, against +0.456 ns in Release 1.0 | runs/lane_floorplan.rst |
-| Clock skew margin | 0.574 ns passes the 0.6 ns bound by 26 ps; the moved H1 clock pin is the earliest sink | runs/lane_floorplan.rst |
-| Kit's newer cell library | The layout steps and sign-off read the platform's release of the kit's standard cells (0.1.3). On the kit's own release (0.1.4), which synthesis reads and which gives pin capacitance as ranges, the release layout (Release 1.1's and 1.2's) misses setup at the slow corner in func: -0.069 ns on 8 endpoints (-0.391 ns in all), the worst on lane 0's register-file read path, and hold meets (+0.070 ns at fast). Release 1.0's layout met on it (setup +0.084 ns, hold +0.047 ns). This is no sign-off miss, and the same sessions on 0.1.3 give sign-off's own figures | run record Kit cell release timing (`make kit-timing`); `make check-kit-timing`, listed in signoff/pending; Integration, section Cell library release |
+| Global route at one edge | 27 gcell edges end over the adjusted capacity (28 tracks), against 13 in Release 1.2; at one of them (x 2210, y 850, lane 0's band east of its predictor, at a TopMetal1 strap) the detailed route's wires take one track more than the study counts free. The detailed route has 0 violations and sign-off's DRC is clean | `make route-study`, [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
+| Power of the select trees | 258.1 mW against 255.7 mW in Release 1.2; the select trees draw 5.1 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
+| Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners; the typical corner, and slew and capacitance limits, are not timed on 0.1.4 | run record Kit cell release timing |
+| Select-tree study script | `make select-tree` measures the Release 1.2 layout's named reset paths and hold cells; on a later layout it writes the cones, select paths and buffer count and then stops at the first of those names | [runs/select_tree_study.rst](runs/select_tree_study.rst) |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
 | Coverage | two saturation arms need 2^32 events | sign-off coverage |
-| Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in runs 7 to 9, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
+| Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in runs 7 to 9, 308 in run 10, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
 
 ## Using the repository
@@ -126,6 +147,7 @@ each step.
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
 | `make kit-timing` | Setup and hold of the final layout at both corners and in both modes on both releases of the kit's standard cells, on sign-off's own SPEF files (after `make signoff`; `KIT_TIMING_LAYOUT` and `KIT_TIMING_SIGNOFF` point it at another build); `make kit-timing-bad` checks that a session refuses inputs it cannot read |
 | `make route-study` | The global route's over-capacity edges against the detailed route's free tracks |
+| `make select-tree` | The read-select cones, the reset chain and the buffer count of a final layout, with the failing paths of Release 1.2 split on both cell releases (after `make signoff`) |
 
 The project checks, run by `scripts/run_checks.py`, which holds each miss to
 a row of signoff/pending:
