@@ -25,7 +25,7 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route checks signoff bench units views
+.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing checks signoff bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
@@ -42,20 +42,22 @@ test: ci
 
 # Run the parts side by side, one make slot each, and let every part finish when another fails
 ci:
-	$(MAKE) --no-print-directory -j 5 -k ci-function ci-layout ci-early ci-route
+	$(MAKE) --no-print-directory -j 6 -k ci-function ci-layout ci-early ci-route ci-routing
 	@echo "ci: all parts passed"
 
 # Cores of each part
 # The function groups and the early run share the machine with the layout's 4 or 8 threads, and the
 # routed groups with two checks (4 threads, 5 for the equivalence checker), so that neither phase
-# needs more than 15 cores.
+# needs more than 15 cores. The routing group gets a part of its own, since its tiles run one after
+# the other and the other routed groups kept it waiting for a core.
 CI_FUNCTION_CORES := 5
 CI_EARLY_CORES := 2
-CI_ROUTE_CORES := 6
+CI_ROUTE_CORES := 3
+CI_ROUTING_CORES := 4
 CI_CHECK_JOBS := 2
 CI_CHECK_FIRST := kit_timing clock_tree clock_tree_bad views equivalence_steps equivalence
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
-CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,routing,slack
+CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,slack
 
 # Run one part into its own log, and print the log's last lines when it fails: NAME, COMMAND
 define ci_part
@@ -103,6 +105,10 @@ ci-checks: $(CI_BUILT) | $(FLOW_BUILD)/final/wpe.png
 ci-route: $(FLOW_BUILD)/final/wpe.gds
 	$(call ci_part,route,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTE_CORES) --only $(CI_ROUTE_GROUPS) \
 		--out $(CI_OUT)/route)
+
+# Check the routing with the router's checker, tile after tile
+ci-routing: $(FLOW_BUILD)/final/wpe.gds
+	$(call ci_part,routing,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTING_CORES) --only routing --out $(CI_OUT)/routing)
 
 # Run every project check, then every bad case
 checks: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.spef
