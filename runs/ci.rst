@@ -14,8 +14,10 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit 7431239 (the CI of Release 1.2, whose
-build inputs are those of commit b8cc471), passed in 26 minutes 37 seconds
+The latest measured run, on commit 45f0dff (the CI of Release 1.3, whose
+build inputs are those of commit 2a98552), passed in 33 minutes 51 seconds
+(2,031 s) on an idle machine, over the 30 minutes aimed at (section Measured
+run on commit 45f0dff). Release 1.2's CI, on commit 7431239, passed in 26 minutes 37 seconds
 (1,597 s) on an idle machine, against 34 minutes 56 seconds (2,096 s) on
 commit 2733111, with the view check and its bad case added to the project
 checks in between. The layout and every DEF that it writes are the same as
@@ -43,9 +45,9 @@ early     the placed layout              sign-off ``--early`` on         2
                                          ``6_placed.def``
 checks    the final files, wires and     ``scripts/run_checks.py``,      4 a check, about 5 for
           picture                        two lanes                       the equivalence checker
-route     the final GDS                  sign-off groups constrained,    6
-                                         exceptions, macros, grid,
-                                         routing, slack
+route     the final GDS                  sign-off groups constrained,    3
+                                         exceptions, macros, grid, slack
+routing   the final GDS                  sign-off group routing          4
 ========= ============================== =============================== ==========================
 
 The cores add up to at most 15 in each phase:
@@ -57,9 +59,9 @@ Synthesis                       function, synthesis               9
 Placement to global route       function, early, one stage        15
 ECO                             function (about 2 of the ECO's    13
                                 9 minutes), ECO
-Final wires                     route, final wires (4), GDS merge 15
-                                (1), picture (4)
-Checks to the end               route, checks                     15
+Final wires                     route, routing, final wires (4),  15
+                                picture (4)
+Checks to the end               route, routing, checks            15
 =============================== ================================= =====
 
 The final files (layout, DEF and netlist) are written ahead of their
@@ -283,6 +285,76 @@ CI printed at the end::
 
 The route part is still the tail, 102 s after the checks.
 
+Measured run on commit c683659
+------------------------------
+
+``.ci/run`` on a clean clone of commit c683659 (the CI of Release 1.3, whose
+build inputs are those of commit 2a98552), with an empty home, ``env -i`` and
+the build folder a link outside the clone, started at 00:22:21 on 2026-12-26
+with nothing else running. It passed in 33 minutes 51 seconds (2,031 s), over
+the 30 minutes aimed at. The final DEF was Release 1.3's (sha256
+5bb948dccfec).
+
+======== ======== ======== ================ ===================
+Part     Started  Ended    Wall (s)         Largest process
+======== ======== ======== ================ ===================
+function 00:22:24 00:30:56 512              1.6 GB
+early    00:23:34 00:27:38 244              1.1 GB
+layout   00:22:24 00:36:51 about 867        3.5 GB (ECO)
+checks   00:38:02 00:52:56 895              2.5 GB
+route    00:36:51 00:56:12 1,161            8.4 GB
+======== ======== ======== ================ ===================
+
+The layout's stages took 76.7 s (clock tree), 61.2 s (global route), 398 s
+(ECO), 114 s (ECO shift), 94 s (ECO final) and 88 s (final wires). The
+third corner of the layout steps (the kit's 0.1.4 cells at the slow corner)
+made the ECO 86 s longer than in Release 1.2's CI, and the checks part gained
+the kit cell check and its bad case (190 s and 174 s). The most memory in use
+was 23.3 GB.
+
+The tail was again the route part, and within it the routing group. The
+sign-off command checks the routing with the router's checker in strips of
+the die, once for each of several tilings, so that a marker that a tile's
+edge makes up in one tiling is told from a real one. On the Release 1.2
+layout it took two tilings of three strips, on this layout three (tiles of
+37, 46 and 29 gcells), nine runs of about 100 s one after the other. It also
+waited 145 s for a core between the first two runs, while the other routed
+groups held the part's six cores. Commit 45f0dff gives the routing group a
+part of its own on 4 cores (``ci-routing``) and the other routed groups a part
+on 3, so that the phase keeps to 15 cores with the checks' 8.
+
+Measured run on commit 45f0dff
+------------------------------
+
+The same set-up on a clean clone of commit 45f0dff, started at 01:00:42 on
+2026-12-26 with nothing else running. It passed in 33 minutes 51 seconds
+(2,031 s), the same as before to the second.
+
+======== ======== ======== ================ ===================
+Part     Started  Ended    Wall (s)         Largest process
+======== ======== ======== ================ ===================
+function 01:00:45 01:08:44 479              1.6 GB
+early    01:02:09 01:05:58 230              1.1 GB
+layout   01:00:45 01:14:49 about 844        3.5 GB (ECO)
+checks   01:16:06 01:30:06 840              2.6 GB
+routing  01:14:49 01:30:46 956              8.4 GB
+route    01:14:49 01:34:33 1,183            3.3 GB
+======== ======== ======== ================ ===================
+
+The routing group no longer waited, and ended at 956 s: shapes 42 s, then
+the nine tile runs back to back. The other routed groups (constrained,
+exceptions, macros, grid, slack) became the tail on their 3 cores, with
+exceptions and constrained ending at 1,181 s against 908 s when they shared
+six. The phase after the GDS needs about 14,000 core-seconds on this layout
+(the checks about 840 s on 8 cores, the routing tiles about 940 s on 4, the
+routed timing groups about 3,000), so on 15 cores it cannot end in less than
+about 930 s, and the layout takes about 845 s under CI's load. What bounds CI
+is then the work that this release added: the layout's third corner (the ECO
+361 to 398 s in CI against 312 s in Release 1.2's), the kit cell check and its
+bad case in the checks (about 360 s of a 4-core lane) and the routing group's
+third tiling (about 300 s). CI is over the 30 minutes aimed at, by 3.8
+minutes, and the README lists it as open.
+
 History
 -------
 
@@ -300,6 +372,11 @@ d01046b                             29.3 minutes     parts side by side, beside
                                                      machine
 7431239                             26.6 minutes     every view built, second
                                                      bench; idle machine
+c683659                             33.8 minutes     Release 1.3: third layout
+                                                     corner, kit cell check,
+                                                     third routing tiling
+45f0dff                             33.8 minutes     routing group in a part
+                                                     of its own
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more

@@ -118,6 +118,7 @@ reason from a report, a review or a failing test.
 | Item | Figure | Where |
 |---|---|---|
 | Global route at one edge | 27 gcell edges end over the adjusted capacity (28 tracks), against 13 in Release 1.2; at one of them (x 2210, y 850, lane 0's band east of its predictor, at a TopMetal1 strap) the detailed route's wires take one track more than the study counts free. The detailed route has 0 violations and sign-off's DRC is clean | `make route-study`, [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
+| CI time | 33.8 minutes on commit 45f0dff, over the 30 aimed at. The layout's third corner (ECO about 50 to 90 s longer), the kit cell check with its bad case (about 360 s of a 4-core lane) and a third tiling of sign-off's routing check on this layout (about 300 s) added the time; giving the routing group a part of its own moved the tail to the routed timing groups and left the wall time unchanged | [runs/ci.rst](runs/ci.rst) |
 | Power of the select trees | 258.1 mW against 255.7 mW in Release 1.2; the select trees draw 5.1 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
 | Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners; the typical corner, and slew and capacitance limits, are not timed on 0.1.4 | run record Kit cell release timing |
 | Select-tree study script | `make select-tree` measures the Release 1.2 layout's named reset paths and hold cells; on a later layout it writes the cones, select paths and buffer count and then stops at the first of those names | [runs/select_tree_study.rst](runs/select_tree_study.rst) |
@@ -128,7 +129,7 @@ reason from a report, a review or a failing test.
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, and 26.6 on commit 7431239, with the view check added, on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, and 33.8 on commit 45f0dff (Release 1.3), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471 and 68 on commit 2a98552, on a machine shared for its first 20. You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
