@@ -10,6 +10,7 @@ include tools/gate.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/excerpts.mk
+include eco/eco1.mk
 
 SIGNOFF_CONFIG := signoff/wpe.toml
 CI_OUT := build/ci
