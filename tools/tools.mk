@@ -15,6 +15,7 @@ LAYPNR = $(MEASURE) laypnr -no_splash -threads 4 -exit
 LAYPNR_ROUTE = $(MEASURE) laypnr -no_splash -threads 8 -exit
 # Layout session for the recipes outside tools/
 LAYOUT_SESSION = $(LAYPNR)
+LAYOUT_ROUTE_SESSION = $(LAYPNR_ROUTE)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 TEE = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 comma := ,
