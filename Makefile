@@ -26,7 +26,7 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing checks signoff bench units views
+.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing ci-eco checks signoff bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
@@ -43,7 +43,7 @@ test: ci
 
 # Run the parts side by side, one make slot each, and let every part finish when another fails
 ci:
-	$(MAKE) --no-print-directory -j 6 -k ci-function ci-layout ci-early ci-route ci-routing
+	$(MAKE) --no-print-directory -j 7 -k ci-function ci-layout ci-early ci-route ci-routing ci-eco
 	@echo "ci: all parts passed"
 
 # Cores of each part
@@ -110,6 +110,10 @@ ci-route: $(FLOW_BUILD)/final/wpe.gds
 # Check the routing with the router's checker, tile after tile
 ci-routing: $(FLOW_BUILD)/final/wpe.gds
 	$(call ci_part,routing,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTING_CORES) --only routing --out $(CI_OUT)/routing)
+
+# Build the ECO on the final layout through its final timing, and check its slack, wires and DRC
+ci-eco: $(FLOW_BUILD)/final/wpe.def
+	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-timing eco1-timing-bad)
 
 # Run every project check, then every bad case
 checks: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.spef

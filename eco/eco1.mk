@@ -28,11 +28,10 @@ eco1-synth: $(ECO1_SOURCE)/applied
 		RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | tr '\n' ' ')"
 
 # ECO layout stages
-# The cones of the new registers and of the new clock gate's enable come from the patched
-# netlist. They end at start registers and ports, and at the core reset's bypass multiplexer,
-# whose net the ECO takes from the reset tree.
-ECO1_ROOTS := $(foreach bit,$(shell seq 0 31),--root 'u_regs.token_beats[$(bit)]$$_DFFE_PP0P_/D') \
-	--root 'u_packer.token_beat$$_DFF_PP0_/D' --root 'u_regs.u_token_gate.u_cell/GATE' \
+# The cones of the beat strobe and of the new clock gate's enable come from the patched netlist.
+# They end at start registers and ports, and at the core reset's bypass multiplexer, whose net
+# the ECO takes from the reset tree. The counter's own logic is written out in eco/netlist.tcl.
+ECO1_ROOTS := --root 'u_packer.token_beat$$_DFF_PP0_/D' --root 'u_regs.u_token_gate.u_cell/GATE' \
 	--stop 'u_core_reset.stage2$$_DFF_PN0_/Q>sg13g2_mux2*=core_reset'
 ECO1_START := build/flow/final/wpe.odb
 ECO1_LAYOUT := $(ECO1_BUILD)/1_eco_netlist.odb
@@ -43,12 +42,17 @@ ifneq ($(FLOW_BUILD),$(ECO1_BUILD))
 # Record the ECO's stage times beside its own stages
 $(ECO1_BUILD)/%: MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(ECO1_BUILD)/stage_times.txt
 
+$(ECO1_START): $(dir $(ECO1_START))wpe.def ;
+
 $(ECO1_BUILD)/eco/cone.tcl: eco1-synth eco/cone.py
 	mkdir -p $(ECO1_BUILD)/eco
 	python3 eco/cone.py $(ECO1_SYNTH) $(ECO1_ROOTS) --out $@.new > $(ECO1_BUILD)/eco/cone.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO1_BUILD)/1_eco_netlist.odb: $(ECO1_START) $(ECO1_BUILD)/eco/cone.tcl eco/netlist.tcl $(ECO1_SETTINGS)
+# The start layout is made only where it is missing, so that a build folder whose block stages
+# look older than a new checkout does not rebuild the block for the ECO.
+$(ECO1_BUILD)/1_eco_netlist.odb: $(ECO1_BUILD)/eco/cone.tcl eco/netlist.tcl $(ECO1_SETTINGS) \
+		| $(if $(wildcard $(ECO1_START)),,$(ECO1_START))
 	FLOW_BUILD=$(ECO1_BUILD) $(LAYOUT_ROUTE_SESSION) -log $(ECO1_BUILD)/1_eco_netlist.log eco/netlist.tcl
 
 $(ECO1_BUILD)/2_eco_repair.odb: $(ECO1_BUILD)/1_eco_netlist.odb eco/repair.tcl flow/extract.tcl $(ECO1_SETTINGS)
@@ -83,3 +87,19 @@ ECO1_FINAL := $(addprefix $(ECO1_BUILD)/final/wpe.,def v spef gds png)
 
 # The ECO through its final files
 eco1-route: $(ECO1_FINAL)
+
+# Negative slack, unrouted nets and router DRC violations on the ECO layout
+ECO1_DRC_REPORTS := $(addprefix $(ECO1_BUILD)/eco/,route_drc.rpt func_route_drc.rpt shift_route_drc.rpt)
+ECO1_CHECK = CHECK_DRC_REPORTS="$(ECO1_DRC_REPORTS)" FLOW_BUILD=$(ECO1_BUILD) $(LAYOUT_SESSION)
+
+eco1-timing: $(ECO1_FINAL)
+	mkdir -p $(ECO1_BUILD)/checks
+	set -o pipefail; CHECK_MODE=func $(ECO1_CHECK) eco/check_layout.tcl 2>&1 | tee $(ECO1_BUILD)/checks/layout_func.txt
+	set -o pipefail; CHECK_MODE=shift $(ECO1_CHECK) eco/check_layout.tcl 2>&1 | tee $(ECO1_BUILD)/checks/layout_shift.txt
+
+# The check must refuse the layout with core_clk's period 0.5 ns shorter
+eco1-timing-bad: $(ECO1_FINAL)
+	mkdir -p $(ECO1_BUILD)/checks/bad
+	awk '$$1 == "create_clock" && $$3 == "core_clk" && $$4 == "-period" { $$5 -= 0.5; found = 1 } 1; END { exit !found }' \
+		constraints/func.sdc > $(ECO1_BUILD)/checks/bad/func.sdc
+	$(call REFUSE,CHECK_MODE=func CHECK_SDC=$(ECO1_BUILD)/checks/bad/func.sdc $(ECO1_CHECK) eco/check_layout.tcl,$(ECO1_BUILD)/checks/bad/layout_func.txt,check_layout: FAIL func slow max slack -,the shorter period)

@@ -166,46 +166,72 @@ foreach {name master pins} $cone_cells {
 }
 puts "eco: [expr {[llength $cone_cells] / 3}] cone cells, [dict size $cone_nets] cone nets"
 
-# Join the flops to their cones
+# Join the beat strobe to its cone
+[$strobe_flop findITerm D] connect [cone_net [dict get $cone_roots "u_packer.token_beat\$_DFF_PP0_/D"]]
 foreach flop [concat $counter_flops [list $strobe_flop]] {
-    set name [$flop getName]
-    if {![dict exists $cone_roots $name/D]} {
-        error "eco: no cone for $name"
-    }
-    [$flop findITerm D] connect [cone_net [dict get $cone_roots $name/D]]
     lappend reset_loads [$flop findITerm RESET_B]
 }
-foreach {root net} $cone_roots {
-    if {![string match *token_beats* $root] && ![string match *token_beat\$* $root] && ![string match *u_token_gate* $root]} {
-        error "eco: unexpected cone root $root"
+
+# Decode TOKEN_BEATS' word address (0x00C) from the held command
+set address_nets {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    lappend address_nets [pin_net [find_inst "u_cfg_port.command_address\[$bit\]\$_DFF_P_"] Q]
+}
+proc gate {name master pins} {
+    set inst [new_cell $name $master]
+    foreach {pin net} $pins {
+        join_net [$inst findITerm $pin] $net
     }
+    set output [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getMTerm]
+    set net [new_net $name]
+    [$inst findITerm [$output getName]] connect $net
+    return $net
+}
+set high_zero [gate eco1_select_high sg13g2_nor4_1 [list A [lindex $address_nets 9] B [lindex $address_nets 8] \
+    C [lindex $address_nets 7] D [lindex $address_nets 6]]]
+set low_zero [gate eco1_select_low sg13g2_nor4_1 [list A [lindex $address_nets 5] B [lindex $address_nets 4] \
+    C [lindex $address_nets 1] D [lindex $address_nets 0]]]
+set select_net [gate eco1_select sg13g2_and4_1 [list A $high_zero B $low_zero C [lindex $address_nets 3] \
+    D [lindex $address_nets 2]]]
+
+# Clear on a write access to that address
+set access [gate eco1_access sg13g2_nor2b_1 [list A [pin_net [find_inst "u_cfg_core.request_seen\$_DFF_PP0_"] Q] \
+    B_N [pin_net [find_inst "u_cfg_core.u_request_sync.stage2\$_DFF_P_"] Q]]]
+set clear [gate eco1_clear sg13g2_and3_1 [list A $access B [pin_net [find_inst "u_cfg_port.command_write\$_DFF_P_"] Q] \
+    C $select_net]]
+
+# Count by a prefix AND of the lower bits
+# The patched netlist's incrementer ripples through 22 gates, over 10 ns at the slow corner in
+# the ECO's single-drive cells. A prefix tree of five AND levels carries into every bit instead,
+# and the count holds once every bit is set.
+set prefix [lmap flop $counter_flops {[$flop findITerm Q] getNet}]
+for {set level 0} {$level < 5} {incr level} {
+    set size [expr {1 << $level}]
+    set next $prefix
+    for {set bit 0} {$bit < 32} {incr bit} {
+        if {($bit >> $level) & 1} {
+            set low [expr {(($bit >> $level) << $level) - 1}]
+            lset next $bit [gate "eco1_carry_${level}_$bit" sg13g2_and2_1 [list A [lindex $prefix $bit] B [lindex $prefix $low]]]
+        }
+    }
+    set prefix $next
+}
+set full [lindex $prefix 31]
+for {set bit 0} {$bit < 32} {incr bit} {
+    set value [[[lindex $counter_flops $bit] findITerm Q] getNet]
+    if {$bit == 0} {
+        set toggled [gate "eco1_toggle_$bit" sg13g2_xnor2_1 [list A $value B $full]]
+    } else {
+        set step [gate "eco1_step_$bit" sg13g2_nor2b_1 [list A $full B_N [lindex $prefix [expr {$bit - 1}]]]]
+        set toggled [gate "eco1_toggle_$bit" sg13g2_xor2_1 [list A $value B $step]]
+    }
+    set next [gate "eco1_next_$bit" sg13g2_nor2b_1 [list A $clear B_N $toggled]]
+    join_net [[lindex $counter_flops $bit] findITerm D] $next
 }
 
 # Merge the counter into the read word
 # The old read path gives zero at TOKEN_BEATS' address, so each read bit takes an OR with the
 # counter bit under the address match, and no start cell changes.
-set address_nets {}
-for {set bit 0} {$bit < 10} {incr bit} {
-    lappend address_nets [pin_net [find_inst "u_cfg_port.command_address\[$bit\]\$_DFF_P_"] Q]
-}
-set high_zero [new_cell eco1_read_select_high sg13g2_nor4_1]
-foreach pin {A B C D} bit {9 8 7 6} {
-    join_net [$high_zero findITerm $pin] [lindex $address_nets $bit]
-}
-set low_zero [new_cell eco1_read_select_low sg13g2_nor4_1]
-foreach pin {A B C D} bit {5 4 1 0} {
-    join_net [$low_zero findITerm $pin] [lindex $address_nets $bit]
-}
-set select [new_cell eco1_read_select sg13g2_and4_1]
-foreach pin {A B C D} net [list [new_net eco1_read_select_high] [new_net eco1_read_select_low] \
-        [lindex $address_nets 3] [lindex $address_nets 2]] {
-    [$select findITerm $pin] connect $net
-}
-[$high_zero findITerm Y] connect [$block findNet eco1_read_select_high]
-[$low_zero findITerm Y] connect [$block findNet eco1_read_select_low]
-set select_net [new_net eco1_read_select]
-[$select findITerm X] connect $select_net
-
 for {set bit 0} {$bit < 32} {incr bit} {
     set word [find_inst "u_cfg_core.read_word\[$bit\]\$_DFF_P_"]
     set old [pin_net $word D]
@@ -263,6 +289,93 @@ for {set pass 0} {$pass < 20} {incr pass} {
         set middle [expr {[llength $points] / 2}]
         $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
     }
+}
+
+# Find room for the counter near the read word
+# The rows round the other counters are nearly full, and the legaliser spread the counter's cells
+# up to 190 um apart, so that its carry chain missed setup. The counter goes into the window with
+# the most fill near the read word, and its cells are held to that window.
+# Only runs of fill as wide as a flop count, since the rows hold many narrow gaps.
+set bin [expr {$eco_room_bin * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    }
+}
+set free [dict create]
+set runs {}
+set shortest [expr {$eco_room_run * $dbu}]
+dict for {y spans} $rows {
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] start end
+    foreach span [concat [lrange $spans 1 end] [list {-1 -1}]] {
+        if {[lindex $span 0] == $end} {
+            set end [lindex $span 1]
+            continue
+        }
+        if {$end - $start >= $shortest} {
+            dict incr free "[expr {$start / $bin}] [expr {$y / $bin}]" [expr {$end - $start}]
+            lappend runs [list $y $start $end]
+        }
+        lassign $span start end
+    }
+}
+set words [lmap inst [$block getInsts] {expr {[string match {u_cfg_core.read_word*} [$inst getName]] ? [location $inst] : [continue]}}]
+set anchor [list [expr {[lsum [lmap point $words {lindex $point 0}]] / [llength $words]}] \
+    [expr {[lsum [lmap point $words {lindex $point 1}]] / [llength $words]}]]
+set reach [expr {int($eco_room_reach / $eco_room_bin)}]
+set span $eco_room_span
+lassign [list [expr {[lindex $anchor 0] / $bin}] [expr {[lindex $anchor 1] / $bin}]] centre_x centre_y
+set best ""
+for {set bx [expr {$centre_x - $reach}]} {$bx <= $centre_x + $reach - $span} {incr bx} {
+    for {set by [expr {$centre_y - $reach}]} {$by <= $centre_y + $reach - $span} {incr by} {
+        set room 0
+        for {set dx 0} {$dx < $span} {incr dx} {
+            for {set dy 0} {$dy < $span} {incr dy} {
+                if {[dict exists $free "[expr {$bx + $dx}] [expr {$by + $dy}]"]} {
+                    incr room [dict get $free "[expr {$bx + $dx}] [expr {$by + $dy}]"]
+                }
+            }
+        }
+        if {$best eq "" || $room > [lindex $best 0]} {
+            set best [list $room $bx $by]
+        }
+    }
+}
+lassign $best room bx by
+set window [list [expr {$bx * $bin}] [expr {$by * $bin}] [expr {($bx + $span) * $bin}] [expr {($by + $span) * $bin}]]
+puts [format "eco: counter window (%.0f, %.0f) to (%.0f, %.0f) um, %.0f um of wide fill runs in its rows" \
+    {*}[lmap value $window {expr {$value / double($dbu)}}] [expr {$room / double($dbu)}]]
+
+# Hold the counter's cells to the window
+# The beat strobe's own cone stays beside the packer.
+set strobe_cone [dict create]
+set work [list [[$strobe_flop findITerm D] getNet]]
+while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [lsearch -exact $eco_cells [$driver getInst]] < 0 || [$driver getInst] eq $strobe_flop} {
+        continue
+    }
+    dict set strobe_cone [[$driver getInst] getName] 1
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend work [$iterm getNet]
+        }
+    }
+}
+lassign $window x0 y0 x1 y1
+foreach inst $eco_cells {
+    set name [$inst getName]
+    if {$inst eq $strobe_flop || [dict exists $strobe_cone $name] || [string match eco1_read_* $name]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
 }
 
 set core [$block getCoreArea]
@@ -494,8 +607,59 @@ set reset_mux [lindex [lmap iterm [[pin_net [find_inst "u_core_reset.stage2\$_DF
 if {$reset_mux eq ""} {
     error "eco: no reset bypass multiplexer after u_core_reset.stage2"
 }
+# The beat strobe beside the packer takes its own taps
+set strobe_pins [list [$strobe_flop findITerm RESET_B] [$strobe_flop findITerm SCE]]
+set reset_loads [lmap iterm $reset_loads {expr {$iterm in $strobe_pins ? [continue] : $iterm}}]
+set scan_enable_loads [lmap iterm $scan_enable_loads {expr {$iterm in $strobe_pins ? [continue] : $iterm}}]
 feed_from_tree $reset_loads [output_net $reset_mux] eco1_reset
+feed_from_tree [list [$strobe_flop findITerm RESET_B]] [output_net $reset_mux] eco1_strobe_reset
 feed_from_tree $scan_enable_loads [[$block findBTerm $scan_enable_port] getNet] eco1_scan_enable
+feed_from_tree [list [$strobe_flop findITerm SCE]] [[$block findBTerm $scan_enable_port] getNet] eco1_strobe_scan_enable
+
+# Put each of the counter's cells into the nearest wide run of fill in the window, in the order
+# of their pulled places, so that the legaliser has little left to move.
+lassign $window x0 y0 x1 y1
+set slots [lmap run $runs {
+    lassign $run y start end
+    expr {$y >= $y0 && $y < $y1 && $end > $x0 && $start < $x1 ? $run : [continue]}
+}]
+set counter_cells [lmap inst [concat $eco_cells [lmap inst [$block getInsts] {
+    expr {[regexp {^eco1_(reset|scan_enable)_} [$inst getName]] ? $inst : [continue]}
+}]] {
+    set name [$inst getName]
+    expr {$inst eq $strobe_flop || [dict exists $strobe_cone $name] || [string match eco1_read_* $name] ? [continue] : $inst}
+}]
+set fitted 0
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $counter_cells] {
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, $x0), $x1)}]
+    set y [expr {min(max($y, $y0), $y1)}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set index 0
+    foreach slot $slots {
+        lassign $slot row start end
+        if {$end - $start >= $width} {
+            set far [expr {abs($row - $y) + abs(max($start, min($x, $end - $width)) - $x)}]
+            if {$best eq "" || $far < [lindex $best 1]} {
+                set best [list $index $far]
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        $inst setLocation $x $y
+        continue
+    }
+    set index [lindex $best 0]
+    lassign [lindex $slots $index] row start end
+    set place [expr {max($start, min($x, $end - $width))}]
+    set place [expr {$start + (($place - $start) / $site_width) * $site_width}]
+    $inst setLocation $place $row
+    set slots [lreplace $slots $index $index [list $row $start $place] [list $row [expr {$place + $width}] $end]]
+    incr fitted
+}
+puts "eco: $fitted of [llength $counter_cells] counter cells fitted into fill runs, [dict size $strobe_cone] cells of the strobe's cone stay beside the packer"
 
 # Legalize the new cells with every start cell held
 # The fill comes out first and goes back in the fill stage, except where a new cell now stands.

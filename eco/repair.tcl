@@ -54,7 +54,7 @@ puts "eco_$mode: [llength $eco_cells] ECO cells on [dict size $eco_nets] nets"
 
 # Report the ECO's paths at every corner
 proc report_eco {label} {
-    global eco_cells timed_corners
+    global eco_cells timed_corners mode
     puts "eco_$mode: $label"
     report_worst_slack -max
     report_worst_slack -min
@@ -62,7 +62,7 @@ proc report_eco {label} {
     set pins [get_pins -of_objects [lmap inst $eco_cells {sta::db_inst_to_sta $inst}]]
     foreach corner $timed_corners {
         foreach delay {max min} {
-            set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner] 0]
+            set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner -sort_by_slack] 0]
             if {[llength $path]} {
                 puts [format "eco_$mode: %s %s worst path through an ECO cell: %.3f ns, to %s" $corner $delay \
                     [get_property $path slack] [get_full_name [get_property $path endpoint]]]

@@ -14,3 +14,10 @@ set gate_clock_buffer sg13g2_buf_4
 # Repair margins on the changed paths, as the block's own repairs keep them
 set eco_repair_setup_margin 0.08
 set eco_repair_hold_margin 0.05
+
+# The counter goes into the window of span x span bins (bin in um) with the most fill, whose corner
+# lies within reach (um) of the read word
+set eco_room_bin 20
+set eco_room_span 5
+set eco_room_reach 500
+set eco_room_run 8
