@@ -27,6 +27,8 @@ eco1-synth: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_BUILD)/synth FLOW_NETLIST=$(ECO1_SYNTH) \
 		RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | tr '\n' ' ')"
 
+include tools/eco1_sim.mk
+
 # ECO layout stages
 # The cones of the beat strobe and of the new clock gate's enable come from the patched netlist.
 # They end at start registers and ports, and at the core reset's bypass multiplexer, whose net
