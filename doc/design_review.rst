@@ -265,3 +265,81 @@ requirements, the plan in :doc:`floorplan` and the placement of release 1.0.
      - low
      - The fence starts 200 um east of the core edge.
      - Placed density in ``runs/lane_floorplan.rst``.
+
+ECO 1 review
+------------
+
+ECO 1 adds ``TOKEN_BEATS`` to Release 1.3 (:doc:`specification`, Change
+record). Its plan was reviewed in the same way before the patches were
+written, with the request, the RTL patch and the Release 1.3 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - A read of ``TOKEN_BEATS`` while beats flow is compared with the
+       model's value at the bench's sample, about 6 core cycles after the
+       core took the read word, so an exact check fails. A clear in the same
+       core cycle as a beat cannot be placed by the bench.
+     - medium
+     - The interface states the window: a read while beats flow returns the
+       count of some core cycle between ``cfg_req`` rising and ``cfg_ack``
+       rising, and a clear acts in a cycle of the same window. The bench
+       holds each such read to the sink's counts at ``cfg_req`` and
+       ``cfg_ack``, widened by the window of the last clear. Exact values
+       only with the stream idle.
+     - Bench run ``test=tokens,seed=10`` of the patched bench
+       (``make eco1-bench``): reads and clears under random
+       ``m_tok_tready``, a core reset in mid-traffic, exact counts with the
+       stream idle. Runs ``test=workload`` and ``test=drops,seed=4`` check
+       the exact count against the sink and the model.
+   * - E2
+     - The block's routed groups and checks already need about 930 s after
+       an 845 s layout; the ECO's routed groups in CI would add at least
+       450 s.
+     - medium
+     - The ECO's sign-off groups run in ``make signoff``; CI runs the ECO
+       through its final timing.
+     - ECO layout run (runs/eco1_*.rst)
+   * - E3
+     - ``tb/unit/control_tb.sv`` checks that 0x030 reads zero, so the
+       block's control unit test fails on the patched RTL.
+     - medium
+     - ``eco/unit.patch`` patches the test in the patched copy (0x030
+       mapped, 0x02C and 0x034 still unmapped, ``TOKEN_BEATS`` tests added)
+       and adds the file list ``tb/unit/control_eco1.f``, which names the
+       patched files under ``build/eco1/src``.
+     - ``make eco1-units``: the patched control unit test in Poppy and
+       Verilator (count, clear, clear against a beat in the same core
+       cycle, reads, writes to the other counters and to each word one
+       address bit away, saturation, core reset).
+   * - E4
+     - A start database before fill makes ``cells_added`` count the whole
+       fill.
+     - medium
+     - Start from the final database with fill; the removed fill is listed
+       under ``except``.
+     - ECO layout run (runs/eco1_*.rst)
+   * - E5
+     - A clock gate on a leaf net adds 0.26 to 0.29 ns at slow against 82 ps
+       of skew margin, and one gate for 32 flops exceeds the clock fanout of
+       8.
+     - high
+     - Gate copies of at most 8 registers, clocked from a net that feeds
+       gate copies.
+     - ECO layout run (runs/eco1_*.rst)
+   * - E6
+     - A mutant that removes saturation changes an output only after 2^32
+       beats, which no bench run reaches.
+     - low
+     - Listed as a survivor within the bars. Saturation is tested in the
+       unit test, which forces the counter to 0xFFFFFFFD and steps it five
+       times. The hold arm stays uncovered in the top's branch coverage.
+     - ``make eco1-units`` (``TOKEN_BEATS saturated``); the function groups
+       of ``signoff/wpe_eco1.toml``.

@@ -295,6 +295,16 @@ Registers
 The control port and its register map are defined in the Interface document,
 section Control port, under Register map.
 
+From Release 1.4 (ECO 1) the block counts the token beats that your entropy
+coder takes, in ``TOKEN_BEATS`` at 0x030: the core cycles with
+``m_tok_tvalid`` and ``m_tok_tready`` both high. It behaves as the other
+counters do: 32 bits, saturating, unchanged by a read, cleared by any write
+and by a core reset. Compare it with your own count only with the token
+stream idle. A read while beats flow returns the count of some core cycle
+between ``cfg_req`` rising and ``cfg_ack`` rising, and a clear while beats
+flow may lose the beat that reaches the counter in its cycle. Up to Release
+1.3, 0x030 is unmapped and reads zero. The ECO adds no port.
+
 Rebuilding the views
 --------------------
 

@@ -228,12 +228,34 @@ Address     Name             Access Reset      Content
 0x020       ``DROP_EARLY``   WC     0          First beats dropped while the frame is closing
 0x024       ``BEAT_LONG``    WC     0          Beats dropped after a group's 2,048th
 0x028       ``BEAT_SHORT``   WC     0          Groups padded to 2,048 beats
+0x030       ``TOKEN_BEATS``  WC     0          Token beats transferred on the token stream:
+                                               core cycles with ``m_tok_tvalid`` and
+                                               ``m_tok_tready`` both high. Present from
+                                               Release 1.4 (ECO 1); earlier releases read
+                                               zero here
 0x100+4n    ``STAGED[n]``    RW     default    Staged tree node ``n``, 0 to 6
 0x200+4n    ``ACTIVE[n]``    RO     default    Active tree node ``n``, 0 to 6
 =========== ================ ====== ========== ===============================================
 
 WC counters are 32-bit and saturate. A read leaves them unchanged, and any write clears them. If an
 increment and the clearing write fall in the same core cycle, the write wins.
+
+A read while a counter counts returns its value in some core cycle between
+``cfg_req`` rising and ``cfg_ack`` rising. The port's synchronisers decide
+which cycle, so the value lies between the count at ``cfg_req`` rising and the
+count at ``cfg_ack`` rising. A clearing write while the counter counts acts in
+some core cycle of the same window: events counted before that cycle are
+gone, and an event that reaches the counter in that cycle is lost. Read an
+exact count with the counted events stopped, for ``TOKEN_BEATS`` with the
+token stream idle. A core reset clears every counter.
+
+``TOKEN_BEATS`` counts a beat one core cycle after it: a beat transferred on
+core_clk edge n (``m_tok_tvalid`` and ``m_tok_tready`` high before it) is
+registered in the packer on edge n and enters the counter on edge n + 1. The
+core serves an access on the third core_clk edge that samples the port's
+request (two synchroniser stages, then the access edge m). A read
+served on edge m returns the beats transferred up to edge m - 2. A clear on
+edge m loses the beat of edge m - 1 and counts the beats from edge m on.
 
 ``STATUS`` bits:
 

@@ -374,3 +374,26 @@ Die            2,979.36 x 1,863.54  62% starting utilisation of 2.52 mm2 of
                                     at 1.6:1, whole rows and sites
 Area           5.552 mm2            Within the 7 mm2 allotment
 ============== ==================== ==========================================
+
+Change record
+-------------
+
+Release 1.3's RTL is the one frozen at commit 55d84d4. Each later change is a
+functional ECO on that release, made as patches in ``eco/`` to a copy of the
+sources under ``build/eco1/src/``, and is listed here with the release that
+first carries it.
+
+===== ============= ==============================================================
+ECO   From release  Change
+===== ============= ==============================================================
+1     1.4           ``TOKEN_BEATS`` (0x030, WC, reset 0): the token beats
+                    transferred on the token stream, core cycles with
+                    ``m_tok_tvalid`` and ``m_tok_tready`` both high. The packer
+                    registers each beat and the register file counts the
+                    registered strobe behind a clock gate of its own, so a beat
+                    enters the count one core cycle after its edge. The counter
+                    is 32 bits and saturates, a read leaves it, any write clears
+                    it and wins over a beat in the same core cycle, and a core
+                    reset clears it. 0x02C stays unmapped. Releases up to 1.3
+                    read zero at 0x030 (:doc:`interface`, Register map)
+===== ============= ==============================================================
