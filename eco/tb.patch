@@ -66,7 +66,7 @@
    endtask
  
    // Staged writes mid-group and during the learner's passes, commit and rejection
-@@ -1689,6 +1706,181 @@
+@@ -1689,6 +1706,185 @@
      test_mode = 1'b0;
    endtask
  
@@ -242,13 +242,17 @@
 +    wait_boundary("tokens traffic 3");
 +    sb.flush();
 +    expect_token_beats("after traffic to the end of every group");
++
++    // Writes to each word one address bit away from TOKEN_BEATS leave it
++    for (int bit_index = 2; bit_index < 12; bit_index++) reg_write(TOKEN_BEATS ^ (1 << bit_index), $urandom);
++    expect_token_beats("after writes to the words one address bit away");
 +    check_counters("after the tokens run");
 +  endtask
 +
    // Sequence
    initial begin
      #0.05;
-@@ -1707,6 +1899,7 @@
+@@ -1707,6 +1903,7 @@
      if (has_test("resets")) test_resets();
      if (has_test("bins")) test_bins();
      if (has_test("bypass")) test_bypass();

@@ -100,7 +100,7 @@
 +    check_reg(TOKEN_BEATS, "TOKEN_BEATS counted after reads");
 +    for (int index = 0; index < 6; index++) write_reg(COUNTER + 12'(4 * index), 32'h0);
 +    write_reg(12'h02c, 32'hffff_ffff);
-+    write_reg(12'h034, 32'hffff_ffff);
++    for (int bit_index = 2; bit_index < 12; bit_index++) write_reg(TOKEN_BEATS ^ 12'(1 << bit_index), 32'hffff_ffff);
 +    write_reg(STATUS, 32'hffff_ffff);
 +    check_all("TOKEN_BEATS after writes to other words");
 +    write_reg(TOKEN_BEATS, 32'h0000_0001);
