@@ -16,7 +16,7 @@ ECO1_BENCH = $(ECO1_SRC_ABS)/model/wpe_model_pkg.sv $(ECO1_SRC_ABS)/tb/wpe_tb_gr
 # The released bench, unchanged: the repository's tb/ and model/ files
 ECO1_RELEASED_BENCH = $(abspath model/wpe_model_pkg.sv tb/wpe_tb_group.sv tb/wpe_tb_scoreboard.sv tb/wpe_tb.sv)
 
-.PHONY: eco1-bench eco1-bench-released eco1-bench-poppy eco1-units eco1-unit-control
+.PHONY: eco1-bench eco1-bench-released eco1-bench-poppy eco1-bench-released-poppy eco1-units eco1-unit-control
 
 # Every run of the patched bench on the patched RTL, in Verilator (build and logs in build/eco1/tb)
 eco1-bench: $(ECO1_SOURCE)/applied
@@ -32,6 +32,11 @@ eco1-bench-released: $(ECO1_SOURCE)/applied
 eco1-bench-poppy: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory -f tools/sim.mk poppy-all BUILD=$(abspath $(ECO1_BUILD))/tb \
 		RTL="$(ECO1_SIM_RTL)" BENCH="$(ECO1_BENCH)" RUNS="$(ECO1_RUNS)" ARGS_tokens="$(ECO1_ARGS_tokens)"
+
+# The released bench on the patched RTL in Poppy
+eco1-bench-released-poppy: $(ECO1_SOURCE)/applied
+	$(MAKE) --no-print-directory -f tools/sim.mk poppy-all BUILD=$(abspath $(ECO1_BUILD))/tb_released \
+		RTL="$(ECO1_SIM_RTL)" BENCH="$(ECO1_RELEASED_BENCH)"
 
 # The patched control unit test, in both simulators as tools/unit.mk runs the block's
 ECO1_UNIT_BUILD = $(ECO1_BUILD)/units
