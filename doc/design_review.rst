@@ -271,7 +271,7 @@ ECO 1 review
 
 ECO 1 adds ``TOKEN_BEATS`` to Release 1.3 (:doc:`specification`, Change
 record). Its plan was reviewed in the same way before the patches were
-written, with the request, the RTL patch and the Release 1.3 layout.
+written, against the RTL patch and the Release 1.3 layout.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,9 @@ written, with the request, the RTL patch and the Release 1.3 layout.
      - medium
      - The ECO's sign-off groups run in ``make signoff``; CI runs the ECO
        through its final timing.
-     - ECO layout run (runs/eco1_*.rst)
+     - CI part ``eco`` (``make eco1-timing``: slack in both modes at the
+       three layout corners, unrouted nets, router DRC; its bad case
+       ``eco1-timing-bad``); CI times in ``runs/ci.rst``.
    * - E3
      - ``tb/unit/control_tb.sv`` checks that 0x030 reads zero, so the
        block's control unit test fails on the patched RTL.
@@ -315,8 +317,8 @@ written, with the request, the RTL patch and the Release 1.3 layout.
        mapped, 0x02C and 0x034 still unmapped, ``TOKEN_BEATS`` tests added)
        and adds the file list ``tb/unit/control_eco1.f``, which names the
        patched files under ``build/eco1/src``.
-     - ``make eco1-units``: the patched control unit test in Poppy and
-       Verilator (count, clear, clear against a beat in the same core
+     - ``make eco1-units``: the patched control unit test in both
+       simulators (count, clear, clear against a beat in the same core
        cycle, reads, writes to the other counters and to each word one
        address bit away, saturation, core reset).
    * - E4
@@ -325,7 +327,9 @@ written, with the request, the RTL patch and the Release 1.3 layout.
      - medium
      - Start from the final database with fill; the removed fill is listed
        under ``except``.
-     - ECO layout run (runs/eco1_*.rst)
+     - ``[frozen]`` of ``signoff/wpe_eco1.toml`` in ``make signoff``;
+       ``make eco1-fill-list`` holds the committed list to the fill stage's
+       (``runs/eco1_layout.rst``).
    * - E5
      - A clock gate on a leaf net adds 0.26 to 0.29 ns at slow against 82 ps
        of skew margin, and one gate for 32 flops exceeds the clock fanout of
@@ -333,7 +337,9 @@ written, with the request, the RTL patch and the Release 1.3 layout.
      - high
      - Gate copies of at most 8 registers, clocked from a net that feeds
        gate copies.
-     - ECO layout run (runs/eco1_*.rst)
+     - ``eco/netlist.tcl`` picks each copy's net by arrival
+       (``runs/eco1_layout.rst``); the clock report on the ECO layout and
+       the ``clocks`` group of ``signoff/wpe_eco1.toml``.
    * - E6
      - A mutant that removes saturation changes an output only after 2^32
        beats, which no bench run reaches.

@@ -26,7 +26,7 @@ foreach corner $timed_corners {
 # Time the mode at every corner
 foreach corner $timed_corners {
     foreach delay {max min} {
-        set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
         if {$path eq ""} {
             lappend failures "no $delay path at $corner"
             continue

@@ -183,7 +183,7 @@ proc gate {name master pins} {
         join_net [$inst findITerm $pin] $net
     }
     set output [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getMTerm]
-    set net [new_net $name]
+    set net [new_net ${name}_net]
     [$inst findITerm [$output getName]] connect $net
     return $net
 }
@@ -239,7 +239,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     [$merge findITerm A1] connect $select_net
     [$merge findITerm A2] connect [dict get $boundary "u_regs.token_beats\[$bit\]"]
     join_net [$merge findITerm B1] $old
-    set merged [new_net "eco1_read_merge\[$bit\]"]
+    set merged [new_net "eco1_read_merged\[$bit\]"]
     [$merge findITerm X] connect $merged
     $old setDoNotTouch 0
     [$word findITerm D] disconnect

@@ -1,4 +1,4 @@
-include = "signoff/wpe_eco1.limits.toml"
+include = ["signoff/wpe_eco1.limits.toml", "signoff/wpe_eco1_fill.toml"]
 design = "eco/design.json"
 patience = 3
 

@@ -1,0 +1,112 @@
+ECO 1 layout
+============
+
+ECO 1 adds the ``TOKEN_BEATS`` counter to Release 1.3's routed database
+(final layout of commit 2a98552, fill included) without touching the block's
+RTL or scripts. ``make eco1-route`` runs these stages into ``build/eco1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - ``eco1-source``, ``eco1-synth``
+     - Applies ``eco/*.patch`` to a copy of ``rtl/``, ``tb/`` and ``model/``
+       and synthesizes the patched RTL with the block's own synthesis script.
+   * - ``1_eco_netlist`` (``eco/netlist.tcl``)
+     - Adds the new cells to the routed database and connects them to
+       existing nets found by query, places them with every start cell held,
+       and routes the new and changed nets (global, then detailed).
+   * - ``2_eco_repair`` (``eco/repair.tcl``, func)
+     - Holds every start cell and every untouched net, then repairs slew,
+       capacitance, fanout, setup and hold on the ECO's nets on OpenRCX's
+       wires at the three layout corners, and routes what changed.
+   * - ``3_eco_shift`` (``eco/repair.tcl``, shift)
+     - Repairs hold in scan shift on the new chain links.
+   * - ``11_fill`` (``eco/fill.tcl``)
+     - Puts back every fill cell of the start layout that no new cell
+       overlaps, under its own name, and fills the gaps beside the new cells.
+   * - final files
+     - The block's own ``flow/final.tcl``, ``flow/final_timing.tcl``, GDS
+       merge and picture, run on ``build/eco1``.
+
+What the netlist stage adds
+---------------------------
+
+- 33 scan flops named as the patched netlist names them: the beat strobe
+  ``u_packer.token_beat`` beside the packer and ``u_regs.token_beats[31:0]``.
+- The strobe's D cone and the new clock gate's enable cone (19 cells),
+  copied from the patched netlist. ``eco/cone.py`` walks back from the two
+  pins to start registers, ports, and the core reset's bypass multiplexer,
+  whose net the ECO takes from the reset tree.
+- The counter's next state, written in the script: the address decode of
+  word 0x00C from the held command, the clearing write, a Sklansky prefix
+  AND of the lower bits (five levels of ``and2``), and per bit a step, an
+  XOR and the clear.
+- 32 ``a21o`` cells that merge the counter into the read word: the old read
+  path gives zero at 0x030, so ``read_word[i]`` now loads
+  ``old | (select & token_beats[i])``. No start cell is removed.
+- Four copies of the block's clock gate (``sg13g2_slgcp_1``), each driving
+  eight counter flops through a ``buf_4``, as the clock-tree stage builds
+  the other counters' gates. Each copy hangs on a clock net that already
+  feeds gate copies, has room under the fanout limit of 8, lies within
+  250 um, and gives the arrival closest to the mean of the other counters'
+  29 gate copies (1.298 ns at the slow corner; the chosen net gives
+  1.330 ns). The strobe takes a leaf net beside the packer at the packer's
+  valid flag's arrival (1.452 ns).
+- Scan: the 32 counter flops go into the core_clk chain of the nearest
+  ``u_regs.g_counter`` flop, ahead of it, and the strobe into the chain of
+  the nearest packer flop. The chain order otherwise stays as it was.
+- Reset and scan enable: every net of both trees drives its fanout limit, so
+  a new ``buf_4`` near the new loads takes the place of one load of the
+  nearest leaf net and drives that load and the new loads' buffers.
+
+Runs that decided it
+--------------------
+
+Each run went from the start layout through the functional repair. Slack is
+the flow's own figure on OpenRCX's wires, worst over the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 13 26
+
+   * - Run
+     - Change
+     - Before repair (ns)
+     - After repair, slow / slow_kit (ns)
+     - Finding
+   * - A
+     - Cones of all 33 new flops copied from the patched netlist; each new
+       cell at the median of its pins; legaliser
+     - -5.34
+     - -0.46 (tns -1.54)
+     - The legaliser moved 103 cells up to 192 um, since the rows round the
+       counters are full. After repair the counter's carry chain missed by
+       0.29 ns.
+   * - B
+     - Counter held to the 100 um window with the most fill near the read
+       word
+     - -4.44
+     - -0.07 / -0.25
+     - Narrow gaps counted as room: 82 cells still moved up to 123 um.
+   * - C
+     - Only fill runs of 8 um and more counted; every counter cell fitted
+       into a run
+     - -5.27
+     - -0.63 / -0.80
+     - Nothing moved, but the copied incrementer ripples through 22 gates,
+       over 10 ns in single-drive cells at the slow corner.
+   * - D
+     - Counter's next state written as a prefix-AND incrementer
+     - -0.77
+     - +0.31 (ECO paths +0.69 / +0.60)
+     - The worst path before repair was the read select from
+       ``command_address[8]``, 1,500 um west; repair buffered it.
+
+Run D is the ECO: 286 cells from the netlist stage, 30 more from the
+functional repair and one from the shift repair; 1,446 fill cells of the
+start layout gave way to them (``signoff/wpe_eco1_fill.toml``, written by
+``make signoff/wpe_eco1_fill.toml`` and held to the fill stage's list by
+``make eco1-fill-list``).
