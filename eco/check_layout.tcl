@@ -7,6 +7,7 @@
 #   CHECK_MODE          func or shift
 #   CHECK_SDC           constraints to time (default: the mode's own)
 #   CHECK_DRC_REPORTS   router DRC reports of the ECO's routes
+#   CHECK_DIR           folder for the check's reports
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -59,6 +60,19 @@ if {$mode eq "func"} {
     puts "check_layout: $unrouted unrouted nets"
     if {$unrouted} {
         lappend failures "$unrouted unrouted nets"
+    }
+
+    # Count nets whose wires miss a pin
+    # Extraction gives such a net only part of its parasitics, and the timer reports its driver.
+    set annotation $::env(CHECK_DIR)/annotation_[dict get $corner_wires slow].txt
+    report_parasitic_annotation > $annotation
+    if {![regexp {Found (\d+) partially unannotated drivers} [file_text $annotation] -> partial]} {
+        lappend failures "no count of partially annotated drivers in $annotation"
+    } else {
+        puts "check_layout: $partial drivers with partial parasitics"
+        if {$partial} {
+            lappend failures "$partial nets with partial parasitics"
+        }
     }
 
     # Count the router's DRC violations

@@ -92,6 +92,11 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Record the start layout for the incremental route
+# Every net whose pins change from here on loses its wires and is routed again.
+set before [layout_state]
+global_route -start_incremental
+
 set eco_cells {}
 set changed_nets {}
 set boundary [dict create]
@@ -672,8 +677,6 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
-set before [layout_state]
-global_route -start_incremental
 remove_fillers
 set new_names [dict create]
 foreach inst $eco_cells {

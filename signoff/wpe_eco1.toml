@@ -1,4 +1,4 @@
-include = ["signoff/wpe_eco1.limits.toml", "signoff/wpe_eco1_fill.toml"]
+include = "signoff/wpe_eco1.limits.toml"
 design = "eco/design.json"
 patience = 3
 
@@ -89,6 +89,8 @@ stage = "layout"
 reason = "The flow swaps every flop for its scan twin after the floorplan and stitches the chains to the scan ports after placement; scan_en is low in functional use"
 
 # The ECO starts from Release 1.3's final layout, fill included
+# The check leaves fill cells out of its comparison, so the 1,446 fill cells that gave way to new
+# cells need no exception; an exception that names them matches no change and fails.
 [frozen]
 start = "build/flow/final/wpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
