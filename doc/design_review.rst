@@ -325,10 +325,12 @@ written, against the RTL patch and the Release 1.3 layout.
      - A start database before fill makes ``cells_added`` count the whole
        fill.
      - medium
-     - Start from the final database with fill; the removed fill is listed
-       under ``except``.
-     - ``[frozen]`` of ``signoff/wpe_eco1.toml`` in ``make signoff``;
-       ``make eco1-fill-list`` holds the committed list to the fill stage's
+     - Start from the final database with fill. Sign-off's frozen check
+       leaves fill cells out of its comparison, so the 1,446 fill cells that
+       gave way to new cells need no exception: listed under ``except``,
+       they matched no change and failed the check. ``cells_added`` counts
+       the 316 new cells alone.
+     - ``[frozen]`` of ``signoff/wpe_eco1.toml`` in ``make signoff``
        (``runs/eco1_layout.rst``).
    * - E5
      - A clock gate on a leaf net adds 0.26 to 0.29 ns at slow against 82 ps

@@ -106,7 +106,26 @@ the flow's own figure on OpenRCX's wires, worst over the design.
        ``command_address[8]``, 1,500 um west; repair buffered it.
 
 Run D is the ECO: 286 cells from the netlist stage, 30 more from the
-functional repair and one from the shift repair; 1,446 fill cells of the
-start layout gave way to them (``signoff/wpe_eco1_fill.toml``, written by
-``make signoff/wpe_eco1_fill.toml`` and held to the fill stage's list by
-``make eco1-fill-list``).
+functional repair and none kept from the shift repair. 1,446 fill cells of
+the start layout gave way to them (``build/eco1/eco/fill_taken.txt``).
+
+Sign-off runs on run D
+----------------------
+
+``signoff run signoff/wpe_eco1.toml --only logic,timing`` on run D's first
+build passed equivalence with the patched netlist, the rtl check against the
+patched RTL, crossings, structure, slack, clocks and the constraint checks,
+and failed two:
+
+- ``frozen``: "1446 frozen.except names that match no change". The check
+  leaves fill cells out, and its figures were cells_added 316, cells_removed
+  0, cells_resized 0, cells_moved 0, nets_rerouted 419. The fill exception
+  was dropped.
+- ``parasitics``: "148 of 147879 loaded nets have no or partial parasitics
+  (unrouted or open?)", among them ``eco1_next_0_net`` and old nets that had
+  gained a pin. The netlist stage had recorded the layout for the
+  incremental route only after its edits, so nets whose pins changed before
+  that kept their old wires or none, and the router never saw them. The
+  stage now records the layout and starts the incremental route before the
+  first edit, and ``make eco1-timing`` fails on any driver with partial
+  parasitics (0 on the rebuilt layout).
