@@ -2,8 +2,10 @@
 
 SHELL := /bin/bash
 FLOW_BUILD ?= build/flow
-GATE_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
+FINAL_DIR ?= $(FLOW_BUILD)/final
+GATE_NETLIST ?= $(FINAL_DIR)/wpe.v
 GATE_BUILD ?= $(FLOW_BUILD)/gate
+GATE_BENCH ?= tb/gate
 
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_CELLS := $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -23,14 +25,14 @@ GATE_DEFECT = python3 scripts/netlist_defect.py
 # Run the shift testbench on a netlist and its traced chains: NAME, NETLIST, CHAIN_ARGS
 define gate_shift
 	set -o pipefail; $(call GATE_TIME,$(1)) $(call GATE_POPPY,$(1)) --top scan_shift_tb $(GATE_MODELS) $(2) \
-		tb/gate/scan_shift_tb.sv -f $(3) 2>&1 | grep -v 'names an instance and a net' \
+		$(GATE_BENCH)/scan_shift_tb.sv -f $(3) 2>&1 | grep -v 'names an instance and a net' \
 		| tee $(GATE_BUILD)/$(1).log
 endef
 
 # Run the reset testbench on a netlist: NAME, NETLIST
 define gate_xcheck
 	set -o pipefail; $(call GATE_TIME,$(1)) $(call GATE_POPPY,$(1)) --top xcheck_tb $(GATE_MODELS) $(2) \
-		tb/gate/xcheck_tb.sv 2>&1 | grep -v 'names an instance and a net' | tee $(GATE_BUILD)/$(1).log
+		$(GATE_BENCH)/xcheck_tb.sv 2>&1 | grep -v 'names an instance and a net' | tee $(GATE_BUILD)/$(1).log
 endef
 
 .PHONY: gate-checks scan-chains scan-shift scan-shift-bad xcheck xcheck-bad

@@ -4,13 +4,15 @@ FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR ?= $(FLOW_BUILD)/synth
 FLOW_NETLIST ?= $(SYNTH_DIR)/wpe.v
-export FLOW_BUILD FLOW_NETLIST
+FINAL_DIR ?= $(FLOW_BUILD)/final
+STAGE_TIMES ?= $(FLOW_BUILD)/stage_times.txt
+export FLOW_BUILD FLOW_NETLIST FINAL_DIR
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(FLOW_BUILD)/stage_times.txt
+MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(STAGE_TIMES)
 LAYPNR = $(MEASURE) laypnr -no_splash -threads 4 -exit
 LAYPNR_ROUTE = $(MEASURE) laypnr -no_splash -threads 8 -exit
 # Layout session for the recipes outside tools/
@@ -126,16 +128,20 @@ $(FLOW_BUILD)/final/wpe.png: $(FLOW_BUILD)/final/wpe.def flow/picture.tcl
 	FLOW_STAGE=final/wpe $(PICTURE) flow/picture.tcl
 
 # Clock insertion and skew on the routed layout, and one bound that it must refuse
-clock-report: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
-	mkdir -p $(FLOW_BUILD)/reports
-	set -o pipefail; CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef $(MEASURE) \
-		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
-		2>&1 | tee $(FLOW_BUILD)/reports/clock_report.txt
+CLOCK_REPORT_DIR ?= $(FLOW_BUILD)/reports
+CLOCK_REPORT_FILES = CLOCK_REPORT_DEF=$(FINAL_DIR)/wpe.def CLOCK_REPORT_SPEF=$(FINAL_DIR)/wpe.spef
 
-clock-report-bad: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
-	set -o pipefail; if CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/wpe.spef CLOCK_SKEW_LIMIT=0.01 \
+clock-report: $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.spef
+	mkdir -p $(CLOCK_REPORT_DIR)
+	set -o pipefail; $(CLOCK_REPORT_FILES) $(MEASURE) \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
-		2>&1 | tee $(FLOW_BUILD)/reports/clock_report_bad.txt; then \
+		2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report.txt
+
+clock-report-bad: $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.spef
+	mkdir -p $(CLOCK_REPORT_DIR)
+	set -o pipefail; if $(CLOCK_REPORT_FILES) CLOCK_SKEW_LIMIT=0.01 \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+		2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_bad.txt; then \
 		echo "clock-report-bad: a skew bound of 10 ps passed"; exit 1; \
 	else \
 		echo "clock-report-bad: a skew bound of 10 ps was refused, as it must be"; \
@@ -151,12 +157,19 @@ $(FLOW_BUILD)/6_placed.png: $(FLOW_BUILD)/6_placed.odb flow/picture.tcl
 check-floorplan: $(FLOW_BUILD)/6_placed.odb
 	$(LAYPNR) scripts/check_floorplan.tcl
 
-check-floorplan-final: $(FLOW_BUILD)/final/wpe.def
-	FLOORPLAN_DEF=$(FLOW_BUILD)/final/wpe.def FLOORPLAN_STAGE=final $(LAYPNR) scripts/check_floorplan.tcl
+check-floorplan-final: $(FINAL_DIR)/wpe.def
+	FLOORPLAN_DEF=$(FINAL_DIR)/wpe.def FLOORPLAN_STAGE=final $(LAYPNR) scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(FLOW_BUILD)/6_placed.odb
-	$(LAYPNR) tests/cases/flip_macro.tcl
-	if FLOORPLAN_DEF=$(FLOW_BUILD)/cases/flipped_macro.def $(LAYPNR) scripts/check_floorplan.tcl; then \
+# The bad case flips a macro of the placed layout, or of the final one where no placed layout is kept
+FLOORPLAN_BAD_LAYOUT ?= $(FLOW_BUILD)/6_placed.odb
+FLOORPLAN_BAD_DEF ?= $(FLOW_BUILD)/6_placed.def
+FLOORPLAN_BAD_STAGE ?= placed
+FLOORPLAN_CASES ?= $(FLOW_BUILD)/cases
+
+check-floorplan-bad: $(FLOORPLAN_BAD_LAYOUT)
+	FLIP_MACRO_DEF=$(FLOORPLAN_BAD_DEF) FLIP_MACRO_OUT=$(FLOORPLAN_CASES) $(LAYPNR) tests/cases/flip_macro.tcl
+	if FLOORPLAN_DEF=$(FLOORPLAN_CASES)/flipped_macro.def FLOORPLAN_STAGE=$(FLOORPLAN_BAD_STAGE) \
+		$(LAYPNR) scripts/check_floorplan.tcl; then \
 		echo "check-floorplan-bad: the flipped macro passed"; exit 1; \
 	else \
 		echo "check-floorplan-bad: the flipped macro was refused, as it must be"; \
@@ -165,7 +178,7 @@ check-floorplan-bad: $(FLOW_BUILD)/6_placed.odb
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so the job runs in the
 # real folder with its inputs one level below.
-EQUIV_DIR = $(SYNTH_DIR)/equiv
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 
 equiv: $(SYNTH_DIR)/wpe.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -205,8 +218,8 @@ equiv: $(SYNTH_DIR)/wpe.v
 # taking the record's word. The RTL ties the scan outputs low and the flow drives them from the
 # chains, so they come off both sides, and scan_en is held low as in functional use. The reference
 # declares scan_out as a wire as well, so its second wire declaration goes with the port.
-EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
-FINAL_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
+EQUIV_FINAL_DIR ?= $(FLOW_BUILD)/equiv_final
+FINAL_NETLIST ?= $(FINAL_DIR)/wpe.v
 EQUIV_FINAL_BUDGET ?= 1200
 
 # Write the job: NETLIST, FOLDER
@@ -269,7 +282,7 @@ equiv-final-bad: $(FINAL_NETLIST) $(SYNTH_DIR)/wpe.v
 # with scan_en held low, copies clock gates in the clock tree, and adds buffers and resizes. Together
 # with the job above, which proves the synthesized netlist equal to the RTL, it proves the final
 # netlist equal to the RTL in two steps. The scan outputs come off both sides.
-EQUIV_ROUTE_DIR = $(FLOW_BUILD)/equiv_route
+EQUIV_ROUTE_DIR ?= $(FLOW_BUILD)/equiv_route
 
 # Write the job: NETLIST, FOLDER
 define equiv_route_job
