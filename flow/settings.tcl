@@ -10,6 +10,11 @@ set netlist $build_dir/synth/wpe.v
 if {[info exists ::env(FLOW_NETLIST)]} {
     set netlist $::env(FLOW_NETLIST)
 }
+# Final layout that the checks and views read
+set final_layout $build_dir/final
+if {[info exists ::env(FINAL_DIR)] && $::env(FINAL_DIR) ne ""} {
+    set final_layout $::env(FINAL_DIR)
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -10,7 +10,7 @@ set_thread_count $threads
 # The port budgets then count from the register nearest the mean clock arrival at both corners,
 # as one file must serve either corner.
 read_corners {slow fast}
-read_db $build_dir/final/wpe.odb
+read_db $final_layout/wpe.odb
 foreach corner [dict keys $rc_scale] {
     read_spef -corner $corner $view_dir/wpe_$corner.spef
 }

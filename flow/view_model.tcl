@@ -11,11 +11,11 @@ set_thread_count $threads
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $build_dir/final/wpe.odb
+read_db $final_layout/wpe.odb
 
 # Scale the nominal extraction to this corner, as sign-off does
 set spef $view_dir/wpe_$corner.spef
-puts [exec python3 scripts/scale_spef.py [dict get $rc_scale $corner] $build_dir/final/wpe.spef $spef]
+puts [exec python3 scripts/scale_spef.py [dict get $rc_scale $corner] $final_layout/wpe.spef $spef]
 read_spef $spef
 
 # Read the functional constraints without driving cells

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set view_dir $::env(VIEW_DIR)
 set_thread_count $threads
-read_db $build_dir/final/wpe.odb
+read_db $final_layout/wpe.odb
 
 # Write the abstract with every used layer blocked over the die
 # The obstructions are cut back to the pins and taken off TopMetal1 afterwards (scripts/view_lef.py).

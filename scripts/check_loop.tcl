@@ -1,7 +1,7 @@
 # Predictor loop bound
 
 source flow/settings.tcl
-set netlist_file $build_dir/final/wpe.v
+set netlist_file $final_layout/wpe.v
 if {[info exists ::env(LOOP_NETLIST)]} {
     set netlist_file $::env(LOOP_NETLIST)
 }

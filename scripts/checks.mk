@@ -10,7 +10,8 @@ TOPMETAL2_GDS ?= $(FINAL_DIR)/wpe.gds
 TOPMETAL2_DEF ?= $(FINAL_DIR)/wpe.def
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECK_TIME = /usr/bin/time -f '$@: %e s wall, %M kB peak'
-LOOP_CHECK = LOOP_SDC="$(LOOP_SDC)" $(CHECK_OPENROAD) scripts/check_loop.tcl
+LOOP_SOURCES = LOOP_RTL="$(RTL_FILES)"
+LOOP_CHECK = $(LOOP_SOURCES) LOOP_SDC="$(LOOP_SDC)" $(CHECK_OPENROAD) scripts/check_loop.tcl
 
 # Run a check that must fail with a given message: command, log, message, what was broken
 REFUSE = set -o pipefail; if $(1) 2>&1 | tee $(2); then echo "$@: $(4) passed"; exit 1; fi; \
@@ -23,7 +24,7 @@ REFUSE = set -o pipefail; if $(1) 2>&1 | tee $(2); then echo "$@: $(4) passed"; 
 # Predictor loop bound and its exceptions
 check-loop: $(LOOP_NETLIST)
 	mkdir -p $(CHECK_BUILD)
-	set -o pipefail; LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SDC="$(LOOP_SDC)" $(CHECK_TIME) \
+	set -o pipefail; LOOP_NETLIST=$(LOOP_NETLIST) $(LOOP_SOURCES) LOOP_SDC="$(LOOP_SDC)" $(CHECK_TIME) \
 		$(CHECK_OPENROAD) scripts/check_loop.tcl 2>&1 | tee $(CHECK_BUILD)/check_loop.txt
 
 # Bypass a register-file flop and a loop_err flop, and add a multicycle path on the loop
@@ -37,7 +38,7 @@ check-loop-bad: $(LOOP_NETLIST)
 	$(call REFUSE,LOOP_NETLIST=$(CHECK_BUILD)/loop_bad/err.v $(LOOP_CHECK),$(CHECK_BUILD)/loop_bad/err.txt,FAIL  lane 1 registers,the bypassed loop_err flop)
 	{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -from [get_cells {*loop_err_te_q*}]'; } \
 		> $(CHECK_BUILD)/loop_bad/multicycle.sdc
-	$(call REFUSE,LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SDC=$(CHECK_BUILD)/loop_bad/multicycle.sdc $(CHECK_OPENROAD) scripts/check_loop.tcl,$(CHECK_BUILD)/loop_bad/multicycle.txt,FAIL  multicycle.sdc exception: set_multicycle_path,the multicycle path)
+	$(call REFUSE,LOOP_NETLIST=$(LOOP_NETLIST) $(LOOP_SOURCES) LOOP_SDC=$(CHECK_BUILD)/loop_bad/multicycle.sdc $(CHECK_OPENROAD) scripts/check_loop.tcl,$(CHECK_BUILD)/loop_bad/multicycle.txt,FAIL  multicycle.sdc exception: set_multicycle_path,the multicycle path)
 
 # Nothing on TopMetal2
 check-topmetal2: $(TOPMETAL2_GDS) $(TOPMETAL2_DEF)
@@ -62,7 +63,7 @@ check-route-drc: $(ROUTE_DRC_REPORTS)
 # One planted violation must be refused
 check-route-drc-bad: $(ROUTE_DRC_REPORTS)
 	mkdir -p $(CHECK_BUILD)/drc_bad
-	{ cat $(FLOW_BUILD)/reports/route_drc.rpt; printf '%s\n' 'violation type: Short' \
+	{ cat $(firstword $(ROUTE_DRC_REPORTS)); printf '%s\n' 'violation type: Short' \
 		'	srcs: net:planted net:planted2' '	bbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2'; } \
 		> $(CHECK_BUILD)/drc_bad/route_drc.rpt
 	$(call REFUSE,python3 scripts/check_router_drc.py $(CHECK_BUILD)/drc_bad/route_drc.rpt,$(CHECK_BUILD)/drc_bad/check.txt,FAIL  1 router DRC,the planted violation)

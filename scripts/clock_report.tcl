@@ -1,7 +1,7 @@
 # Clock insertion and skew report
 
 source flow/settings.tcl
-set def_file $build_dir/final/wpe.def
+set def_file $final_layout/wpe.def
 if {[info exists ::env(CLOCK_REPORT_DEF)]} {
     set def_file $::env(CLOCK_REPORT_DEF)
 }

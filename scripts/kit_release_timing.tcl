@@ -82,7 +82,7 @@ if {$mode ni {func shift}} {
 if {$release ni {0.1.3 0.1.4}} {
     quit_with "KIT_TIMING_RELEASE must be 0.1.3 or 0.1.4, not '$release'"
 }
-set layout_dir [setting KIT_TIMING_LAYOUT $build_dir/final]
+set layout_dir [setting KIT_TIMING_LAYOUT $final_layout]
 set spef_dir [setting KIT_TIMING_SPEF_DIR build/signoff/wpe/parasitics]
 set out_dir [setting KIT_TIMING_OUT build/kit_timing/$corner-$mode-$release]
 set netlist_file [need_file netlist $layout_dir/wpe.v]

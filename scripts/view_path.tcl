@@ -12,7 +12,7 @@ if {$role eq "block"} {
     read_verilog $::env(VIEW_NETLIST)
     link_design wpe
 } else {
-    read_db $build_dir/final/wpe.odb
+    read_db $final_layout/wpe.odb
 }
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1

@@ -17,7 +17,7 @@ VIEW_LEF_CHECK = python3 scripts/check_lef.py --lef $(1) --def $(VIEW_LAYOUT)/wp
 # Its files are named by their absolute path, so that make finds no rule for them and never rebuilds
 # the flow for a view. In a new checkout every flow script is newer than the signed-off layout, and
 # even an order-only prerequisite on build/flow would rebuild it from synthesis on.
-VIEW_LAYOUT := $(abspath $(FLOW_BUILD)/final)
+VIEW_LAYOUT := $(abspath $(FINAL_DIR))
 
 # Record each step's time beside the views, not in the flow's stage record
 VIEW_MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(VIEWS_DIR)/times.txt

@@ -7,7 +7,7 @@ set case_dir $view_dir/check/bad
 file mkdir $case_dir
 set_thread_count $threads
 read_corners
-read_db $build_dir/final/wpe.odb
+read_db $final_layout/wpe.odb
 foreach corner [dict keys $rc_scale] {
     read_spef -corner $corner $view_dir/wpe_$corner.spef
 }

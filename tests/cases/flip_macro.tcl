@@ -2,13 +2,20 @@
 
 source flow/settings.tcl
 set case_dir $build_dir/cases
+if {[info exists ::env(FLIP_MACRO_OUT)]} {
+    set case_dir $::env(FLIP_MACRO_OUT)
+}
+set def_file $build_dir/6_placed.def
+if {[info exists ::env(FLIP_MACRO_DEF)]} {
+    set def_file $::env(FLIP_MACRO_DEF)
+}
 file mkdir $case_dir
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $build_dir/6_placed.def
+read_def $def_file
 
 # Turn the first row buffer's pins away from its lane
 foreach inst [[ord::get_db_block] getInsts] {
