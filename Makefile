@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/excerpts.mk
 include eco/eco1.mk
+include eco/eco1_checks.mk
 
 SIGNOFF_CONFIG := signoff/wpe.toml
 CI_OUT := build/ci
@@ -37,6 +38,10 @@ help:
 	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
 	@echo "make views     the hand-off views of the final layout; make check-views checks them"
+	@echo "make eco1-synth    the patched sources of ECO 1 in build/eco1/src and their synthesis"
+	@echo "make eco1-route    the ECO 1 layout from the signed-off layout to the final files in build/eco1"
+	@echo "make eco1-checks   the project checks and their bad cases on the ECO 1 layout, in build/eco1/checks"
+	@echo "make eco1-views    the hand-off views of the ECO 1 layout in build/eco1/views"
 	@echo "make signoff   everything from a clean checkout to GDS, the checks and the whole sign-off run"
 
 test: ci
@@ -116,8 +121,12 @@ ci-eco: $(FLOW_BUILD)/final/wpe.def
 	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-timing eco1-timing-bad)
 
 # Run every project check, then every bad case
-checks: $(FLOW_BUILD)/final/wpe.gds $(FLOW_BUILD)/final/wpe.spef
-	python3 scripts/run_checks.py --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES)
+# The synthesized netlist is up to date once the layout is, and its rule must not run again from a
+# check, where an ECO's checks name another netlist and RTL.
+CHECK_OLD ?= $(SYNTH_DIR)/wpe.v
+
+checks: $(FINAL_DIR)/wpe.gds $(FINAL_DIR)/wpe.spef
+	python3 scripts/run_checks.py $(addprefix --old ,$(CHECK_OLD)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES)
 
 bench: verilator-all
 
