@@ -13,6 +13,8 @@ from concurrent.futures import ThreadPoolExecutor
 CORNERS = (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))
 MODES = ("func", "shift")
 CHECKS = ("setup", "hold")
+ELECTRICAL_CORNERS = ("slow",)
+LIMITS = ("slew", "capacitance")
 PREFIX = "kit_release_timing: "
 
 
@@ -42,6 +44,7 @@ def run_session(options, corner, mode):
         "KIT_TIMING_LAYOUT": options.layout,
         "KIT_TIMING_SPEF": options.spef[corner],
         "KIT_TIMING_OUT": out,
+        "KIT_TIMING_ELECTRICAL": "1" if corner in ELECTRICAL_CORNERS else "0",
     }
     if options.sdc:
         settings["KIT_TIMING_SDC"] = options.sdc[mode]
@@ -77,6 +80,13 @@ def judge(options, corner, corner_name, mode, status, lines):
         if len(found) != 1 or found[0] is None:
             return None, f"{len(found)} {check} figure lines, not one that parses"
         figures[check] = (float(found[0].group(1)), int(found[0].group(3)))
+    if corner in ELECTRICAL_CORNERS:
+        for kind in LIMITS:
+            found = [re.fullmatch(PREFIX + rf"{kind} violations (\d+) worst slack (-?\d+\.\d+) limit (-?\d+\.\d+)", line)
+                     for line in lines if line.startswith(PREFIX + f"{kind} violations ")]
+            if len(found) != 1 or found[0] is None:
+                return None, f"{len(found)} {kind} limit lines, not one that parses"
+            figures[kind] = (int(found[0].group(1)), float(found[0].group(2)), float(found[0].group(3)))
     return figures, None
 
 
@@ -117,13 +127,24 @@ def main():
                          for check in CHECKS)
         met = all(figures[check][0] >= 0 for check in CHECKS)
         say(f"{'pass' if met else 'FAIL'}  {corner} {mode}: {text}")
-        misses += not met
+        # Hold the slow corner to the slew and capacitance limits as well
+        limits_met = True
+        for kind, unit in zip(LIMITS, ("ns", "fF")):
+            if kind not in figures:
+                continue
+            count, slack, limit = figures[kind]
+            within = count == 0
+            limits_met = limits_met and within
+            say(f"{'pass' if within else 'FAIL'}  {corner} {mode} {kind}: {count} violations, "
+                f"worst slack {slack:+.4f} {unit} against a limit of {limit:.4f} {unit}")
+        misses += not (met and limits_met)
     seconds = time.time() - started
     if misses:
         say(f"FAIL, {misses} of {len(sessions)} sessions on the {options.release} cells miss or did not finish, "
             f"{seconds:.0f} s")
         sys.exit(1)
-    say(f"PASS, setup and hold met in all {len(sessions)} sessions on the {options.release} cells, {seconds:.0f} s")
+    say(f"PASS, setup and hold met in all {len(sessions)} sessions and slew and capacitance within the limits at the "
+        f"{' and '.join(ELECTRICAL_CORNERS)} corner on the {options.release} cells, {seconds:.0f} s")
 
 
 if __name__ == "__main__":

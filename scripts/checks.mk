@@ -81,7 +81,8 @@ check-abutment-bad: $(ABUTMENT_DEF)
 	python3 tests/cases/shift_predictor.py $(ABUTMENT_DEF) $(CHECK_BUILD)/abutment_bad/wpe.def -400
 	$(call REFUSE,python3 scripts/check_abutment.py $(CHECK_BUILD)/abutment_bad/wpe.def,$(CHECK_BUILD)/abutment_bad/check.txt,FAIL  lane 0,the predictor moved west)
 
-# Setup and hold on the kit's own release of the standard cells (0.1.4), both corners and modes
+# Setup and hold on the kit's own release of the standard cells (0.1.4), both corners and modes, and slew
+# and capacitance against its limits at the slow corner
 # The sessions read the flow's final wires, which final_timing.tcl scales per corner as sign-off
 # does, because sign-off's own SPEF is written after make signoff has run the checks. Two sessions
 # run at a time on 2 threads each, so the check keeps to the 4 cores of the others.
@@ -94,16 +95,24 @@ check-kit-timing: $(KIT_CHECK_INPUTS)
 	mkdir -p $(CHECK_BUILD)
 	set -o pipefail; $(KIT_CHECK) --out $(CHECK_BUILD)/kit_timing 2>&1 | tee $(CHECK_BUILD)/check_kit_timing.txt
 
-# Shorten core_clk's period by 0.5 ns in copies of both modes' constraints
+# Shorten core_clk's period by 0.5 ns and hold every pin to 50 ps and 10 fF in copies of both modes' constraints
 # In shift mode the tester drives both clocks at one period, so cfg_clk is shortened with core_clk there.
 # Alone, core_clk at 39.5 ns against cfg_clk at 40 ns would have its crossings timed at edges 0.5 ns apart.
+# The design-wide slew and capacitance limits (in the library's ns and pF) lie below most nets' figures,
+# so the slow corner's slew and capacitance parts must fail as well as setup.
 KIT_CHECK_BAD := $(CHECK_BUILD)/kit_timing_bad
 KIT_CHECK_SHORTEN = awk -v clocks='$(2)' 'BEGIN { wanted = split(clocks, names) } \
 	$$1 == "create_clock" && $$4 == "-period" { for (i in names) if ($$3 == names[i]) { $$5 -= 0.5; found++ } } 1; \
-	END { exit found != wanted }' constraints/$(1).sdc > $(KIT_CHECK_BAD)/$(1).sdc
+	END { exit found != wanted }' constraints/$(1).sdc > $(KIT_CHECK_BAD)/$(1).sdc && \
+	printf '%s\n' 'set_max_transition 0.05 [current_design]' 'set_max_capacitance 0.01 [current_design]' \
+		>> $(KIT_CHECK_BAD)/$(1).sdc
 
 check-kit-timing-bad: $(KIT_CHECK_INPUTS)
 	mkdir -p $(KIT_CHECK_BAD)
 	$(call KIT_CHECK_SHORTEN,func,core_clk)
 	$(call KIT_CHECK_SHORTEN,shift,core_clk cfg_clk)
 	$(call REFUSE,$(KIT_CHECK) --sdc func=$(KIT_CHECK_BAD)/func.sdc --sdc shift=$(KIT_CHECK_BAD)/shift.sdc --out $(KIT_CHECK_BAD),$(KIT_CHECK_BAD)/check.txt,FAIL  slow func: setup WNS -,the core_clk period 0.5 ns shorter)
+	for part in 'slow func slew' 'slow func capacitance' 'slow shift slew' 'slow shift capacitance'; do \
+		grep -q "FAIL  $$part: [1-9]" $(KIT_CHECK_BAD)/check.txt || { echo "check-kit-timing-bad: $$part passed"; exit 1; }; \
+	done
+	@echo "check-kit-timing-bad: the 50 ps and 10 fF limits were refused at the slow corner in both modes, as they must be"

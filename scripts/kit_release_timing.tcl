@@ -347,5 +347,21 @@ foreach {side check} {max setup min hold} {
         need_file "$check report" $report
     }
 }
+
+# Check slew and capacitance against the limits of the cells and of the constraints
+# Both figures are in the command units set above (ns and fF).
+if {[setting KIT_TIMING_ELECTRICAL 0]} {
+    step "cannot write the electrical report" [list report_check_types -max_slew -max_capacitance -digits 4 \
+        > $out_dir/electrical_worst.rpt]
+    step "cannot write the electrical report" [list report_check_types -max_slew -max_capacitance -violators \
+        -max_count 1000 -digits 4 > $out_dir/electrical.rpt]
+    need_file "electrical report" $out_dir/electrical_worst.rpt
+    foreach kind {slew capacitance} {
+        set count [sta::max_${kind}_violation_count]
+        set slack [sta::max_${kind}_check_slack]
+        set limit [sta::max_${kind}_check_limit]
+        say [format "%s violations %d worst slack %.4f limit %.4f" $kind $count $slack $limit]
+    }
+}
 say "reports in $out_dir"
 say "done"

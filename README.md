@@ -166,7 +166,7 @@ a row of signoff/pending:
 | Final netlist against the RTL, directly, registers paired by name | job `equiv-final` in `tools/tools.mk` |
 | Final netlist against the synthesized netlist, then that against the RTL | jobs `equiv-route` and `equiv` in `tools/tools.mk` |
 | Hand-off views: both timing models against the block's own timing at every port, the abstract against the DEF | `scripts/views.mk`, `scripts/check_view_timing.py`, `scripts/check_lef.py` |
-| Setup and hold on the kit's own cell release (0.1.4) at both corners and in both modes, on the flow's final wires, none negative | `scripts/check_kit_timing.py`, `scripts/kit_release_timing.tcl` |
+| Setup and hold on the kit's own cell release (0.1.4) at both corners and in both modes, on the flow's final wires, none negative; slew and capacitance within the limits of 0.1.4 and of the constraints at the slow corner | `scripts/check_kit_timing.py`, `scripts/kit_release_timing.tcl` |
 
 The documents are in [doc/](doc/): the specification, the interface, the
 floorplan, the lane and the design review.
