@@ -143,9 +143,9 @@ route-study:
 # SELECT_TREE_LAYOUT and SELECT_TREE_SIGNOFF point the sessions at another build's final layout and sign-off
 # output, and SELECT_TREE_COMMIT names the commit that built the layout. The slow 0.1.3 session also measures
 # the layout, and the slow 0.1.4 session compares its paths with that session's.
-# The reset paths that the study splits end at clock-gate copies and pass hold cells of the Release 1.2
-# layout by name. On a later layout the sessions still write the cones, the select paths and the buffer
-# count, and then stop at the first of those names that the layout lacks.
+# The slow 0.1.3 session picks the paths on the layout that it is given (the worst from the read-select
+# registers and from the reset synchroniser to clock-gate enables) and writes them to paths.tcl, which the
+# other sessions read, so every session waits for it.
 SELECT_TREE_LAYOUT ?= $(FLOW_BUILD)/final
 SELECT_TREE_SIGNOFF ?= $(SIGNOFF_OUT)
 SELECT_TREE_BUILD ?= build/select_tree
@@ -170,7 +170,7 @@ select-tree: $(SELECT_TREE_SESSIONS)
 	    echo; cat $(SELECT_TREE_BUILD)/$$session/report.txt || exit 1; done; \
 	} > $(EXCERPT_OUT)/select_tree_paths.txt
 
-select-tree-slow-func-0.1.4: select-tree-slow-func-0.1.3
+select-tree-slow-func-0.1.4 select-tree-fast-shift-0.1.3 select-tree-fast-func-0.1.3: select-tree-slow-func-0.1.3
 
 # One session: select-tree-CORNER-MODE-RELEASE
 $(SELECT_TREE_SESSIONS): select-tree-%:
@@ -181,5 +181,6 @@ $(SELECT_TREE_SESSIONS): select-tree-%:
 		SELECT_TREE_SIGNOFF=$(SELECT_TREE_SIGNOFF) SELECT_TREE_OUT=$(SELECT_TREE_BUILD)/$* \
 		SELECT_TREE_PARTS="$(if $(filter slow-func-0.1.3,$*),layout timing,timing)" \
 		SELECT_TREE_BEFORE=$(if $(filter slow-func-0.1.4,$*),$(SELECT_TREE_BUILD)/slow-func-0.1.3/splits.tsv) \
+		SELECT_TREE_PATHS=$(if $(filter slow-func-0.1.3,$*),,$(SELECT_TREE_BUILD)/slow-func-0.1.3/paths.tcl) \
 		openroad -no_init -no_splash -threads $(SELECT_TREE_THREADS) -exit scripts/select_tree_report.tcl 2>&1 \
 		| tee $(SELECT_TREE_BUILD)/$*.log

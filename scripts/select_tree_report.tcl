@@ -19,15 +19,11 @@ set out_dir [setting SELECT_TREE_OUT build/select_tree/$corner-$mode-$release]
 set before_file [setting SELECT_TREE_BEFORE ""]
 
 # Paths under study
-set select_paths {
-    {g_lane[0].u_lane.u_schedule.current[20]$_DFFE_PP0P_} {g_lane[0].u_lane.u_stage1.loop_start_err_sum2_q[14]$_DFF_P_/D}
-    {g_lane[0].u_lane.u_schedule.current[25]$_DFFE_PP0P_} {g_lane[0].u_lane.u_stage1.loop_start_err_sum1_q[16]$_DFF_P_/D}
-}
+# The first slow session picks them on the layout that it is given and writes them to paths.tcl. Every
+# later session reads that file, so that all of them split and compare the same paths.
+set paths_file [setting SELECT_TREE_PATHS ""]
+set path_count 2
 set reset_sync {u_core_reset.stage2$_DFF_PN0_}
-set reset_paths {
-    {u_core_reset.stage2$_DFF_PN0_} {u_regs.g_staged[6].u_gate.u_cell_copy8671/GATE}
-    {u_core_reset.stage2$_DFF_PN0_} {u_regs.g_staged[1].u_gate.u_cell_copy8633/GATE}
-}
 set select_pattern {*u_schedule.current*}
 set select_min_loads 64
 
@@ -806,10 +802,20 @@ proc excerpt {text} {
 
 set splits [open $out_dir/splits.tsv w]
 
+# Read the paths of the first session
+if {$paths_file ne ""} {
+    source [need_file "paths of the first session" $paths_file]
+    out
+    out "Paths under study from $paths_file"
+} elseif {$corner ne "slow"} {
+    quit_with "a $corner session times the paths that a slow session picks: give SELECT_TREE_PATHS"
+}
+
 if {$corner eq "slow"} {
     # Report the worst setup path from each read-select register
     out
     out "Worst setup path from each read-select register:"
+    set select_worst {}
     foreach bit $select_bits {
         set inst [lindex $bit 0]
         set ends [sta::find_timing_paths -path_delay max -from [get_cells [$inst getName]] -group_path_count 1 \
@@ -817,6 +823,15 @@ if {$corner eq "slow"} {
         set end [lindex $ends 0]
         out [format "  %-40s %+.4f ns to %s" [regsub {\$.*$} [plain [$inst getName]] {}] \
             [expr {[$end slack] * 1e9}] [get_full_name [$end pin]]]
+        lappend select_worst [list [$end slack] [plain [$inst getName]] [get_full_name [$end pin]]]
+    }
+
+    # Pick the read-select paths: the worst from each of the registers with the least slack
+    if {$paths_file eq ""} {
+        set select_paths {}
+        foreach worst [lrange [lsort -real -index 0 $select_worst] 0 [expr {$path_count - 1}]] {
+            lappend select_paths [lindex $worst 1] [lindex $worst 2]
+        }
     }
 
     # Split the read-select paths
@@ -834,6 +849,22 @@ if {$corner eq "slow"} {
         -to [get_pins -hierarchical */GATE] -group_path_count 8 -endpoint_path_count 1 -sort_by_slack]
     foreach end $ends {
         out [format "  %+.4f ns to %s" [expr {[$end slack] * 1e9}] [get_full_name [$end pin]]]
+    }
+    if {![llength $ends]} {
+        quit_with "no setup path runs from $reset_sync to a clock-gate enable"
+    }
+
+    # Pick the reset paths, the worst to clock-gate enables, and write every path for the later sessions
+    if {$paths_file eq ""} {
+        set reset_paths {}
+        foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+            lappend reset_paths $reset_sync [get_full_name [$end pin]]
+        }
+        set stream [open $out_dir/paths.tcl w]
+        puts $stream [list set select_paths $select_paths]
+        puts $stream [list set reset_paths $reset_paths]
+        close $stream
+        say "paths under study in $out_dir/paths.tcl"
     }
     foreach {from to} $reset_paths {
         set text [report_split "Reset" max $from $to 0]
@@ -862,35 +893,38 @@ if {$corner eq "slow"} {
         }
         set iterm [$inst findITerm A]
     }
-    if {![llength $holds]} {
-        quit_with "the reset path to [lindex $reset_paths 1] passes no hold repair cell"
-    }
+    # A later layout may reach the gate without hold repair, which is then reported rather than refused
     out
-    out "Hold repair cells ahead of $gate_pin: [join $holds {, }]"
-    sta::redirect_string_begin
-    report_checks -path_delay min -through [get_pins [lindex $holds 0]/X] -format full -fields {input_pin} -digits 4
-    set text [sta::redirect_string_end]
-    if {![regexp {Startpoint: (\S+)\s+\(([^)]*)\)\s+Endpoint: (\S+)\s+\(([^)]*)\)} $text -> start launch end capture] ||
-        ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
-        out "  no hold path passes [lindex $holds 0] in $mode mode"
+    if {![llength $holds]} {
+        out "No hold repair cell lies ahead of $gate_pin"
     } else {
-        set held 0.0
-        set held_cells 0
-        foreach line [split $text \n] {
-            if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+hold[0-9]+/X\s} $line -> delay]} {
-                set held [expr {$held + $delay}]
-                incr held_cells
+        out "Hold repair cells ahead of $gate_pin: [join $holds {, }]"
+        sta::redirect_string_begin
+        report_checks -path_delay min -through [get_pins [lindex $holds 0]/X] -format full -fields {input_pin} \
+            -digits 4
+        set text [sta::redirect_string_end]
+        if {![regexp {Startpoint: (\S+)\s+\(([^)]*)\)\s+Endpoint: (\S+)\s+\(([^)]*)\)} $text -> start launch end capture] ||
+            ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+            out "  no hold path passes [lindex $holds 0] in $mode mode"
+        } else {
+            set held 0.0
+            set held_cells 0
+            foreach line [split $text \n] {
+                if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+hold[0-9]+/X\s} $line -> delay]} {
+                    set held [expr {$held + $delay}]
+                    incr held_cells
+                }
             }
+            out [format "  worst hold path through them in %s mode: slack %+.4f ns" $mode $slack]
+            out "  from $start ($launch)"
+            out "  to   $end ($capture)"
+            set without [expr {$slack - $held}]
+            out [format "  its %d hold repair cells give %.4f ns, so without them it would %s hold by about %.4f ns" \
+                $held_cells $held [expr {$without < 0 ? "miss" : "still meet"}] [expr {abs($without)}]]
+            out
+            out "  The hold path, as the timer reports it:"
+            excerpt $text
         }
-        out [format "  worst hold path through them in %s mode: slack %+.4f ns" $mode $slack]
-        out "  from $start ($launch)"
-        out "  to   $end ($capture)"
-        set without [expr {$slack - $held}]
-        out [format "  its %d hold repair cells give %.4f ns, so without them it would %s hold by about %.4f ns" \
-            $held_cells $held [expr {$without < 0 ? "miss" : "still meet"}] [expr {abs($without)}]]
-        out
-        out "  The hold path, as the timer reports it:"
-        excerpt $text
     }
 }
 close $splits
