@@ -27,7 +27,8 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing ci-eco checks signoff bench units views
+.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing ci-eco checks signoff signoff-block \
+	signoff-eco1-layout bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
@@ -42,7 +43,8 @@ help:
 	@echo "make eco1-route    the ECO 1 layout from the signed-off layout to the final files in build/eco1"
 	@echo "make eco1-checks   the project checks and their bad cases on the ECO 1 layout, in build/eco1/checks"
 	@echo "make eco1-views    the hand-off views of the ECO 1 layout in build/eco1/views"
-	@echo "make signoff   everything from a clean checkout to GDS, the checks and the whole sign-off run"
+	@echo "make signoff   everything from a clean checkout: the block's layout, its checks and sign-off run,"
+	@echo "               then the ECO 1 layout, its checks and sign-off run (SIGNOFF_ARGS=--record records them)"
 
 test: ci
 
@@ -132,13 +134,53 @@ bench: verilator-all
 
 units: unit-core
 
-# Rebuild everything and sign off
-# The checks and the sign-off run both go ahead when the other fails, and either failure fails.
-# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+# Rebuild everything and sign off both layouts
+# Every part goes ahead when another fails, and any failure fails. After the block's route, its
+# checks and sign-off run go side by side with the ECO's route and checks, and the ECO's sign-off
+# run comes last, so that only one whole sign-off run is ever under way.
+# SIGNOFF_ARGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
+ECO1_SIGNOFF_CONFIG := signoff/wpe_eco1.toml
+SIGNOFF_PARTS := build/signoff/parts
 
-signoff: route
+# Cores of the block's sign-off run beside the ECO's route
+# The router takes 8 threads and a check 4, so 7 keeps the two lanes within 15 cores.
+SIGNOFF_SHARED_CORES := 7
+
+# The block's layout files, which neither lane may remake once the route has run or failed
+SIGNOFF_BUILT := $(CI_BUILT) $(FLOW_BUILD)/final/wpe.odb
+
+# Run one part into its own log, and say how it ended: NAME, COMMAND
+define signoff_part
+	mkdir -p $(SIGNOFF_PARTS); \
+	echo "signoff: $(1) started at $$(date +%T), log $(SIGNOFF_PARTS)/$(1).log"; \
+	if $(2) > $(SIGNOFF_PARTS)/$(1).log 2>&1; then \
+		echo "signoff: $(1) passed at $$(date +%T)"; \
+	else \
+		echo "signoff: $(1) FAILED at $$(date +%T), last lines of $(SIGNOFF_PARTS)/$(1).log:"; \
+		tail -n 30 $(SIGNOFF_PARTS)/$(1).log; status=1; \
+	fi
+endef
+
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/wpe || status=1; \
+	$(call signoff_part,route,$(MAKE) --no-print-directory route); \
+	$(MAKE) --no-print-directory -j 2 -k signoff-block signoff-eco1-layout || status=1; \
+	$(call signoff_part,eco1-signoff,signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/wpe_eco1); \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the parts above"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+# The block's checks, then its sign-off run
+signoff-block:
+	status=0; \
+	$(call signoff_part,checks,$(MAKE) --no-print-directory checks CHECK_OLD="$(SIGNOFF_BUILT)"); \
+	$(call signoff_part,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SHARED_CORES) $(SIGNOFF_ARGS) \
+		--out build/signoff/wpe); \
+	exit $$status
+
+# The ECO's route, then its checks
+signoff-eco1-layout:
+	status=0; \
+	$(call signoff_part,eco1-route,$(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_BUILT)) eco1-route); \
+	$(call signoff_part,eco1-checks,$(MAKE) --no-print-directory eco1-checks); \
 	exit $$status

@@ -141,7 +141,9 @@ each step.
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
-| `make signoff` | Everything from a clean checkout to GDS, the checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures) |
+| `make signoff` | Everything from a clean checkout: the block's layout, its checks and its whole sign-off run, then ECO 1's layout, its checks and its whole sign-off run (`SIGNOFF_ARGS=--record` records their figures); each part runs when another fails, and any failure fails |
+| `make eco1-checks` | The project checks and their bad cases on the ECO 1 layout in `build/eco1/final`, against the patched RTL and its synthesis, with every output in `build/eco1/checks/` |
+| `make eco1-views` | The hand-off views of the ECO 1 layout in `build/eco1/views/` |
 | `make views` | The hand-off views in `build/views/`; `make check-views` and `make check-views-bad` check them |
 | `make view-path` | `m_tok_tready`'s hold path pin by pin in the model's session, with and without the model's timer settings, and in the view check's timer |
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
