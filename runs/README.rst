@@ -24,7 +24,10 @@ excerpts`` on the release layout of run 10. The record Kit cell release timing c
 ``make kit-timing`` on the same layout: its setup and hold on both releases
 of the kit's standard cells, on run 10's own SPEF files. :doc:`select_tree_study` gives the
 cause of the read-select and reset paths that failed on the kit's release in
-Release 1.2, from ``make select-tree`` on that layout (``select_tree_paths.txt``). ``signoff.csv`` holds the main figures of the
+Release 1.2, from ``make select-tree`` on that layout (``select_tree_paths.txt``).
+:doc:`eco1_checks` records the project checks of ``make eco1-checks`` on a
+stand-in for the ECO 1 layout, the kit cell check's slew and capacitance on
+Release 1.3, and ``make select-tree`` on Release 1.3. ``signoff.csv`` holds the main figures of the
 sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the tenth
 (Release 1.3) last.
 :doc:`residual_test` records the search for a residual past 32,767, the

@@ -12,7 +12,11 @@ openroad sessions of ``scripts/select_tree_report.tcl`` on the final DEF,
 sign-off's SPEF files and sign-off's own list of libraries. Its output is
 ``select_tree_paths.txt``. The sessions give the same worst slacks as
 sign-off on 0.1.3 (+0.0473 ns setup) and as the kit timing record on 0.1.4
-(-0.0692 ns).
+(-0.0692 ns). In that run the script named the two read-select paths, the two
+reset paths and their clock-gate copies. It now picks the worst of each on the
+layout that it is given, so a run on another layout splits that layout's own
+paths (:doc:`eco1_checks` gives a run on Release 1.3). This record was not made
+again with the new script.
 
 Routed wire is read from the DEF's detailed routes (``report_wire_length``).
 Note that ``[$wire length]`` on a ``dbWire`` gives the number of entries in
