@@ -23,9 +23,14 @@ $(ECO1_SOURCE)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/* tb
 # The block's synthesis rule runs in a make of its own, which sees the patched files.
 ECO1_SYNTH := $(ECO1_BUILD)/synth/wpe.v
 
-eco1-synth: $(ECO1_SOURCE)/applied
+# The make of its own defines the rule for this netlist too, so this one stands only outside it.
+eco1-synth: $(ECO1_SYNTH)
+
+ifneq ($(SYNTH_DIR),$(ECO1_BUILD)/synth)
+$(ECO1_SYNTH): $(ECO1_SOURCE)/applied constraints/func.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_BUILD)/synth FLOW_NETLIST=$(ECO1_SYNTH) \
 		RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | tr '\n' ' ')"
+endif
 
 include tools/eco1_sim.mk
 
@@ -46,7 +51,7 @@ $(ECO1_BUILD)/%: MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak
 
 $(ECO1_START): $(dir $(ECO1_START))wpe.def ;
 
-$(ECO1_BUILD)/eco/cone.tcl: eco1-synth eco/cone.py
+$(ECO1_BUILD)/eco/cone.tcl: $(ECO1_SYNTH) eco/cone.py
 	mkdir -p $(ECO1_BUILD)/eco
 	python3 eco/cone.py $(ECO1_SYNTH) $(ECO1_ROOTS) --out $@.new > $(ECO1_BUILD)/eco/cone.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -84,7 +89,7 @@ $(ECO1_BUILD)/final/wpe.png: $(ECO1_BUILD)/final/wpe.def flow/picture.tcl
 
 endif
 
-.PHONY: eco1-route eco1-timing eco1-timing-bad
+.PHONY: eco1-route eco1-timing eco1-timing-bad eco1-timing-open-bad
 ECO1_FINAL := $(addprefix $(ECO1_BUILD)/final/wpe.,def v spef gds png)
 
 # The ECO through its final files
@@ -105,3 +110,12 @@ eco1-timing-bad: $(ECO1_FINAL)
 	awk '$$1 == "create_clock" && $$3 == "core_clk" && $$4 == "-period" { $$5 -= 0.5; found = 1 } 1; END { exit !found }' \
 		constraints/func.sdc > $(ECO1_BUILD)/checks/bad/func.sdc
 	$(call REFUSE,CHECK_MODE=func CHECK_SDC=$(ECO1_BUILD)/checks/bad/func.sdc $(ECO1_CHECK) eco/check_layout.tcl,$(ECO1_BUILD)/checks/bad/layout_func.txt,check_layout: FAIL func slow max slack -,the shorter period)
+
+# The check must also refuse a layout with one pin off its routed net
+ECO1_OPEN_CASE := $(ECO1_BUILD)/checks/bad/open_pin
+
+eco1-timing-open-bad: $(ECO1_FINAL)
+	mkdir -p $(ECO1_OPEN_CASE)
+	CASE_DIR=$(ECO1_OPEN_CASE) FLOW_BUILD=$(ECO1_BUILD) $(LAYOUT_SESSION) tests/cases/open_pin.tcl
+	$(call REFUSE,CHECK_MODE=func CHECK_DRC_REPORTS="$(ECO1_DRC_REPORTS)" CHECK_DIR=$(ECO1_OPEN_CASE) FLOW_BUILD=$(ECO1_OPEN_CASE) \
+		$(LAYOUT_SESSION) eco/check_layout.tcl,$(ECO1_OPEN_CASE)/check.txt,nets with partial parasitics,the pin off its net)

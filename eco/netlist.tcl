@@ -57,7 +57,15 @@ proc join_net {iterm net} {
     $net setDoNotTouch $held
 }
 
+# Escape brackets in new names as the database holds the start layout's names
+# A plain bracket in a cell name reaches the DEF as a bus index, and sign-off's extraction then
+# leaves the cell's nets without parasitics.
+proc escaped {name} {
+    string map {\[ \\\[ \] \\\]} $name
+}
+
 proc new_net {name} {
+    set name [escaped $name]
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists"
@@ -66,6 +74,7 @@ proc new_net {name} {
 }
 
 proc new_cell {name master} {
+    set name [escaped $name]
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "eco: cannot make $name ($master)"
@@ -240,11 +249,11 @@ for {set bit 0} {$bit < 32} {incr bit} {
 for {set bit 0} {$bit < 32} {incr bit} {
     set word [find_inst "u_cfg_core.read_word\[$bit\]\$_DFF_P_"]
     set old [pin_net $word D]
-    set merge [new_cell "eco1_read_merge\[$bit\]" sg13g2_a21o_1]
+    set merge [new_cell "eco1_read_merge_$bit" sg13g2_a21o_1]
     [$merge findITerm A1] connect $select_net
     [$merge findITerm A2] connect [dict get $boundary "u_regs.token_beats\[$bit\]"]
     join_net [$merge findITerm B1] $old
-    set merged [new_net "eco1_read_merged\[$bit\]"]
+    set merged [new_net "eco1_read_merged_$bit"]
     [$merge findITerm X] connect $merged
     $old setDoNotTouch 0
     [$word findITerm D] disconnect
