@@ -28,7 +28,7 @@ eco1-checks: $(ECO1_SOURCE)/applied
 	mkdir -p $(ECO1_CHECKS)
 	status=0; \
 	$(MAKE) --no-print-directory checks $(ECO1_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-timing eco1-timing-bad || status=1; \
+	$(MAKE) --no-print-directory eco1-timing eco1-timing-bad eco1-timing-open-bad || status=1; \
 	exit $$status
 
 # Write the hand-off views of the ECO layout

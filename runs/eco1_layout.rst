@@ -129,3 +129,15 @@ and failed two:
   stage now records the layout and starts the incremental route before the
   first edit, and ``make eco1-timing`` fails on any driver with partial
   parasitics (0 on the rebuilt layout).
+
+The whole ECO sign-off run on the rebuilt layout still failed ``parasitics``
+on the same 148 nets. Every one of them touches a new cell whose name holds
+brackets (``u_regs.token_beats[0]$_DFFE_PP0P_``, ``eco1_read_merge[0]``).
+The database holds the start layout's bracketed names escaped
+(``u_regs.g_counter\[0\]...``), and the DEF carries them so. The new names
+reached the DEF with plain brackets, which sign-off's extraction took as bus
+indices, so that the nets at those pins got no parasitics, while the flow's
+own timing, which reads its SPEF into the database, saw none missing. New
+names are now escaped as the start layout's are, and the ECO's own names
+hold no brackets.
+
