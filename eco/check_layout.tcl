@@ -41,6 +41,30 @@ foreach corner $timed_corners {
     }
 }
 
+# Report the worst paths through the ECO's cells
+set start_list $build_dir/eco/start_cells.txt
+if {[info exists ::env(CHECK_START_CELLS)]} {
+    set start_list $::env(CHECK_START_CELLS)
+}
+set start_cells [dict create]
+foreach name [split [string trim [file_text $start_list]] \n] {
+    dict set start_cells $name 1
+}
+set eco_insts [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[dict exists $start_cells [$inst getName]] ? [continue] : [sta::db_inst_to_sta $inst]}
+}]
+puts "check_layout: [llength $eco_insts] ECO cells"
+set eco_pins [get_pins -of_objects $eco_insts]
+foreach corner $timed_corners {
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -through $eco_pins -path_delay $delay -corner $corner -sort_by_slack] 0]
+        if {$path ne ""} {
+            puts [format "check_layout: %s %s %s worst path through an ECO cell %.3f ns, from %s to %s" $mode $corner $delay \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
 if {$mode eq "func"} {
 
     # Count unrouted signal nets

@@ -117,5 +117,6 @@ ECO1_OPEN_CASE := $(ECO1_BUILD)/checks/bad/open_pin
 eco1-timing-open-bad: $(ECO1_FINAL)
 	mkdir -p $(ECO1_OPEN_CASE)
 	CASE_DIR=$(ECO1_OPEN_CASE) FLOW_BUILD=$(ECO1_BUILD) $(LAYOUT_SESSION) tests/cases/open_pin.tcl
-	$(call REFUSE,CHECK_MODE=func CHECK_DRC_REPORTS="$(ECO1_DRC_REPORTS)" CHECK_DIR=$(ECO1_OPEN_CASE) FLOW_BUILD=$(ECO1_OPEN_CASE) \
+	$(call REFUSE,CHECK_MODE=func CHECK_DRC_REPORTS="$(ECO1_DRC_REPORTS)" CHECK_DIR=$(ECO1_OPEN_CASE) \
+		CHECK_START_CELLS=$(ECO1_BUILD)/eco/start_cells.txt FLOW_BUILD=$(ECO1_OPEN_CASE) \
 		$(LAYOUT_SESSION) eco/check_layout.tcl,$(ECO1_OPEN_CASE)/check.txt,nets with partial parasitics,the pin off its net)
