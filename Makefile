@@ -119,7 +119,7 @@ ci-routing: $(FLOW_BUILD)/final/wpe.gds
 	$(call ci_part,routing,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTING_CORES) --only routing --out $(CI_OUT)/routing)
 
 # Build the ECO on the final layout through its final timing, and check its slack, wires and DRC
-ci-eco: $(FLOW_BUILD)/final/wpe.def
+ci-eco: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
 	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-timing eco1-timing-bad)
 
 # Run every project check, then every bad case

@@ -41,6 +41,7 @@ include tools/eco1_sim.mk
 ECO1_ROOTS := --root 'u_packer.token_beat$$_DFF_PP0_/D' --root 'u_regs.u_token_gate.u_cell/GATE' \
 	--stop 'u_core_reset.stage2$$_DFF_PN0_/Q>sg13g2_mux2*=core_reset'
 ECO1_START := build/flow/final/wpe.odb
+ECO1_START_WIRES := build/flow/final/wpe.spef
 ECO1_LAYOUT := $(ECO1_BUILD)/1_eco_netlist.odb
 ECO1_SETTINGS := $(FLOW_SETTINGS) flow/helpers.tcl eco/settings.tcl
 
@@ -59,7 +60,7 @@ $(ECO1_BUILD)/eco/cone.tcl: $(ECO1_SYNTH) eco/cone.py
 # The start layout is made only where it is missing, so that a build folder whose block stages
 # look older than a new checkout does not rebuild the block for the ECO.
 $(ECO1_BUILD)/1_eco_netlist.odb: $(ECO1_BUILD)/eco/cone.tcl eco/netlist.tcl $(ECO1_SETTINGS) \
-		| $(if $(wildcard $(ECO1_START)),,$(ECO1_START))
+		| $(if $(wildcard $(ECO1_START)),,$(ECO1_START)) $(if $(wildcard $(ECO1_START_WIRES)),,$(ECO1_START_WIRES))
 	FLOW_BUILD=$(ECO1_BUILD) $(LAYOUT_ROUTE_SESSION) -log $(ECO1_BUILD)/1_eco_netlist.log eco/netlist.tcl
 
 $(ECO1_BUILD)/2_eco_repair.odb: $(ECO1_BUILD)/1_eco_netlist.odb eco/repair.tcl flow/extract.tcl $(ECO1_SETTINGS)
