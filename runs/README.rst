@@ -30,6 +30,11 @@ stand-in for the ECO 1 layout, the kit cell check's slew and capacitance on
 Release 1.3, and ``make select-tree`` on Release 1.3. ``signoff.csv`` holds the main figures of the
 sign-off runs written by ``make signoff SIGNOFF_ARGS=--record``, the tenth
 (Release 1.3) last.
+:doc:`eco1_layout` records the ECO 1 stages on Release 1.3's final layout and
+the runs that decided them; run 11 (``signoff_run11.txt``,
+``checks_run11.txt``, ``signoff_eco1_run11.txt``, ``checks_eco1_run11.txt``)
+is the release run of Release 1.4, which rebuilt Release 1.3's layout byte
+for byte and ECO 1 on it, and signed off both.
 :doc:`residual_test` records the search for a residual past 32,767, the
 test that it gave and the function groups' run that shows the test catching
 the tokenizer's last surviving mutant.
@@ -253,3 +258,40 @@ the tokenizer's last surviving mutant.
      - +0.083
      - 27 over adjusted
      - 0
+   * - :doc:`eco1_layout`, run A
+     - 9108e6b
+     - ECO functional repair
+     - 2
+     - +221 new
+     - +33
+     - 5.552 (die)
+     - -0.46 (flow, OpenRCX)
+     - -1.54
+     - +0.08
+     - n/a
+     - 0
+   * - :doc:`eco1_layout`, run D
+     - c93d30f
+     - ECO final, sign-off logic and timing
+     - 2
+     - +316 new
+     - +33
+     - 5.552 (die)
+     - +0.343 (sign-off), ECO paths +0.709
+     - 0
+     - +0.083
+     - n/a
+     - 0
+   * - ``signoff_run11.txt``, ``signoff_eco1_run11.txt``, release 1.4
+     - e01da8d
+     - Release 1.3 rebuilt and ECO 1, sign-off of both, every check on both layouts
+     - 2
+     - 147,348 placed (ECO)
+     - 28,566
+     - 5.552 (die)
+     - +0.343 (both), +0.308 on 0.1.4
+     - 0
+     - +0.083
+     - 27 over adjusted (block); ECO routed incrementally
+     - 0
+

@@ -105,9 +105,11 @@ the flow's own figure on OpenRCX's wires, worst over the design.
      - The worst path before repair was the read select from
        ``command_address[8]``, 1,500 um west; repair buffered it.
 
-Run D is the ECO: 286 cells from the netlist stage, 30 more from the
-functional repair and none kept from the shift repair. 1,446 fill cells of
-the start layout gave way to them (``build/eco1/eco/fill_taken.txt``).
+Run D is the ECO: 286 cells from the netlist stage and 28 from the
+functional repair (26 buffers on the long reads and two delay cells for
+hold), 314 in all; the shift repair kept none. 1,446 fill cells of the start
+layout gave way to them (``build/eco1/eco/fill_taken.txt``) and 41 new fill
+cells close the gaps beside them.
 
 Sign-off runs on run D
 ----------------------
@@ -140,4 +142,60 @@ indices, so that the nets at those pins got no parasitics, while the flow's
 own timing, which reads its SPEF into the database, saw none missing. New
 names are now escaped as the start layout's are, and the ECO's own names
 hold no brackets.
+
+Release run
+-----------
+
+Run 11, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+e01da8d, rebuilt Release 1.3's layout byte for byte (DEF sha256
+5bb948dccfec) and the ECO on it (DEF sha256 b5b75189a7cf, the same as the
+working build's), and signed off both (``signoff_run11.txt``,
+``signoff_eco1_run11.txt``, ``checks_run11.txt``, ``checks_eco1_run11.txt``,
+``views_eco1_run11.txt``). The ECO's stages took 376 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (run 11)
+     - ECO 1 (run 11)
+   * - Sign-off
+     - SIGNOFF PASS, 29 groups
+     - SIGNOFF PASS, 30 groups (frozen included)
+   * - Setup, func slow, 0.1.3 / 0.1.4 (ns)
+     - +0.343 / +0.308
+     - +0.343 / +0.308
+   * - Hold, fast (ns)
+     - +0.083
+     - +0.083
+   * - Worst setup through an ECO cell, slow / slow_kit (ns)
+     - n/a
+     - +0.709 / +0.620 (``command_address[4]`` to ``read_word[0]``)
+   * - Worst hold through an ECO cell, fast (ns)
+     - n/a
+     - +0.120 (``m_tok_tready`` to ``u_packer.token_beat``)
+   * - core_clk insertion / skew, slow (ns)
+     - 2.280 / 0.518
+     - 2.299 / 0.536
+   * - IR drop, VDD
+     - 0.196%
+     - 0.196%
+   * - Power, ``test=workload`` (mW)
+     - 258.07
+     - 258.03
+   * - [frozen]
+     - n/a
+     - ports, pins, pin order, outline, placement kept; cells_added 314,
+       cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 413
+
+The ECO's power reads 0.04 mW below the block's: the new counter draws far
+less than the run-to-run spread of the workload's activity, which the
+sign-off power check takes from a simulation of each configuration's own RTL.
+That spread was not measured.
+
+Not done here: the new flops' arrival was not tuned to keep Release 1.3's
+skew (see the README's open items), and the ECO's global route was not
+studied with the route study, since it routes only the 413 changed nets
+incrementally.
 
