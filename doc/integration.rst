@@ -6,11 +6,16 @@ with its pins on the die edge, its supply straps on TopMetal1 and nothing on
 TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
 on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
-the block expects of the SoC and what its views contain. The figures come from
-the layout of the release run, ``make signoff`` on a clean checkout of
-commit 2a98552 (Release 1.3, DEF sha256 5bb948dccfec), unless a line names
-another run. Its outline, pins, macros and fences are those of Releases 1.1
-and 1.2.
+the block expects of the SoC and what its views contain. Release 1.4 is
+Release 1.3's layout with ECO 1, which adds the ``TOKEN_BEATS`` counter
+(section Registers) and no port. Its views are the ECO layout's, written by
+``make eco1-views`` into ``build/eco1/views/`` from the ECO's final database,
+and the ECO kept Release 1.3's ports, pin shapes, pin order, outline and every
+cell's place. The figures below come from the layout of Release 1.3's release
+run, ``make signoff`` on a clean checkout of commit 2a98552 (DEF sha256
+5bb948dccfec), unless a line names another run; where the ECO moved a figure,
+the section says so. Its outline, pins, macros and fences are those of
+Releases 1.1 and 1.2.
 
 Views
 -----
@@ -274,7 +279,9 @@ Scan
 
 The block holds 17 chains, chains 0 to 15 on core_clk and chain 16 on
 cfg_clk, each from ``scan_in[n]`` to ``scan_out[n]``. ``wpe_scan.txt`` lists
-each chain's ports, clock and length, and every flop in shift order.
+each chain's ports, clock and length, and every flop in shift order. In
+Release 1.4 chain 2 holds the 33 flops that ECO 1 added, 1,811 flops against
+1,778 or 1,779 on the other core_clk chains and 79 on chain 16.
 
 ============= ===============================================================
 Control       Value
@@ -386,9 +393,13 @@ Mutants and coverage                      One mutant survives and is equivalent.
                                           or more. The large-residual test reaches 33,844 and
                                           catches it, but a release run counts only the
                                           locked bench, which does not. Two saturation arms
-                                          need 2^32 events
-Margins                                   Setup +0.343 ns, clock skew 0.518 ns against 0.6 ns,
-                                          clock slew 115.0 ps against 150 ps. Global routing
+                                          need 2^32 events, and ECO 1 adds a third, which
+                                          the patched control unit test reaches by forcing
+                                          the counter
+Margins                                   Setup +0.343 ns, clock skew 0.518 ns against 0.6 ns
+                                          (0.536 ns in Release 1.4, whose latest core_clk
+                                          sink is a flop that ECO 1 added), clock slew
+                                          115.0 ps against 150 ps. Global routing
                                           leaves 27 gcell edges over the adjusted capacity,
                                           and at one of them the detailed route takes one
                                           track more than the route study counts free. The

@@ -10,28 +10,40 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off** (Release 1.3). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit 2a98552 with `build/` empty rebuilt the block
-from the RTL to GDS, wrote the hand-off views, and ended in SIGNOFF PASS
-(29 groups), with every project check of that run passing, the view check and
-the check on the kit's 0.1.4 cells included, and each bad case refused
-([runs/signoff_run10.txt](runs/signoff_run10.txt),
-[runs/checks_run10.txt](runs/checks_run10.txt)). Each lane's register file is
-an L-shaped fence under and beside its row buffer, with the predictor in a
-region against the fence's east edge
+Release 1.4 adds the `TOKEN_BEATS` counter (0x030) as ECO 1 on Release 1.3's
+signed-off routed database. The block's RTL and layout scripts stay as frozen,
+so `make signoff` rebuilds Release 1.3 and signs it off with
+`signoff/wpe.toml`; the change is a patch in [eco/](eco/) that make applies
+to a copy of the sources, an ECO script on the routed database, and a
+sign-off configuration of its own, `signoff/wpe_eco1.toml`, with the same
+limits and a `[frozen]` table. The hand-off views of Release 1.4 are the
+ECO layout's (`make eco1-views`).
+
+The design is **signed off** (Release 1.4). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit e01da8d with `build/` empty rebuilt Release 1.3
+byte for byte (DEF sha256 5bb948dccfec) and ECO 1 on it (DEF sha256
+b5b75189a7cf) in 108 minutes, and ended in SIGNOFF PASS for both
+configurations, `wpe` (29 groups) and `wpe_eco1` (30 groups, the frozen check
+included), with every project check passing on both layouts and each bad case
+refused ([runs/signoff_run11.txt](runs/signoff_run11.txt),
+[runs/signoff_eco1_run11.txt](runs/signoff_eco1_run11.txt),
+[runs/checks_run11.txt](runs/checks_run11.txt),
+[runs/checks_eco1_run11.txt](runs/checks_eco1_run11.txt)). The picture is the
+ECO layout. Each lane's register file is an L-shaped fence under and beside
+its row buffer, with the predictor in a region against the fence's east edge
 ([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The layout steps time
 the slow corner on both releases of the kit's standard cells, the read
 selects reach the register file through buffer trees built by location, and
 each SRAM's read-data registers stand at its pins
-([runs/kit_release_closure.rst](runs/kit_release_closure.rst)); the DEF
-changed from Release 1.2's (sha256 c355383a4c4c) to 5bb948dccfec. The RTL is
+([runs/kit_release_closure.rst](runs/kit_release_closure.rst)). The RTL is
 frozen, with the outline recorded below.
 
 ## Targets and results
 
-Figures come from that run (2026-12-25, figures in
-[runs/signoff.csv](runs/signoff.csv)), its project checks, and `make excerpts`
-and `make kit-timing` on the same layout. The runs that led there are in
+The block's figures are those of Release 1.3's layout, which run 11 rebuilt
+byte for byte: they come from run 10 (2026-12-25) and run 11 (2026-12-26,
+figures in [runs/signoff.csv](runs/signoff.csv)), their project checks, and
+`make excerpts` and `make kit-timing` on the same layout. The runs that led there are in
 [runs/](runs/README.rst), the last ones in
 [runs/kit_release_closure.rst](runs/kit_release_closure.rst).
 
@@ -57,6 +69,26 @@ and `make kit-timing` on the same layout. The runs that led there are in
 | Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 3.5 ps and hold within 1.6 ps, fast within 1.9 and 0.7 ps ([runs/view_model_hold.rst](runs/view_model_hold.rst) gives the model's timer settings) | met | `make checks` (check-views, [runs/views_run.txt](runs/views_run.txt)) |
 | Power | reported | 258.1 mW on `test=workload`, typical corner (Release 1.2: 255.7 mW) | reported | sign-off power |
 
+### ECO 1 layout
+
+Figures come from the same run's sign-off of `signoff/wpe_eco1.toml` and
+`make eco1-checks` on the ECO layout in `build/eco1`
+([runs/eco1_layout.rst](runs/eco1_layout.rst) has the stages and the runs
+that decided them).
+
+| Target | Limit | Measured | Status | Run |
+|---|---|---|---|---|
+| Frozen design | ports, pins, pin order, outline and placement as in Release 1.3's final layout, fill included | all five kept with no exception; cells_added 314, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 413 | met | sign-off frozen |
+| Clock, every mode and corner | no negative setup or hold slack, worst setup within 20 ps of Release 1.3's | setup +0.343 ns (func, slow; Release 1.3 +0.343), hold +0.083 ns (fast) | met | sign-off slack |
+| Kit's own cell release (0.1.4) | as the block, worst setup within 20 ps of +0.308 ns | setup +0.308 ns (func, slow), hold +0.072 ns (fast), +0.193 ns (slow); slew and capacitance within 0.1.4's limits at the slow corner (worst slew 0.616 ns against 0.65 ns, at a new gate that reads `u_cfg_core.request_seen` 1.5 mm away) | met | `make eco1-checks` (check-kit-timing) |
+| Worst path through an ECO cell | reported | setup +0.709 ns (slow; +0.620 ns on 0.1.4), `command_address[4]` to `read_word[0]` through the read select; hold +0.120 ns (fast), `m_tok_tready` to the beat strobe | met | `make eco1-timing` |
+| Insertion delay and skew, new sinks included | 3.0 ns and 0.6 ns | 2.299 ns and 0.536 ns (slow), 1.024 ns and 0.249 ns (fast), func and shift; the latest sink is a new counter flop (`u_regs.token_beats[15]`, 2.299 ns against Release 1.3's latest 2.280 ns) | met | `make eco1-checks` (clock_report) |
+| DRC, LVS, antennas, IR drop | clean, 3% | 0, clean, 0, 0.196% (worst rail) | met | sign-off drc, lvs, antenna, ir |
+| Equivalence | proved | the final netlist equals the patched RTL's synthesis (sign-off equiv) and the patched RTL (sign-off rtl, and the direct proof of `make eco1-checks`) | met | sign-off equiv, rtl; equiv-final |
+| Scan | all 17 chains shift | 33 new scan flops in chain 2 (1,811 flops, the others 1,778 or 1,779 on core_clk and 79 on cfg_clk) | met | `make eco1-checks` (scan_shift) |
+| Patched bench, coverage, mutants | as the block | 16 of 16 bench items with the added run `test=tokens`, 100% lines and 99.2% branches, 29 of 30 and 20 of 20 mutants | met | sign-off bench, coverage, mutants |
+| Power on `test=workload` | reported, before and after | 258.03 mW, against 258.07 mW for Release 1.3 in the same run | reported | sign-off power |
+
 Clock-path slew at every tree pin is not checked by a project script,
 because the constraints set no clock-path slew limit; sign-off's clocks check
 holds the register pins to 150 ps at the typical corner.
@@ -69,6 +101,22 @@ holds the register pins to 150 ps at the typical corner.
 | 1.1 | c301875 | e7aac60 | SIGNOFF PASS and every check of `make checks` then; `make check-views`, not yet among them, failed on one figure |
 | 1.2 | 05e1f31 | b8cc471 | SIGNOFF PASS and every check of `make checks`, the view check included: signed off |
 | 1.3 | c683659 | 2a98552 | SIGNOFF PASS and every check of `make checks`, the check on the kit's 0.1.4 cells included: signed off |
+| 1.4 | fd144a2 | e01da8d | ECO 1 (`TOKEN_BEATS`) on Release 1.3's layout: SIGNOFF PASS for `wpe` and `wpe_eco1` and every check of `make checks` and `make eco1-checks`: signed off |
+
+Release 1.4 is commit fd144a2, which records run 11; its build inputs are
+those of commit e01da8d, and the commits after it change documents only. Its
+layout is ECO 1 on Release 1.3's final database: 314 new cells (the 33 flops
+of the beat strobe and the counter, the counter's prefix-AND incrementer and
+clear, the read merge, four copies of the block's clock gate with their
+buffers, taps on the reset and scan-enable trees, and 28 repair cells), all
+placed in fill, with every start cell in place and 413 nets routed again
+([runs/eco1_layout.rst](runs/eco1_layout.rst)). The counter took four runs:
+the legaliser first spread it up to 190 um, and the incrementer copied from
+the patched netlist rippled through 22 gates, so it is written as a prefix
+AND and fitted into the widest fill runs near the read word. Sign-off's
+extraction then showed that new names need escaped brackets, as the start
+layout's have, and that every net touched after the start must be routed
+again.
 
 Release 1.3 is commit c683659, which records the run. Its build
 inputs are those of commit 2a98552, whose clean `make signoff` gave the
@@ -122,26 +170,32 @@ reason from a report, a review or a failing test.
 | Power of the select trees | 258.1 mW against 255.7 mW in Release 1.2; the select trees draw 5.1 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
 | Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing, [runs/eco1_checks.rst](runs/eco1_checks.rst) |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
-| Coverage | two saturation arms need 2^32 events | sign-off coverage |
+| Coverage | two saturation arms need 2^32 events, and ECO 1's counter adds a third (branches 99.2% on the patched RTL); the patched control unit test reaches it by forcing the counter | sign-off coverage |
+| ECO 1 clock skew | the new counter flops are the latest core_clk sinks (2.299 ns against Release 1.3's 2.280 ns), so skew rose from 0.518 to 0.536 ns of the 0.6 ns allowed. Their gate copies hang on the net with room whose arrival is nearest the other counters' mean (1.330 against 1.298 ns) | [runs/eco1_layout.rst](runs/eco1_layout.rst) |
+| ECO 1 long reads | the enable cone copied from the patched netlist reads `u_cfg_core.request_seen` and the held command 1.5 mm west of the counter; the worst slew on the kit's 0.1.4 cells is 0.616 ns of 0.65 ns at such a gate input, and the worst setup through an ECO cell +0.709 ns | `make eco1-checks` (check-kit-timing), `make eco1-timing` |
+| ECO 1 mutants | on the patched RTL the release draw catches 29 of 30 (the survivor is `running`, as in Release 1.3) and 20 of 20; a study of 16 mutants of the new logic left two: no saturation (2^32 beats, caught by the unit test) and the strobe without reset (equivalent under legal resets) | sign-off mutants of `signoff/wpe_eco1.toml` |
 | Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in runs 7 to 9, 308 in run 10, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, and 33.8 on commit 45f0dff (Release 1.3), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471 and 68 on commit 2a98552, on a machine shared for its first 20. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, and 33.8 on commit 45f0dff (Release 1.3), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), and 108 on commit e01da8d, which signs off the block and ECO 1. You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout and the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
+| `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack), and ECO 1 through its final timing with its layout check |
 | `make bench` | Every bench run in Verilator |
 | `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
 | `make signoff` | Everything from a clean checkout: the block's layout, its checks and its whole sign-off run, then ECO 1's layout, its checks and its whole sign-off run (`SIGNOFF_ARGS=--record` records their figures); each part runs when another fails, and any failure fails |
+| `make eco1-route` | ECO 1 on the block's final layout: the patched sources and their synthesis, the netlist change, the repairs of the changed paths, fill and the final files in `build/eco1/` |
+| `make eco1-timing` | ECO 1's layout check: slack in both modes at the three layout corners, the worst paths through the ECO's cells, unrouted nets, nets with partial parasitics and the router's DRC count; `eco1-timing-bad` and `eco1-timing-open-bad` must be refused |
+| `make eco1-bench`, `make eco1-units` | The patched bench (12 runs) and the patched control unit test; `make eco1-bench-released` runs the released bench on the patched RTL |
 | `make eco1-checks` | The project checks and their bad cases on the ECO 1 layout in `build/eco1/final`, against the patched RTL and its synthesis, with every output in `build/eco1/checks/` |
 | `make eco1-views` | The hand-off views of the ECO 1 layout in `build/eco1/views/` |
 | `make views` | The hand-off views in `build/views/`; `make check-views` and `make check-views-bad` check them |
