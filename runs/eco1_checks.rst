@@ -136,3 +136,14 @@ end:
 
 The core reset now reaches its tree root through four ``buf_8`` repeaters
 and 2,097 um of wire, and the tree drives 1,087 loads.
+
+ECO layout
+----------
+
+On the ECO layout itself (DEF sha256 b5b75189a7cf), run 11 ran ``make
+eco1-checks`` inside ``make signoff``: all 12 checks passed and all 12 bad
+cases were refused, and the ECO's own layout check passed in both modes with
+its two bad cases refused (``checks_eco1_run11.txt``). The clock report counts
+28,503 core_clk sinks, the 33 new flops among them, and the scan description
+of ``views_eco1_run11.txt`` gives chain 2 1,811 flops.
+
