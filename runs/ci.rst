@@ -1,8 +1,8 @@
 CI side by side
 ===============
 
-``make test`` runs CI as five parts in one make, with one slot for each part
-(``make -j 5 -k``), so that a part starts as soon as the files it reads are
+``make test`` runs CI as parts in one make, with one slot for each part
+(``make -j 7 -k`` since ECO 1 added a part of its own), so that a part starts as soon as the files it reads are
 built and every part runs to its end when another fails. Each part except
 the layout writes its output to ``build/ci/NAME.log`` and its wall time and
 largest process to ``build/ci/NAME.time``. The console gets one line when a
@@ -14,10 +14,11 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit 45f0dff (the CI of Release 1.3, whose
-build inputs are those of commit 2a98552), passed in 33 minutes 51 seconds
-(2,031 s) on an idle machine, over the 30 minutes aimed at (section Measured
-run on commit 45f0dff). Release 1.2's CI, on commit 7431239, passed in 26 minutes 37 seconds
+The latest measured run, on commit e01da8d (the build inputs of Release 1.4),
+passed in 31 minutes 5 seconds (1,865 s) on an idle machine, over the 30
+minutes aimed at (section Measured run on commit e01da8d). Release 1.3's CI,
+on commit 45f0dff, passed in 33 minutes 51 seconds (2,031 s) on an idle
+machine (section Measured run on commit 45f0dff). Release 1.2's CI, on commit 7431239, passed in 26 minutes 37 seconds
 (1,597 s) on an idle machine, against 34 minutes 56 seconds (2,096 s) on
 commit 2733111, with the view check and its bad case added to the project
 checks in between. The layout and every DEF that it writes are the same as
@@ -355,6 +356,38 @@ bad case in the checks (about 360 s of a 4-core lane) and the routing group's
 third tiling (about 300 s). CI is over the 30 minutes aimed at, by 3.8
 minutes, and the README lists it as open.
 
+Measured run on commit e01da8d
+------------------------------
+
+``.ci/run`` on a clean clone of commit e01da8d, with an empty HOME and
+``env -i`` (PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE kept), on an idle
+machine, passed in 1,865 s. Peak memory in use was 28.2 GB. ECO 1 added the
+part ``eco``: once the block's final DEF and wires are written it applies
+the patches, synthesizes the patched RTL, runs the ECO's stages to their
+final timing and runs ``make eco1-timing`` and its bad case
+(``eco1-timing-bad``); the ECO's sign-off groups and its project checks run
+in ``make signoff`` only.
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          438 s          1.6 GB
+early       72 s         211 s          1.1 GB
+layout      0 s          about 747 s    (to the routed files)
+route       747 s        1,116 s        3.3 GB
+routing     747 s        894 s          8.4 GB
+checks      811 s        771 s          2.5 GB
+eco         811 s        370 s          3.1 GB
+=========== ============ ============== ==============================
+
+The eco part ran in the shadow of the block's checks and routed groups, and
+the route part, which holds the routed timing groups, was again the tail
+(ending at 1,863 s). The run was 166 s shorter than Release 1.3's on commit
+45f0dff, although it did more work; the layout reached its routed files in
+about 747 s against about 845 s then. That difference was not traced, and
+is taken as the spread between runs on an idle machine. CI stays over its
+30-minute aim by about one minute, and the README lists it as open.
+
 History
 -------
 
@@ -377,6 +410,9 @@ c683659                             33.8 minutes     Release 1.3: third layout
                                                      third routing tiling
 45f0dff                             33.8 minutes     routing group in a part
                                                      of its own
+e01da8d                             31.1 minutes     Release 1.4: ECO 1 through
+                                                     its final timing and its
+                                                     layout check
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more

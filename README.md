@@ -166,7 +166,7 @@ reason from a report, a review or a failing test.
 | Item | Figure | Where |
 |---|---|---|
 | Global route at one edge | 27 gcell edges end over the adjusted capacity (28 tracks), against 13 in Release 1.2; at one of them (x 2210, y 850, lane 0's band east of its predictor, at a TopMetal1 strap) the detailed route's wires take one track more than the study counts free. The detailed route has 0 violations and sign-off's DRC is clean | `make route-study`, [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
-| CI time | 33.8 minutes on commit 45f0dff, over the 30 aimed at. The layout's third corner (ECO about 50 to 90 s longer), the kit cell check with its bad case (about 360 s of a 4-core lane) and a third tiling of sign-off's routing check on this layout (about 300 s) added the time; giving the routing group a part of its own moved the tail to the routed timing groups and left the wall time unchanged | [runs/ci.rst](runs/ci.rst) |
+| CI time | 31.1 minutes on commit e01da8d (Release 1.4, with ECO 1 through its final timing in a part of its own, 370 s in the shadow of the block's checks), over the 30 aimed at; 33.8 minutes on commit 45f0dff. The layout's third corner (ECO about 50 to 90 s longer), the kit cell check with its bad case (about 360 s of a 4-core lane) and a third tiling of sign-off's routing check on this layout (about 300 s) added the time; giving the routing group a part of its own moved the tail to the routed timing groups and left the wall time unchanged | [runs/ci.rst](runs/ci.rst) |
 | Power of the select trees | 258.1 mW against 255.7 mW in Release 1.2; the select trees draw 5.1 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
 | Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing, [runs/eco1_checks.rst](runs/eco1_checks.rst) |
 | Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
@@ -179,7 +179,7 @@ reason from a report, a review or a failing test.
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, and 33.8 on commit 45f0dff (Release 1.3), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), and 108 on commit e01da8d, which signs off the block and ECO 1. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3) and 31.1 on commit e01da8d (Release 1.4), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), and 108 on commit e01da8d, which signs off the block and ECO 1. You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
