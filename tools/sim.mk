@@ -18,7 +18,7 @@ BENCH := $(PROJECT)/model/wpe_model_pkg.sv \
 SOURCES := $(MODELS) $(RTL) $(BENCH)
 
 # Runs by name, each with the core_clk period added last
-RUNS := workload stalls streams single learn drops commit resets reset_min bins bypass
+RUNS := workload stalls streams single learn drops commit resets reset_min bins bypass tokens
 PERIOD := +period_ns=6.45
 ARGS_workload := +test=workload
 ARGS_stalls := +test=stalls +seed=1
@@ -31,6 +31,7 @@ ARGS_resets := +test=resets +seed=6
 ARGS_reset_min := +test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7
 ARGS_bins := +test=bins +seed=8
 ARGS_bypass := +test=bypass +seed=9
+ARGS_tokens := +test=tokens +seed=10
 
 # Poppy starts the minimum-reset run from a random two-state image
 POPPY_START_reset_min := --two-state=random:7 --two-state-module wpe
