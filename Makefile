@@ -10,8 +10,6 @@ include tools/gate.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/excerpts.mk
-include eco/eco1.mk
-include eco/eco1_checks.mk
 
 SIGNOFF_CONFIG := signoff/wpe.toml
 CI_OUT := build/ci
@@ -27,8 +25,8 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing ci-eco checks signoff signoff-block \
-	signoff-eco1-layout bench units views
+.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing checks signoff signoff-checks \
+	signoff-run bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
@@ -39,18 +37,14 @@ help:
 	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
 	@echo "make views     the hand-off views of the final layout; make check-views checks them"
-	@echo "make eco1-synth    the patched sources of ECO 1 in build/eco1/src and their synthesis"
-	@echo "make eco1-route    the ECO 1 layout from the signed-off layout to the final files in build/eco1"
-	@echo "make eco1-checks   the project checks and their bad cases on the ECO 1 layout, in build/eco1/checks"
-	@echo "make eco1-views    the hand-off views of the ECO 1 layout in build/eco1/views"
-	@echo "make signoff   everything from a clean checkout: the block's layout, its checks and sign-off run,"
-	@echo "               then the ECO 1 layout, its checks and sign-off run (SIGNOFF_ARGS=--record records them)"
+	@echo "make signoff   everything from a clean checkout: the layout, then its checks beside the sign-off run"
+	@echo "               (SIGNOFF_ARGS=--record records the run)"
 
 test: ci
 
 # Run the parts side by side, one make slot each, and let every part finish when another fails
 ci:
-	$(MAKE) --no-print-directory -j 7 -k ci-function ci-layout ci-early ci-route ci-routing ci-eco
+	$(MAKE) --no-print-directory -j 7 -k ci-function ci-layout ci-early ci-route ci-routing
 	@echo "ci: all parts passed"
 
 # Cores of each part
@@ -118,36 +112,33 @@ ci-route: $(FLOW_BUILD)/final/wpe.gds
 ci-routing: $(FLOW_BUILD)/final/wpe.gds
 	$(call ci_part,routing,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTING_CORES) --only routing --out $(CI_OUT)/routing)
 
-# Build the ECO on the final layout through its final timing, and check its slack, wires and DRC
-ci-eco: $(FLOW_BUILD)/final/wpe.def $(FLOW_BUILD)/final/wpe.spef
-	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-timing eco1-timing-bad)
-
 # Run every project check, then every bad case
 # The synthesized netlist is up to date once the layout is, and its rule must not run again from a
-# check, where an ECO's checks name another netlist and RTL.
+# check.
 CHECK_OLD ?= $(SYNTH_DIR)/wpe.v
+CHECK_JOBS ?= 1
 
 checks: $(FINAL_DIR)/wpe.gds $(FINAL_DIR)/wpe.spef
-	python3 scripts/run_checks.py $(addprefix --old ,$(CHECK_OLD)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES)
+	python3 scripts/run_checks.py --jobs $(CHECK_JOBS) $(addprefix --first ,$(CI_CHECK_FIRST)) \
+		$(addprefix --old ,$(CHECK_OLD)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES)
 
 bench: verilator-all
 
 units: unit-core
 
-# Rebuild everything and sign off both layouts
-# Every part goes ahead when another fails, and any failure fails. After the block's route, its
-# checks and sign-off run go side by side with the ECO's route and checks, and the ECO's sign-off
-# run comes last, so that only one whole sign-off run is ever under way.
-# SIGNOFF_ARGS=--record writes each run's figures into runs/signoff.csv.
+# Rebuild everything and sign off
+# After the route, the project checks go side by side with the sign-off run. Every part goes ahead
+# when another fails, and any failure fails. SIGNOFF_ARGS=--record writes the run's figures into
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
-ECO1_SIGNOFF_CONFIG := signoff/wpe_eco1.toml
 SIGNOFF_PARTS := build/signoff/parts
 
-# Cores of the block's sign-off run beside the ECO's route
-# The router takes 8 threads and a check 4, so 7 keeps the two lanes within 15 cores.
+# Cores of the sign-off run beside the checks
+# The checks run two at a time with 4 threads each (5 for the equivalence checker), so 7 keeps
+# the machine within 15 cores.
 SIGNOFF_SHARED_CORES := 7
 
-# The block's layout files, which neither lane may remake once the route has run or failed
+# The layout files, which neither lane may remake once the route has run or failed
 SIGNOFF_BUILT := $(CI_BUILT) $(FLOW_BUILD)/final/wpe.odb
 
 # Run one part into its own log, and say how it ended: NAME, COMMAND
@@ -165,22 +156,20 @@ endef
 signoff:
 	status=0; \
 	$(call signoff_part,route,$(MAKE) --no-print-directory route); \
-	$(MAKE) --no-print-directory -j 2 -k signoff-block signoff-eco1-layout || status=1; \
-	$(call signoff_part,eco1-signoff,signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/wpe_eco1); \
+	$(MAKE) --no-print-directory -j 2 -k signoff-checks signoff-run || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the parts above"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# The block's checks, then its sign-off run
-signoff-block:
+# The project checks on the final layout
+signoff-checks:
 	status=0; \
-	$(call signoff_part,checks,$(MAKE) --no-print-directory checks CHECK_OLD="$(SIGNOFF_BUILT)"); \
-	$(call signoff_part,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SHARED_CORES) $(SIGNOFF_ARGS) \
-		--out build/signoff/wpe); \
+	$(call signoff_part,checks,$(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_BUILT)) checks \
+		CHECK_OLD="$(SIGNOFF_BUILT)" CHECK_JOBS=$(CI_CHECK_JOBS)); \
 	exit $$status
 
-# The ECO's route, then its checks
-signoff-eco1-layout:
+# The sign-off run
+signoff-run:
 	status=0; \
-	$(call signoff_part,eco1-route,$(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_BUILT)) eco1-route); \
-	$(call signoff_part,eco1-checks,$(MAKE) --no-print-directory eco1-checks); \
+	$(call signoff_part,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SHARED_CORES) $(SIGNOFF_ARGS) \
+		--out build/signoff/wpe); \
 	exit $$status

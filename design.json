@@ -83,7 +83,8 @@
       "+test=resets +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=bins +seed=8",
-      "+test=bypass +seed=9"
+      "+test=bypass +seed=9",
+      "+test=tokens +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -273,6 +273,13 @@ ECO 1 adds ``TOKEN_BEATS`` to Release 1.3 (:doc:`specification`, Change
 record). Its plan was reviewed in the same way before the patches were
 written, against the RTL patch and the Release 1.3 layout.
 
+The tests below ran on Release 1.4, where ECO 1 was a patch to a copy of the
+sources. From Release 2.0 the patches are folded into the sources and the
+``eco1`` targets are gone. E1's run ``test=tokens,seed=10`` is the twelfth
+run of ``make bench`` and of sign-off's bench group, and E3's and E6's cases
+are part of ``tb/unit/control_tb.sv`` in ``make units``. E2, E4 and E5 concern
+the ECO on Release 1.3's layout, which Release 1.4 keeps.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20

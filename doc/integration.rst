@@ -9,7 +9,7 @@ control port and scan ports sit on the south edge. This page tells you what
 the block expects of the SoC and what its views contain. Release 1.4 is
 Release 1.3's layout with ECO 1, which adds the ``TOKEN_BEATS`` counter
 (section Registers) and no port. Its views are the ECO layout's, written by
-``make eco1-views`` into ``build/eco1/views/`` from the ECO's final database,
+``make eco1-views`` at commit e01da8d from the ECO's final database,
 and the ECO kept Release 1.3's ports, pin shapes, pin order, outline and every
 cell's place. The figures below come from the layout of Release 1.3's release
 run, ``make signoff`` on a clean checkout of commit 2a98552 (DEF sha256

@@ -378,10 +378,11 @@ Area           5.552 mm2            Within the 7 mm2 allotment
 Change record
 -------------
 
-Release 1.3's RTL is the one frozen at commit 55d84d4. Each later change is a
-functional ECO on that release, made as patches in ``eco/`` to a copy of the
-sources under ``build/eco1/src/``, and is listed here with the release that
-first carries it.
+The RTL is frozen at the commit that folds ECO 1 into it, for Release 2.0,
+since a re-spin carries its ECOs in the RTL. Release 1.3's RTL was frozen at
+commit 55d84d4, and ECO 1 was made on that release's layout as a patch that
+make applied to a copy of the sources. Each change is listed here with the
+release that first carries it.
 
 ===== ============= ==============================================================
 ECO   From release  Change
@@ -396,4 +397,8 @@ ECO   From release  Change
                     it and wins over a beat in the same core cycle, and a core
                     reset clears it. 0x02C stays unmapped. Releases up to 1.3
                     read zero at 0x030 (:doc:`interface`, Register map)
+Fold  2.0           ECO 1 is part of the RTL, testbench, model and control unit
+                    test. The folded sources equal the patched copy that
+                    Release 1.4 was built and signed off from, byte for byte,
+                    and the block is laid out again from them
 ===== ============= ==============================================================

@@ -66,6 +66,7 @@ module wpe #(
   logic         dispatch_idle;
   logic         boundary_end;
   logic [5:0]   counter_step;
+  logic         token_beat;
 
   logic         learn_ready;
   logic         learn_busy;
@@ -166,7 +167,8 @@ module wpe #(
     .m_tok_tready (m_tok_tready),
     .m_tok_tid    (m_tok_tid),
     .m_tok_tuser  (m_tok_tuser),
-    .m_tok_tlast  (m_tok_tlast)
+    .m_tok_tlast  (m_tok_tlast),
+    .token_beat   (token_beat)
   );
 
   // Tree learner
@@ -269,6 +271,7 @@ module wpe #(
     .closing      (closing),
     .learning     (learn_busy),
     .counter_step (counter_step),
+    .token_step   (token_beat),
     .update       (boundary_end),
     .learned_thr  (learned_thr),
     .tree_prop    (tree_prop),

@@ -18,7 +18,9 @@ module wpe_packer #(
   input  logic                 m_tok_tready,
   output logic [2:0]           m_tok_tid,
   output logic [15:0]          m_tok_tuser,
-  output logic                 m_tok_tlast
+  output logic                 m_tok_tlast,
+
+  output logic                 token_beat
 );
 
   localparam int BEAT_BITS = 256 + 3 + 16 + 1;
@@ -117,5 +119,14 @@ module wpe_packer #(
   // The held beat has no reset, and a known tlast from reset on keeps the sink's framing logic
   // out of X.
   assign m_tok_tlast = held_last && m_tok_tvalid;
+
+  // Register each beat taken at the port for the beat counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_beat <= 1'b0;
+    end else begin
+      token_beat <= m_tok_tvalid && m_tok_tready;
+    end
+  end
 
 endmodule

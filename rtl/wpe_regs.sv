@@ -16,6 +16,7 @@ module wpe_regs #(
   input  logic         closing,
   input  logic         learning,
   input  logic [5:0]   counter_step,
+  input  logic         token_step,
 
   input  logic         update,
   input  logic [167:0] learned_thr,
@@ -34,6 +35,7 @@ module wpe_regs #(
   localparam logic [9:0] ADDR_STATUS = 10'h003;
   localparam logic [9:0] ADDR_FRAME = 10'h004;
   localparam logic [9:0] ADDR_COUNTER = 10'h005;
+  localparam logic [9:0] ADDR_TOKEN_BEATS = 10'h00C;
   localparam logic [9:0] ADDR_STAGED = 10'h040;
   localparam logic [9:0] ADDR_ACTIVE = 10'h080;
 
@@ -112,6 +114,30 @@ module wpe_regs #(
     end
 
     assign counters[32*index +: 32] = value;
+  end
+
+  // Token beat counter
+  logic        token_clear;
+  logic        token_clk;
+  logic [31:0] token_beats;
+
+  assign token_clear = write_access && address == ADDR_TOKEN_BEATS;
+
+  wpe_clock_gate u_token_gate (
+    .clk     (clk),
+    .enable  (token_clear || token_step || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_beats <= '0;
+    end else if (token_clear) begin
+      token_beats <= '0;
+    end else if (!(&token_beats)) begin
+      token_beats <= token_beats + 32'd1;
+    end
   end
 
   // Staged tree
@@ -198,6 +224,7 @@ module wpe_regs #(
       ADDR_CTRL: read_data = {30'd0, pending, learn_enable};
       ADDR_STATUS: read_data = {27'd0, rejected, pending, learning, closing, ready};
       ADDR_FRAME: read_data = frame;
+      ADDR_TOKEN_BEATS: read_data = token_beats;
       default: begin
         for (int index = 0; index < COUNTERS; index++) begin
           if (address == ADDR_COUNTER + 10'(index)) begin

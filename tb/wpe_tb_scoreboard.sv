@@ -62,6 +62,7 @@ class wpe_tb_scoreboard;
 
   // Take one token beat seen on the output
   function void got(int lane, bit [255:0] data, bit [15:0] user, bit last);
+    model.take_token_beat();
     if (lane >= lanes) begin
       fail($sformatf("token beat on m_tok_tid %0d, but the block has %0d lanes", lane, lanes));
       return;

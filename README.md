@@ -10,14 +10,12 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-Release 1.4 adds the `TOKEN_BEATS` counter (0x030) as ECO 1 on Release 1.3's
-signed-off routed database. The block's RTL and layout scripts stay as frozen,
-so `make signoff` rebuilds Release 1.3 and signs it off with
-`signoff/wpe.toml`; the change is a patch in [eco/](eco/) that make applies
-to a copy of the sources, an ECO script on the routed database, and a
-sign-off configuration of its own, `signoff/wpe_eco1.toml`, with the same
-limits and a `[frozen]` table. The hand-off views of Release 1.4 are the
-ECO layout's (`make eco1-views`).
+Release 1.4 added the `TOKEN_BEATS` counter (0x030) as ECO 1 on Release 1.3's
+signed-off routed database. For Release 2.0 the counter is folded into the
+RTL, testbench, model and control unit test, the ECO's scripts and its
+sign-off configuration are retired, and the block is laid out again from the
+folded RTL. Release 2.0 is not yet signed off; the figures below are Release
+1.4's, from run 11 on commit e01da8d.
 
 The design is **signed off** (Release 1.4). `make signoff SIGNOFF_ARGS=--record`
 on a clean checkout of commit e01da8d with `build/` empty rebuilt Release 1.3
@@ -72,7 +70,7 @@ figures in [runs/signoff.csv](runs/signoff.csv)), their project checks, and
 ### ECO 1 layout
 
 Figures come from the same run's sign-off of `signoff/wpe_eco1.toml` and
-`make eco1-checks` on the ECO layout in `build/eco1`
+`make eco1-checks` on the ECO layout in `build/eco1`, both at commit e01da8d
 ([runs/eco1_layout.rst](runs/eco1_layout.rst) has the stages and the runs
 that decided them).
 
@@ -102,6 +100,12 @@ holds the register pins to 150 ps at the typical corner.
 | 1.2 | 05e1f31 | b8cc471 | SIGNOFF PASS and every check of `make checks`, the view check included: signed off |
 | 1.3 | c683659 | 2a98552 | SIGNOFF PASS and every check of `make checks`, the check on the kit's 0.1.4 cells included: signed off |
 | 1.4 | fd144a2 | e01da8d | ECO 1 (`TOKEN_BEATS`) on Release 1.3's layout: SIGNOFF PASS for `wpe` and `wpe_eco1` and every check of `make checks` and `make eco1-checks`: signed off |
+
+Releases 1.3 and 1.4 stay buildable from their commits. A clean checkout of
+2a98552 rebuilds Release 1.3 with `make signoff`, and one of e01da8d rebuilds
+Release 1.3 and then ECO 1 on it, each with its own sign-off run. Later
+commits hold the folded RTL and no longer carry `eco/` or
+`signoff/wpe_eco1.toml`.
 
 Release 1.4 is commit fd144a2, which records run 11; its build inputs are
 those of commit e01da8d, and the commits after it change documents only. Its
@@ -186,18 +190,13 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack), and ECO 1 through its final timing with its layout check |
+| `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
 | `make bench` | Every bench run in Verilator |
 | `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
-| `make signoff` | Everything from a clean checkout: the block's layout, its checks and its whole sign-off run, then ECO 1's layout, its checks and its whole sign-off run (`SIGNOFF_ARGS=--record` records their figures); each part runs when another fails, and any failure fails |
-| `make eco1-route` | ECO 1 on the block's final layout: the patched sources and their synthesis, the netlist change, the repairs of the changed paths, fill and the final files in `build/eco1/` |
-| `make eco1-timing` | ECO 1's layout check: slack in both modes at the three layout corners, the worst paths through the ECO's cells, unrouted nets, nets with partial parasitics and the router's DRC count; `eco1-timing-bad` and `eco1-timing-open-bad` must be refused |
-| `make eco1-bench`, `make eco1-units` | The patched bench (12 runs) and the patched control unit test; `make eco1-bench-released` runs the released bench on the patched RTL |
-| `make eco1-checks` | The project checks and their bad cases on the ECO 1 layout in `build/eco1/final`, against the patched RTL and its synthesis, with every output in `build/eco1/checks/` |
-| `make eco1-views` | The hand-off views of the ECO 1 layout in `build/eco1/views/` |
+| `make signoff` | Everything from a clean checkout: the layout, then its checks beside the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures); each part runs when another fails, and any failure fails |
 | `make views` | The hand-off views in `build/views/`; `make check-views` and `make check-views-bad` check them |
 | `make view-path` | `m_tok_tready`'s hold path pin by pin in the model's session, with and without the model's timer settings, and in the view check's timer |
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
