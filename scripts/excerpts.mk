@@ -184,3 +184,18 @@ $(SELECT_TREE_SESSIONS): select-tree-%:
 		SELECT_TREE_PATHS=$(if $(filter slow-func-0.1.3,$*),,$(SELECT_TREE_BUILD)/slow-func-0.1.3/paths.tcl) \
 		openroad -no_init -no_splash -threads $(SELECT_TREE_THREADS) -exit scripts/select_tree_report.tcl 2>&1 \
 		| tee $(SELECT_TREE_BUILD)/$*.log
+
+# Power breakdown of a sign-off run with its power group, by class, unit and register group
+# POWER_SIGNOFF names the run's output folder, POWER_NETLIST the final netlist that it signed off.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
+POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_REPORT ?= $(EXCERPT_BUILD)/power_breakdown.txt
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_REPORT))
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+		--liberty $(POWER_LIBERTY) > $(POWER_REPORT)
+	@echo "power-breakdown: wrote $(POWER_REPORT)"
