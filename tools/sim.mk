@@ -1,6 +1,7 @@
 # Testbench runs in Verilator and Poppy
 
-PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+PROJECT := $(abspath $(dir $(SIM_MAKEFILE))..)
 BUILD := $(PROJECT)/build/tb
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -59,7 +60,7 @@ $(addprefix verilator-,$(RUNS)): verilator-%: $(VERILATOR_BIN)
 	  grep -v "^- " $(BUILD)/verilator/$*.log | tail -n 1 | grep -qx "BENCH PASS"
 
 verilator-all: $(VERILATOR_BIN)
-	@failed=""; for run in $(RUNS); do $(MAKE) -s -f $(lastword $(MAKEFILE_LIST)) verilator-$$run || failed="$$failed $$run"; done; \
+	@failed=""; for run in $(RUNS); do $(MAKE) -s -f $(SIM_MAKEFILE) verilator-$$run || failed="$$failed $$run"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; else echo "all runs passed"; fi
 
 $(addprefix poppy-,$(RUNS)): poppy-%:
@@ -71,5 +72,5 @@ $(addprefix poppy-,$(RUNS)): poppy-%:
 	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/poppy/$*.log | grep -qx "BENCH PASS"
 
 poppy-all:
-	@failed=""; for run in $(RUNS); do $(MAKE) -s -f $(lastword $(MAKEFILE_LIST)) poppy-$$run || failed="$$failed $$run"; done; \
+	@failed=""; for run in $(RUNS); do $(MAKE) -s -f $(SIM_MAKEFILE) poppy-$$run || failed="$$failed $$run"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; else echo "all runs passed"; fi
