@@ -45,8 +45,16 @@ module wpe_lane_out_fifo #(
   logic [15:0]            head_opening;
   logic [3:0]             head_closing;
   logic [239:0]           head_tokens;
+  logic [39:0]            slot_d [SLOTS];
 
   assign close = push && (last || (write_slot == 3'(SLOTS - 1)));
+
+  // Hold each slot column's write data at zero unless the column is written
+  // The token word reaches every slot, and a word's data pins draw power on
+  // each toggle whether or not its clock runs.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_data
+    assign slot_d[s] = {40{push && (write_slot == 3'(s))}} & token_word;
+  end
 
   // Token storage
   for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -55,7 +63,7 @@ module wpe_lane_out_fifo #(
         .clk     (clk),
         .scan_en (scan_en),
         .write   (push && (write_row == ROW_BITS'(r)) && (write_slot == 3'(s))),
-        .d       (token_word),
+        .d       (slot_d[s]),
         .q       (slots[r][s])
       );
     end

@@ -39,6 +39,7 @@ module wpe_lane_regfile (
   logic [103:0] above         [POSITIONS];
   logic [35:0]  own           [POSITIONS];
   logic [13:0]  above2        [POSITIONS];
+  logic [35:0]  head_d        [WINDOWS+1];
   logic [4:0]   accumulate_base;
   logic [4:0]   read_east;
   logic [4:0]   read_west;
@@ -50,12 +51,20 @@ module wpe_lane_regfile (
   assign read_west = {read_base[0], read_base[4:1]};
   assign read_west2 = {read_base[1:0], read_base[4:2]};
 
+  // Hold each window's write data at zero unless the window is written
+  // The write buses reach every entry, and a word's data pins draw power on
+  // each toggle whether or not its clock runs. A word's data input is used
+  // only in a cycle that writes it, so the zero is never captured.
+  for (genvar k = 0; k <= WINDOWS; k++) begin : g_head_data
+    assign head_d[k] = {36{write_valid && write_slot[k]}} & write_head;
+  end
+
   // Slot windows
   for (genvar k = 0; k < WINDOWS; k++) begin : g_window
     logic [67:0] errors_d;
 
-    // Take the new entry's errors in its own slot and the accumulation otherwise
-    assign errors_d = write_slot[k] ? write_errors : accumulate_errors;
+    // Take the new entry's errors in its own slot and the accumulation in the next
+    assign errors_d = ({68{write_valid && write_slot[k]}} & write_errors) | ({68{accumulate && write_slot[k+1]}} & accumulate_errors);
 
     for (genvar p = 0; p < POSITIONS; p++) begin : g_entry
       logic write_entry;
@@ -68,7 +77,7 @@ module wpe_lane_regfile (
         .clk     (clk),
         .scan_en (scan_en),
         .write   (write_entry),
-        .d       (write_head),
+        .d       (head_d[k]),
         .q       (window_head[k][p])
       );
 
@@ -87,7 +96,7 @@ module wpe_lane_regfile (
       .clk     (clk),
       .scan_en (scan_en),
       .write   (write_valid && write_slot[9] && write_base[p]),
-      .d       (write_head),
+      .d       (head_d[9]),
       .q       (window_head[9][p])
     );
   end
@@ -100,7 +109,7 @@ module wpe_lane_regfile (
 
     assign write_load = load_valid && load_select[p];
     assign write_accumulation = accumulate && write_slot[0] && accumulate_base[p];
-    assign errors_d = write_load ? load_errors : accumulate_errors;
+    assign errors_d = write_load ? load_errors : {68{write_accumulation}} & accumulate_errors;
 
     wpe_lane_word #(.WIDTH(36)) u_head (
       .clk     (clk),
@@ -176,6 +185,9 @@ module wpe_lane_regfile (
       row8_sample = row8_sample | ({14{write_base[p]}} & window_head[8][p][13:0]);
     end
   end
+
+  // Check that at most one slot writes in a cycle
+  assert property (@(posedge clk) $onehot0(write_slot));
 
   // Check that a load and an accumulation never meet in one band entry
   assert property (@(posedge clk) !(load_valid && accumulate && write_slot[0] && ((load_select & accumulate_base) != 5'd0)));

@@ -109,6 +109,52 @@ module lane_tb;
     cycle <= cycle + 1;
   end
 
+  // Watch the write data of unwritten register-file windows and FIFO columns
+  // A window's or column's data input must be zero in every cycle that does not
+  // write it. The function cannot see this, only the power.
+  int isolation_checks;
+  int isolation_faults;
+
+  initial begin
+    isolation_checks = 0;
+    isolation_faults = 0;
+  end
+
+  for (genvar k = 0; k < 10; k++) begin : g_head_watch
+    always @(negedge clk) begin
+      if (rst_n) begin
+        isolation_checks++;
+        if (!(dut.u_regfile.write_valid && dut.u_regfile.write_slot[k]) && dut.u_regfile.head_d[k] != '0) begin
+          isolation_faults++;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : g_errors_watch
+    always @(negedge clk) begin
+      if (rst_n) begin
+        isolation_checks++;
+        if (!(dut.u_regfile.write_valid && dut.u_regfile.write_slot[k])
+            && !(dut.u_regfile.accumulate && dut.u_regfile.write_slot[k+1])
+            && dut.u_regfile.g_window[k].errors_d != '0) begin
+          isolation_faults++;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : g_slot_watch
+    always @(negedge clk) begin
+      if (rst_n) begin
+        isolation_checks++;
+        if (!(dut.u_out_fifo.push && dut.u_out_fifo.write_slot == 3'(s)) && dut.u_out_fifo.slot_d[s] != '0) begin
+          isolation_faults++;
+        end
+      end
+    end
+  end
+
   // Report a mismatch and stop after a few
   function automatic void fail(string message);
     errors++;
@@ -396,6 +442,23 @@ module lane_tb;
     repeat (200) @(negedge clk);
     if (out_valid || idle) begin
       fail("cut-short group left the lane idle or with a beat to send");
+    end
+
+    // Check the write-data watch, then show that it sees a bus left on
+    $display("lane_tb: %0d write-data checks, %0d with data on an unwritten window or column",
+             isolation_checks, isolation_faults);
+    if (isolation_faults != 0) begin
+      fail("write data reached an unwritten register-file window or FIFO column");
+    end
+    wait (!(dut.u_regfile.write_valid && dut.u_regfile.write_slot[3]));
+    force dut.u_regfile.head_d[3] = 36'h1;
+    @(negedge clk);
+    #1;
+    release dut.u_regfile.head_d[3];
+    if (isolation_faults == 0) begin
+      fail("the write-data watch missed a forced bus");
+    end else begin
+      $display("lane_tb: the write-data watch saw the forced bus");
     end
 
     $display("lane_tb: %0d token beats and %0d learner offers checked, %0d mismatches",
