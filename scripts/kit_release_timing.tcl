@@ -339,6 +339,11 @@ foreach {side check} {max setup min hold} {
         }
         say "$check $kind port worst [ns [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]"
     }
+    set worst [worst_through $side -to [get_pins -hierarchical */GATE]]
+    if {![llength $worst]} {
+        quit_with "no $check path to a clock gate's enable"
+    }
+    say "$check clock-gate enable worst [ns [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]"
     step "cannot write the $check reports" [list report_checks -path_delay $side -group_path_count 1 -sort_by_slack \
         -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $out_dir/${check}_worst.rpt]
     step "cannot write the $check reports" [list report_checks -path_delay $side -group_path_count 5 \
