@@ -190,6 +190,7 @@ $(SELECT_TREE_SESSIONS): select-tree-%:
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(FLOW_BUILD)/final/wpe.v
 POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_LEF ?= $(EXCERPT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 POWER_REPORT ?= $(EXCERPT_BUILD)/power_breakdown.txt
 
 .PHONY: power-breakdown
@@ -197,5 +198,5 @@ POWER_REPORT ?= $(EXCERPT_BUILD)/power_breakdown.txt
 power-breakdown:
 	mkdir -p $(dir $(POWER_REPORT))
 	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
-		--liberty $(POWER_LIBERTY) > $(POWER_REPORT)
+		--liberty $(POWER_LIBERTY) --lef $(POWER_LEF) > $(POWER_REPORT)
 	@echo "power-breakdown: wrote $(POWER_REPORT)"

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="output folder of a sign-off run with its power group")
 parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
 parser.add_argument("--liberty", required=True, help="standard-cell Liberty of the power corner")
+parser.add_argument("--lef", required=True, help="standard-cell LEF, for cell areas")
 parser.add_argument("--period", type=float, default=6.45, help="core_clk period in ns")
 parser.add_argument("--groups", type=int, default=40, help="register groups listed")
 arguments = parser.parse_args()
@@ -131,6 +132,18 @@ cycle_energy = {cell: pin_energy(cell, "CLK") for cell in register_cells}
 # A data pin's table gives one transition's energy in each of rise and fall, summed above
 data_energy = {cell: pin_energy(cell, "D") / 2 for cell in register_cells}
 
+# Read each cell's area from the LEF
+areas = {}
+name = None
+for line in open(arguments.lef):
+    words = line.split()
+    if words[:1] == ["MACRO"]:
+        name = words[1]
+    elif words[:1] == ["SIZE"] and name:
+        areas[name] = float(words[1]) * float(words[3])
+if not areas:
+    fail(f"no cell size in {arguments.lef}")
+
 # Read the final netlist's connectivity, to give each top-level cell the unit of its loads
 print("power_breakdown: reading the netlist", file=sys.stderr)
 text = open(arguments.netlist).read()
@@ -243,7 +256,7 @@ def class_of(name, cell):
     return "logic"
 
 
-by_class = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+by_class = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
 by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
 register_clock = collections.defaultdict(float)
 groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0])
@@ -255,6 +268,7 @@ for name, (cell, internal, switching, leakage, power) in instances.items():
     entry[1] += internal
     entry[2] += switching
     entry[3] += power
+    entry[4] += areas.get(cell, 0.0)
     unit = unit_of(name) if not kind.startswith("clock tree") else "clock tree"
     if kind == "registers" and cell in cycle_energy:
         clock_rate = activity.get(f"{name}.CLK")
@@ -290,9 +304,13 @@ for name in names:
     print(f"  {name:<24} {figures[name]:9.2f}")
 print()
 print("By class (mW, share of the total)")
-print(f"  {'class':<42} {'cells':>7} {'internal':>9} {'switching':>9} {'total':>9} {'share':>6}")
-for kind, (count, internal, switching, power) in sorted(by_class.items(), key=lambda item: -item[1][3]):
-    print(f"  {kind:<42} {count:7d} {internal:9.2f} {switching:9.2f} {power:9.2f} {100 * power / total:5.1f}%")
+print(f"  {'class':<42} {'cells':>7} {'internal':>9} {'switching':>9} {'total':>9} {'share':>6} {'area um2':>10}")
+for kind, (count, internal, switching, power, area) in sorted(by_class.items(), key=lambda item: -item[1][3]):
+    shown = f"{area:10.0f}" if not kind.startswith("SRAM") else f"{'':>10}"
+    print(f"  {kind:<42} {count:7d} {internal:9.2f} {switching:9.2f} {power:9.2f} {100 * power / total:5.1f}% {shown}")
+cell_area = sum(area for kind, (count, internal, switching, power, area) in by_class.items()
+                if not kind.startswith(("SRAM", "fill")))
+print(f"  standard-cell area without fill, ties and diodes: {cell_area:.0f} um2")
 clock_pins = sum(register_clock.values())
 data_pins = sum(register_data.values())
 for label, value in (("of registers: clock pins (estimate)", clock_pins), ("of registers: data pins (estimate)", data_pins)):
