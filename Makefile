@@ -25,14 +25,14 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
 
-.PHONY: help test ci ci-function ci-layout ci-early ci-checks ci-route ci-routing checks signoff signoff-checks \
+.PHONY: help test ci ci-function ci-units ci-layout ci-early ci-checks ci-route ci-routing checks unit-lane signoff signoff-checks \
 	signoff-run bench units views
 
 help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
 	@echo "               the early sign-off run and the routed sign-off groups"
 	@echo "make bench     every bench run in Verilator"
-	@echo "make units     unit tests"
+	@echo "make units     unit tests; make unit-lane runs the lane's alone"
 	@echo "make layout    synthesis, floorplan, grid, scan, placement"
 	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
@@ -44,17 +44,18 @@ test: ci
 
 # Run the parts side by side, one make slot each, and let every part finish when another fails
 ci:
-	$(MAKE) --no-print-directory -j 7 -k ci-function ci-layout ci-early ci-route ci-routing
+	$(MAKE) --no-print-directory -j 7 -k ci-function ci-units ci-layout ci-early ci-route ci-routing
 	@echo "ci: all parts passed"
 
 # Cores of each part
-# The function groups and the early run share the machine with the layout's 4 or 8 threads, and the
-# routed groups with two checks (4 threads, 5 for the equivalence checker), so that neither phase
-# needs more than 15 cores. The routing group gets a part of its own, since its tiles run one after
-# the other and the other routed groups kept it waiting for a core.
+# The function groups and the early run share the machine with the layout's 4 or 8 threads. After
+# the layout, the routed groups share it with two checks (4 threads, 5 for the equivalence checker)
+# and the routing group, which gets a part of its own, since its tiles run one after the other. The
+# routed groups were the tail on 3 cores, so they take 6, which puts that phase about 3 cores over
+# the machine for as long as the checks run.
 CI_FUNCTION_CORES := 5
 CI_EARLY_CORES := 2
-CI_ROUTE_CORES := 3
+CI_ROUTE_CORES := 6
 CI_ROUTING_CORES := 4
 CI_CHECK_JOBS := 2
 CI_CHECK_FIRST := kit_timing clock_tree clock_tree_bad views equivalence_steps equivalence
@@ -78,6 +79,10 @@ endef
 ci-function:
 	$(call ci_part,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_GROUPS) \
 		--out $(CI_OUT)/function)
+
+# Run the lane unit test, which watches the write data that the bench cannot see
+ci-units:
+	$(call ci_part,units,$(MAKE) --no-print-directory unit-lane)
 
 # Build the full-size layout through detailed routing to GDS and run the project checks
 ci-layout: route ci-checks
@@ -124,7 +129,18 @@ checks: $(FINAL_DIR)/wpe.gds $(FINAL_DIR)/wpe.spef
 
 bench: verilator-all
 
-units: unit-core
+units: unit-core unit-lane
+
+# Lane unit test in Verilator: every token beat and learner offer against the model, and the watch on
+# the write data of unwritten register-file windows and output FIFO columns
+LANE_UNIT_BUILD := build/lane
+
+unit-lane:
+	mkdir -p $(LANE_UNIT_BUILD)/obj
+	verilator --binary --timing -Wno-fatal --top-module lane_tb -Mdir $(LANE_UNIT_BUILD)/obj -j 4 -f tb/unit/lane.f \
+		> $(LANE_UNIT_BUILD)/build.log 2>&1 || (tail -n 40 $(LANE_UNIT_BUILD)/build.log; exit 1)
+	set -o pipefail; $(LANE_UNIT_BUILD)/obj/Vlane_tb 2>&1 | tee $(LANE_UNIT_BUILD)/run.log
+	grep -v '^- ' $(LANE_UNIT_BUILD)/run.log | tail -n 1 | grep -qx PASS
 
 # Rebuild everything and sign off
 # After the route, the project checks go side by side with the sign-off run. Every part goes ahead

@@ -358,3 +358,165 @@ the ECO on Release 1.3's layout, which Release 1.4 keeps.
        times. The hold arm stays uncovered in the top's branch coverage.
      - ``make eco1-units`` (``TOKEN_BEATS saturated``); the function groups
        of ``signoff/wpe_eco1.toml``.
+
+Release 2.0 review
+------------------
+
+Release 2.0 folds ECO 1 into the RTL and cuts the power of the sustained
+workload by at least a tenth at 155 MHz, with the function, the clock and
+every target unchanged. Its plan was reviewed before any change was made, and
+the cases P1 to P5 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The memories' enables already follow their accesses and the
+       predictor's banks are already gated by their valid bits, with 975 busy
+       cycles in 1,000 and a run without glitches, so cuts there show no
+       saving in sign-off's figure.
+     - medium
+     - Dropped from the list of cuts. A cut needs a line of the breakdown,
+       and each register group's hold fraction bounds what further gating
+       can save.
+     - ``make power-breakdown`` on the baseline run (``runs/power.rst``).
+   * - P2
+     - The learner's node SRAMs alone take about 27.6 mW that the function
+       needs, and register clock pins about 97 mW at 97.5% busy, so a 26 mW
+       cut may not exist among the reducible parts.
+     - medium
+     - The breakdown sums the reducible parts before any cut. Below 26 mW the
+       target would be listed as missed with that bound.
+     - ``runs/power.rst``, section Reducible parts.
+   * - P3
+     - A fold landed alone makes make's patched copy apply ``eco/rtl.patch``
+       to RTL that already holds it, and CI fails. The tokens run lives only
+       in ``eco/design.json``, and the unit test's list names ``build/eco1``.
+     - high
+     - The fold and the retirement of ECO 1 land together. The tokens run
+       moves into ``design.json``, and no list names ``build/eco1``.
+     - ``signoff run signoff/wpe.toml --only lock``; ``runs/fold.txt``; CI.
+   * - P4
+     - ECO 1's CI part ran beside the checks, and the tail (layout 747 s,
+       then the routed groups on 3 cores, 1,116 s) sets the 31.1 minutes.
+     - medium
+     - The freed cores go to the routed groups.
+     - CI time in ``runs/ci.rst``.
+   * - P5
+     - A finer gate under an existing gate adds 0.26 to 0.29 ns at slow to
+       its registers (skew 0.518 + 0.26 > 0.6 ns), and an enable from a deep
+       cone fails against the gate copy's earlier clock.
+     - high
+     - No gate is added. The cuts that went in change the write data of
+       clock-gated words and the clock tree's buffers, and keep one gate
+       level on every clock path.
+     - Sign-off clocks group and ``make clock-report`` on the release
+       layout.
+
+The cuts chosen from the breakdown (``runs/power.rst``) were reviewed in the
+same way before their RTL and scripts were written: write-data isolation of
+the register file's windows and the output FIFO's slot columns, and lighter
+buffers in the clock tree. The review was given the requirements, the
+specification and the planned change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - The plan's figure of 2.65 uW a flop for 10,400 register-file flops
+       gives 27.6 mW, more than the 20.4 mW that these flops draw in all.
+     - medium
+     - The saving is taken from the breakdown's lines and from sign-off's
+       power group on a routed layout, not from a per-flop figure.
+     - ``runs/power.rst``.
+   * - W2
+     - Isolation by window or column leaves toggles: window k's errors input
+       runs 0, write data, accumulation, 0 over ten cycles, and all five
+       words of a window see it. About a third of the data-pin toggles
+       remain, so the register file saves 8 to 13 mW, not 20.
+     - medium
+     - Accepted. The cut is judged by sign-off's power group on a routed
+       layout, and the clock tree's cut is measured the same way.
+     - ``runs/power.rst``, runs of the cuts.
+   * - W3
+     - On a flat image the head's sample bits do not toggle on the shared
+       bus, but after isolation they run 0, sample, 0 each round, so a flat
+       scene can draw more than before.
+     - low
+     - Accepted. The saving depends on the image, and the figure is the one
+       of the sustained workload, whose groups mix noise, checkerboard and
+       smooth patterns. Not measured on a flat image.
+     - None (listed in ``runs/power.rst``).
+   * - W4
+     - With the band window's multiplexer replaced by an AND-OR, a load and
+       an accumulation in one entry (reachable from a scan-loaded state) give
+       ``load_errors | accumulate_errors`` where the multiplexer gave
+       ``load_errors``.
+     - low
+     - The band window keeps the load's priority and only the accumulation
+       term is isolated.
+     - ``rtl/wpe_lane_regfile.sv``; bench runs; the existing assertion that
+       the two never meet.
+   * - W5
+     - A mutant that loosens an isolation term (its enable stuck at 1) leaves
+       every register and output as before, so no bench run can catch it.
+     - low
+     - Such a mutant changes power alone. The lane unit test watches every
+       window's and column's write data in each cycle and fails on data
+       where no write is, and checks that the watch sees a forced bus. In a
+       sign-off draw such a mutant would survive and is listed with its
+       reason.
+     - ``tb/unit/lane_tb.sv`` (``make unit-lane``); sign-off mutants.
+   * - W6
+     - Nothing fails when the isolation is lost, since the limits have no
+       power goal.
+     - medium
+     - ``signoff/wpe.toml`` adds a goal on ``power_mw`` (at most 232.2 mW),
+       and the lane unit test fails when write data reaches an unwritten
+       window.
+     - Sign-off goals group; ``make unit-lane``.
+   * - W7
+     - The tree's skew at the tree stage says nothing about sign-off (291 ps
+       there became 518 ps at Release 1.3's sign-off), and a slower tree
+       adds on-chip-variation pessimism to every path.
+     - medium
+     - Each tree setting is judged on the routed layout by sign-off's clocks
+       and slack groups, and on both cell releases.
+     - ``runs/power.rst``; sign-off clocks and slack; kit cell check.
+   * - W8
+     - The claim that every register holds the same value in every cycle
+       rests on two invariants the old multiplexers did not need: the write
+       slot is at most one-hot, and a band load never meets an accumulation.
+     - medium
+     - An assertion holds the write slot to at most one bit, beside the
+       existing band assertion. Both hold in every bench run and the lane
+       unit test. The netlist is proved equal to the new RTL. A proof of the
+       new RTL against the old was not written.
+     - Bench runs; ``make unit-lane``; sign-off equiv and rtl.
+   * - W9
+     - The stage-10 valid and slot registers now start paths into the data
+       pins of the register file, a gate delay ahead of the capture clock,
+       where before every such path started behind a gate.
+     - low
+     - Hold repair covers them.
+     - Sign-off slack (hold, fast corner).
+   * - W10
+     - The specification's change record would say that the Release 2.0 RTL
+       equals Release 1.4's patched copy, which the cuts break.
+     - low
+     - The change record lists the fold and each cut with its release, and
+       the lane description says that an unwritten window's write data is
+       zero.
+     - :doc:`specification`, :doc:`lane`.

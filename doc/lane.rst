@@ -73,6 +73,17 @@ NN          window s - 2, the band window (slot 1) or   p
             the row-8 samples (slot 0)
 =========== =========================================== ==========
 
+Each window takes its write data through an enable term: the head data is
+zero unless the stage-10 sample writes the window, and the errors data is
+zero unless the window takes that sample's entry or its NE accumulation. The
+band window keeps its load's priority and zeroes only the accumulation term.
+The output FIFO's token word reaches each slot column the same way. A word's
+data input is used only in a cycle that writes it, so no register changes,
+but the shared buses no longer toggle the data pins of words whose clocks are
+stopped, which is where most of the register file's power went. The saving
+depends on the image: on a flat image the isolated head bits toggle twice for
+each write where the shared bus held still.
+
 Window 9 holds only samples and true errors, since row 9 reaches the next
 band through the row buffer. The NE accumulation target of a sample is the
 entry its NE read came from. The old sub-errors of that entry are carried
@@ -130,12 +141,12 @@ together use all sixteen properties. Groups with random input gaps and
 random output stalls of up to 80 cycles are mixed with groups that run at
 full rate, whose cycle count is checked. Assertions in the RTL check group
 alignment in the input FIFO, the predictor latency, the fetch deadline, the
-band-window write ports and the output FIFO credits.
+band-window write ports, the one-hot write slot and the output FIFO
+credits. In every cycle the testbench also checks that no register-file
+window or FIFO column that is not written sees write data, and at the end it
+forces one window's data for a cycle to show that the check fails then.
 
-To run it in Verilator from the top of the repository::
-
-   verilator --binary --timing -Wno-fatal --top-module lane_tb --Mdir build/lane/obj -f tb/unit/lane.f
-   build/lane/obj/Vlane_tb
-
-The run ends with ``PASS``. Add ``-GLANES=3`` (2 to 5) to check the learner
-offers for another lane count.
+To run it in Verilator from the top of the repository, use ``make unit-lane``,
+which CI also runs. The run ends with ``PASS``. To check the learner offers
+for another lane count (2 to 5), run Verilator as that target does with
+``-GLANES=3`` added.

@@ -378,16 +378,18 @@ Area           5.552 mm2            Within the 7 mm2 allotment
 Change record
 -------------
 
-The RTL is frozen at the commit that folds ECO 1 into it, for Release 2.0,
-since a re-spin carries its ECOs in the RTL. Release 1.3's RTL was frozen at
+The RTL is frozen at commit b51936c, which folds ECO 1 into it for Release
+2.0, since a re-spin carries its ECOs in the RTL. The power cut that follows
+is an RTL change after that freeze, made from the power breakdown in
+``runs/power.rst``. Release 1.3's RTL was frozen at
 commit 55d84d4, and ECO 1 was made on that release's layout as a patch that
 make applied to a copy of the sources. Each change is listed here with the
 release that first carries it.
 
 ===== ============= ==============================================================
-ECO   From release  Change
+Item  From release  Change
 ===== ============= ==============================================================
-1     1.4           ``TOKEN_BEATS`` (0x030, WC, reset 0): the token beats
+ECO 1 1.4           ``TOKEN_BEATS`` (0x030, WC, reset 0): the token beats
                     transferred on the token stream, core cycles with
                     ``m_tok_tvalid`` and ``m_tok_tready`` both high. The packer
                     registers each beat and the register file counts the
@@ -401,4 +403,10 @@ Fold  2.0           ECO 1 is part of the RTL, testbench, model and control unit
                     test. The folded sources equal the patched copy that
                     Release 1.4 was built and signed off from, byte for byte,
                     and the block is laid out again from them
+Power 2.0           Each register-file window and each output FIFO slot column
+                    takes its write data through an enable term, so the data
+                    of a window or column that is not written is zero
+                    (:doc:`lane`, Register file). No register holds another
+                    value in any cycle, and the ports and registers behave as
+                    before
 ===== ============= ==============================================================

@@ -2,6 +2,11 @@ include = "signoff/wpe.limits.toml"
 design = "design.json"
 patience = 3
 
+# Power of the sustained workload: a tenth below Release 1.4's 258.03 mW
+[[goal]]
+figure = "power_mw"
+max = 232.2
+
 # The flow's build folder; signoff run ... -D flow=build/other judges another one
 [vars]
 flow = "build/flow"
