@@ -159,6 +159,101 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+# Drive the tree's last level with lighter buffers
+# The tree builder gives each cluster of gates and registers its tree buffer, whose own power at
+# every edge is most of the tree's. A last-level buffer takes clock_leaf_buffer where that leaves its
+# latest register no more than clock_leaf_delay later than the tree buffer did, and the lighter
+# clock_light_buffer where its registers then stay clock_light_headroom ahead of the tree's latest
+# register as built, since the routed wires slow a weak buffer's edge more than the estimate shows.
+# Registers behind a clock gate arrive a gate delay after those on a leaf buffer directly, so these
+# are the ones with headroom. The registers are read behind the gates, since a slower edge also
+# delays the gates. The levels above keep their drive, so the balance that the tree builder struck
+# moves little.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_tree_buffer} {
+        continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf} {
+        lappend leaves $inst
+    }
+}
+proc leaf_sinks {inst} {
+    global clock_gate_output
+    set sinks {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set gated [$load findITerm $clock_gate_output]
+        if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+            lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+            continue
+        }
+        foreach register [[$gated getNet] getITerms] {
+            if {[$register isInputSignal]} {
+                lappend sinks "[[$register getInst] getName]/[[$register getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+proc leaf_arrival {inst} {
+    set latest 0.0
+    foreach pin [get_pins [dict get $::leaf_sinks [$inst getName]]] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+set leaf_sinks [dict create]
+set built [dict create]
+foreach inst $leaves {
+    dict set leaf_sinks [$inst getName] [leaf_sinks $inst]
+    dict set built [$inst getName] [leaf_arrival $inst]
+}
+set latest_built [tcl::mathfunc::max {*}[dict values $built]]
+set light_master [[ord::get_db] findMaster $clock_light_buffer]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+foreach inst $leaves {
+    $inst swapMaster $light_master
+}
+set counts [dict create $clock_light_buffer 0 $clock_leaf_buffer 0 $clock_tree_buffer 0]
+set heavier {}
+foreach inst $leaves {
+    if {[leaf_arrival $inst] > $latest_built - $clock_light_headroom} {
+        lappend heavier $inst
+    } else {
+        dict incr counts $clock_light_buffer
+    }
+}
+foreach inst $heavier {
+    $inst swapMaster $leaf_master
+}
+foreach inst $heavier {
+    if {[leaf_arrival $inst] - [dict get $built [$inst getName]] > $clock_leaf_delay} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_tree_buffer]
+        dict incr counts $clock_tree_buffer
+    } else {
+        dict incr counts $clock_leaf_buffer
+    }
+}
+dict for {size count} $counts {
+    puts "clock_tree: $count last-level buffers take $size"
+}
+puts "clock_tree: latest register [format %.3f $latest_built] ns as built"
+
 # Find the uninverted nets of the register tree with room for a load
 # A net's arrival is read at its first load pin.
 set tree_nets {}

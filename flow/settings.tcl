@@ -136,6 +136,10 @@ set sram_capture_offset 4.0
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
 set clock_tree_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_delay 0.05
+set clock_light_buffer sg13g2_buf_4
+set clock_light_headroom 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
@@ -171,8 +175,10 @@ set eco_cap_margin 10
 set clock_max_skew 0.6
 set eco_skew_margin 0.05
 # Functional bound on data slew, and the setup margin of the touch-up after the shift ECO
+# The touch-up repairs setup to 0.32 ns on the flow's wires at every corner, 0.1.4's cells included,
+# which keeps sign-off above Release 1.3's worst setup less 50 ps (0.293 ns, and 0.258 ns on 0.1.4).
 set data_slew_limit 0.65
-set eco_final_setup_margin 0.03
+set eco_final_setup_margin 0.32
 set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
