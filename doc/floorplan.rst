@@ -254,6 +254,17 @@ registers. The copies take the same clock, enable and test enable. The tree
 builder then treats the gates as leaves, so that a gated register sees one
 gate where an ungated one sees a leaf buffer.
 
+The tree builder drives every cluster with its tree buffer, ``sg13g2_buf_16``,
+whose own power at each edge made the tree's last level the largest single
+part of the block's power (51 mW of 260 mW in the Release 2.0 baseline). Once
+the tree is built, each last-level buffer therefore takes a ``sg13g2_buf_8``
+where that leaves its latest register no more than 50 ps later, and a
+``sg13g2_buf_4`` where its registers then stay 150 ps ahead of the tree's
+latest register. The arrivals are read at the registers behind the gates. A
+last level of ``sg13g2_buf_4`` throughout saved 7 mW more but routed to
+0.68 ns of skew, because the routed wires slow a weak buffer's edge more than
+the estimate at this stage shows (``runs/power.rst``).
+
 The SRAM clock pins are taken off ``core_clk`` before the tree is built. Each
 then gets a ``sg13g2_buf_8`` of its own, which stands beside the driver of a
 tree net within 300 um of the pin and drives the wire to the macro. The net is
@@ -268,7 +279,12 @@ which counts the SRAM pins too.
 tree of their own, built by location eight loads at a time, with a
 ``sg13g2_buf_16`` at the top. The repairs leave these trees alone, because
 the placement repair would otherwise cut their long upper nets into chains of
-up to 40 buffers against crosstalk on the reset pins. Where a tree's root
+up to 40 buffers against crosstalk on the reset pins. After the routed ECO, a tree
+net whose routed wires leave a load within 50 ps of the 0.65 ns data slew
+limit gets a larger driver, or where its driver is the largest already, a
+repeater halfway to its far loads. Freeing such a net for the slew repair
+instead chained 27 buffers into the core reset's tree and broke its recovery
+timing by 0.48 ns. Where a tree's root
 stands far from its driver, the driver reaches it through repeaters every
 500 um, the first beside the driver. The core reset's synchroniser stands in
 the southwest corner, 1.9 mm from its tree's root, and the repairs had
