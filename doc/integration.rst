@@ -6,16 +6,35 @@ with its pins on the die edge, its supply straps on TopMetal1 and nothing on
 TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
 on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
-the block expects of the SoC and what its views contain. Release 1.4 is
-Release 1.3's layout with ECO 1, which adds the ``TOKEN_BEATS`` counter
-(section Registers) and no port. Its views are the ECO layout's, written by
-``make eco1-views`` at commit e01da8d from the ECO's final database,
-and the ECO kept Release 1.3's ports, pin shapes, pin order, outline and every
-cell's place. The figures below come from the layout of Release 1.3's release
-run, ``make signoff`` on a clean checkout of commit 2a98552 (DEF sha256
-5bb948dccfec), unless a line names another run; where the ECO moved a figure,
-the section says so. Its outline, pins, macros and fences are those of
-Releases 1.1 and 1.2.
+the block expects of the SoC and what its views contain. Release 2.0 carries
+the ``TOKEN_BEATS`` counter of Release 1.4 (section Registers) in its RTL, is
+laid out again, and draws 230.81 mW on the sustained workload instead of
+258.03 mW. Its ports, pin shapes, pin order, outline and macro places are
+those of Releases 1.1 to 1.4, so your floorplan and pin plan stand. The
+figures below come from the Release 2.0 release run, ``make signoff`` on a
+clean checkout of commit 8131c15 (DEF sha256 88271ee0a1a7), unless a line
+names another run.
+
+Changes in Release 2.0
+----------------------
+
+================================== =========================================
+What                               Change for the SoC top
+================================== =========================================
+Ports, pins, outline, macros       None
+Function and registers             None; ``TOKEN_BEATS`` at 0x030 as in 1.4
+Power on the sustained workload    230.81 mW (1.4: 258.03 mW)
+``core_clk`` insertion, slow       2.395 ns (1.4: 2.299 ns), skew 0.589 ns
+Port registers' mean arrival       ``core_clk`` 2.157 ns at slow (1.3:
+                                   2.13 ns), ``cfg_clk`` 1.252 ns (0.958 ns)
+Timing models                      Written again from the new layout; core
+                                   clock minimum period 6.104 ns at slow
+================================== =========================================
+
+Rebalance the top's clocks to the new models. The block's port registers see
+``core_clk`` about 27 ps and ``cfg_clk`` about 0.29 ns later than in Release
+1.3, and the models' reference registers see them at 2.210 and 1.218 ns late
+at the slow corner, against 2.014 and 0.873 ns (section Port budgets).
 
 Views
 -----
@@ -73,11 +92,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.196% VDD,  Sign-off ir, release run, every
-                                   0.167% VSS   TopMetal1 pin held ideal
-Drop left to your grid at the      2.80%        3% less 0.20%
+Static IR drop inside the block    0.213% VDD,  Sign-off ir, release run, every
+                                   0.215% VSS   TopMetal1 pin held ideal
+Drop left to your grid at the      2.78%        3% less 0.22%
 straps
-Power                              258.1 mW     Sign-off power, release run,
+Power                              230.8 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -97,15 +116,15 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.280          0.518     ``make checks`` (clock report) in the
-core_clk    fast    1.013          0.238     release run, func and shift alike
-cfg_clk     slow    1.125          0.254
-cfg_clk     fast    0.502          0.128
+core_clk    slow    2.395          0.589     ``make checks`` (clock report) in the
+core_clk    fast    1.113          0.259     release run, func and shift alike
+cfg_clk     slow    1.333          0.186
+cfg_clk     fast    0.598          0.077
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
-``core_clk`` lie within 0.155 ns of their mean of 2.13 ns, and those of
-``cfg_clk`` within 0.100 ns of 0.958 ns (sign-off clocks, release run).
+``core_clk`` lie within 0.166 ns of their mean of 2.157 ns, and those of
+``cfg_clk`` within 0.105 ns of 1.252 ns (sign-off clocks, release run).
 
 Port budgets
 ------------
@@ -148,10 +167,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    2.014            1.822
-core_clk    fast    0.925            0.837
-cfg_clk     slow    0.873            0.789
-cfg_clk     fast    0.424            0.384
+core_clk    slow    2.210            1.999
+core_clk    fast    1.028            0.930
+cfg_clk     slow    1.218            1.102
+cfg_clk     fast    0.564            0.511
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -362,8 +381,9 @@ read path and on the core reset's paths to the staged clock gates' enables
 ``make check-kit-timing``, one of the project checks, times the final layout
 on 0.1.4 alone in the same sessions, at both corners and in both modes, on the
 flow's own final wires (``wpe_slow.spef`` and ``wpe_fast.spef``), and fails on
-any negative setup or hold slack. The release run read +0.308 ns of setup
-and +0.072 ns of hold there.
+any negative setup or hold slack. The Release 2.0 run read +0.267 ns of setup
+(at a clock-gate enable of the dispatcher that ``s_px_tvalid`` feeds) and
++0.071 ns of hold there.
 
 On 0.1.4 the port budgets of ``core_clk`` count from another reference
 register than on 0.1.3, the one nearest that release's mean clock arrival.
@@ -379,29 +399,24 @@ Item                                      State
 Cell library release                      The models carry the platform's release of the
                                           kit's standard cells (0.1.3). On the kit's own
                                           release (0.1.4) the block meets at both corners
-                                          and in both modes, with setup +0.308 ns and hold
-                                          +0.072 ns (section Cell library release). If your
+                                          and in both modes, with setup +0.267 ns and hold
+                                          +0.071 ns (section Cell library release). If your
                                           top times with 0.1.4, expect the block's paths to
                                           read up to 0.1 ns worse than the models
-Sign-off rtl check                        Passes, with 308 of 88,675 compare points resting
-                                          on 20,000 random cycles in the release run (316 in
-                                          Release 1.2's). The project's direct
-                                          equivalence check proves the final netlist equal to
-                                          the RTL
-Mutants and coverage                      One mutant survives and is equivalent. A second,
-                                          in the tokenizer's mask, needs a residual of 32,768
-                                          or more. The large-residual test reaches 33,844 and
-                                          catches it, but a release run counts only the
-                                          locked bench, which does not. Two saturation arms
-                                          need 2^32 events, and ECO 1 adds a third, which
-                                          the patched control unit test reaches by forcing
-                                          the counter
-Margins                                   Setup +0.343 ns, clock skew 0.518 ns against 0.6 ns
-                                          (0.536 ns in Release 1.4, whose latest core_clk
-                                          sink is a flop that ECO 1 added), clock slew
-                                          115.0 ps against 150 ps. Global routing
-                                          leaves 27 gcell edges over the adjusted capacity,
-                                          and at one of them the detailed route takes one
-                                          track more than the route study counts free. The
+Sign-off rtl check                        Passes, with 302 of 88,774 compare points resting
+                                          on 20,000 random cycles in the release run. The
+                                          project's direct equivalence check proves the final
+                                          netlist equal to the RTL
+Mutants and coverage                      Two of 30 drawn mutants survive: one is equivalent,
+                                          the other inverts one bit of one position's NN
+                                          sample in the register file's read select and was
+                                          not traced further. Three saturation arms need
+                                          2^32 events; the control unit test reaches
+                                          ``TOKEN_BEATS``' by forcing the counter
+Margins                                   Setup +0.346 ns (+0.267 ns on 0.1.4), clock skew
+                                          0.589 ns against 0.6 ns, clock slew 109.7 ps against
+                                          150 ps, power 230.81 mW against the 232.2 mW goal.
+                                          Global routing leaves 32 gcell edges over the
+                                          adjusted capacity, all with free tracks; the
                                           detailed route has no violation
 ========================================= ====================================================

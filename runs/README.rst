@@ -38,6 +38,12 @@ for byte and ECO 1 on it, and signed off both.
 :doc:`residual_test` records the search for a residual past 32,767, the
 test that it gave and the function groups' run that shows the test catching
 the tokenizer's last surviving mutant.
+``fold.txt`` shows the folded sources of Release 2.0 equal to Release 1.4's
+patched copy. :doc:`power` records the power work of Release 2.0: the
+baseline layout of the folded RTL and its breakdown
+(``power_breakdown_baseline.txt``), the runs of each cut, and run 12
+(``signoff_run12.txt``, ``checks_run12.txt``, ``power_breakdown_release.txt``),
+the release run of Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +301,39 @@ the tokenizer's last surviving mutant.
      - 27 over adjusted (block); ECO routed incrementally
      - 0
 
+   * - :doc:`power`, baseline
+     - b51936c
+     - folded RTL, flow as it stood, final files; sign-off power, slack, clocks, electrical
+     - 2
+     - not counted
+     - 28,566
+     - 5.552 (die)
+     - +0.366 (sign-off)
+     - 0
+     - +0.082
+     - 34 over adjusted, free tracks
+     - 0 (electrical: 2 reset-tree pins over 0.65 ns)
+   * - :doc:`power`, run S
+     - 8131c15
+     - write-data isolation, lighter last clock level, final files; sign-off power, clock report
+     - 2
+     - 148,539 placed (as run 12)
+     - 28,566
+     - 5.552 (die)
+     - +0.31 (flow, 0.1.4 at slow)
+     - 0
+     - +0.09 (flow)
+     - 32 over adjusted, free tracks
+     - 0
+   * - ``signoff_run12.txt``, ``checks_run12.txt``, release 2.0
+     - 8131c15
+     - sign-off, every check, 230.81 mW
+     - 2
+     - 148,539 placed
+     - 28,566
+     - 5.552 (die)
+     - +0.346, +0.267 on 0.1.4
+     - 0
+     - +0.087
+     - 32 over adjusted, free tracks
+     - 0
