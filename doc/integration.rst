@@ -364,16 +364,19 @@ own. Slack is in ns, the worst over every check.
 ====== ====== ============ ============ =========== ===========
 Corner Mode   Setup, 0.1.3 Setup, 0.1.4 Hold, 0.1.3 Hold, 0.1.4
 ====== ====== ============ ============ =========== ===========
-slow   func   +0.343       +0.308       +0.233      +0.193
-slow   shift  +1.249       +1.153       +0.233      +0.193
-fast   func   +2.702       +2.608       +0.083      +0.072
-fast   shift  +4.415       +4.352       +0.083      +0.072
+slow   func   +0.346       +0.267       +0.258      +0.154
+slow   shift  +1.349       +1.252       +0.258      +0.154
+fast   func   +2.278       +2.193       +0.087      +0.071
+fast   shift  +4.524       +4.451       +0.087      +0.071
 ====== ====== ============ ============ =========== ===========
 
-The worst setup path on both releases is histogram 4's read, from the
-macro's ``A_DOUT[0]`` to ``u_learner.g_node[4].u_node.u_hist.rdata[0]``, which
-the SRAM's 5.6 ns access bounds. The worst hold path at the fast corner runs
-between two scan neighbours of lane 1's register file. Release 1.2's layout
+On 0.1.3 the worst setup path is lane 0's row-buffer read, from the macro's
+``A_DOUT[58]`` to ``u_rowbuf.u_sram.rdata[58]``, which the SRAM's access
+bounds. On 0.1.4 it is the dispatcher's clock-gate enable that ``s_px_tvalid``
+feeds (``u_dispatch.u_input.u_spare_gate``), +0.267 ns, which leaves 9 ps
+over the 0.258 ns that the block holds on 0.1.4; that enable reads +0.436 ns
+on 0.1.3. The worst hold path at the slow corner runs between two scan
+neighbours of lane 0's register file. Release 1.2's layout
 missed setup on 0.1.4 by 0.069 ns on 8 endpoints, on lane 0's register-file
 read path and on the core reset's paths to the staged clock gates' enables
 (run record *Closing on both cell releases*).

@@ -2,7 +2,7 @@ CI side by side
 ===============
 
 ``make test`` runs CI as parts in one make, with one slot for each part
-(``make -j 7 -k`` since ECO 1 added a part of its own), so that a part starts as soon as the files it reads are
+(``make -j 7 -k``; ECO 1's part is retired and the lane unit test has one), so that a part starts as soon as the files it reads are
 built and every part runs to its end when another fails. Each part except
 the layout writes its output to ``build/ci/NAME.log`` and its wall time and
 largest process to ``build/ci/NAME.time``. The console gets one line when a
@@ -14,9 +14,11 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit e01da8d (the build inputs of Release 1.4),
-passed in 31 minutes 5 seconds (1,865 s) on an idle machine, over the 30
-minutes aimed at (section Measured run on commit e01da8d). Release 1.3's CI,
+The latest measured run, on commit 8462a8c (the build inputs of Release 2.0
+with documents after them), passed in 32 minutes 40 seconds (1,960 s) on an
+idle machine, over the 30 minutes aimed at (section Measured run on commit
+8462a8c). The run on commit e01da8d (the build inputs of Release 1.4) passed
+in 31 minutes 5 seconds (1,865 s) (section Measured run on commit e01da8d). Release 1.3's CI,
 on commit 45f0dff, passed in 33 minutes 51 seconds (2,031 s) on an idle
 machine (section Measured run on commit 45f0dff). Release 1.2's CI, on commit 7431239, passed in 26 minutes 37 seconds
 (1,597 s) on an idle machine, against 34 minutes 56 seconds (2,096 s) on
@@ -46,12 +48,14 @@ early     the placed layout              sign-off ``--early`` on         2
                                          ``6_placed.def``
 checks    the final files, wires and     ``scripts/run_checks.py``,      4 a check, about 5 for
           picture                        two lanes                       the equivalence checker
-route     the final GDS                  sign-off groups constrained,    3
+units     nothing                        ``make unit-lane``              4 to build, 1 to run
+route     the final GDS                  sign-off groups constrained,    6 (3 up to Release 1.4)
                                          exceptions, macros, grid, slack
 routing   the final GDS                  sign-off group routing          4
 ========= ============================== =============================== ==========================
 
-The cores add up to at most 15 in each phase:
+Up to Release 1.4 the cores added up to at most 15 in each phase. With the
+routed groups on 6 cores, the phases after the GDS hold about 3 more:
 
 =============================== ================================= =====
 Phase                           Parts running                     Cores
@@ -60,9 +64,9 @@ Synthesis                       function, synthesis               9
 Placement to global route       function, early, one stage        15
 ECO                             function (about 2 of the ECO's    13
                                 9 minutes), ECO
-Final wires                     route, routing, final wires (4),  15
+Final wires                     route, routing, final wires (4),  18
                                 picture (4)
-Checks to the end               route, routing, checks            15
+Checks to the end               route, routing, checks            18
 =============================== ================================= =====
 
 The final files (layout, DEF and netlist) are written ahead of their
@@ -388,6 +392,37 @@ about 747 s against about 845 s then. That difference was not traced, and
 is taken as the spread between runs on an idle machine. CI stays over its
 30-minute aim by about one minute, and the README lists it as open.
 
+Measured run on commit 8462a8c
+------------------------------
+
+``.ci/run`` on a clean clone of commit 8462a8c, with an empty HOME and
+``env -i`` (PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE kept), on an idle
+machine, passed in 1,960 s. Peak memory in use was 28.6 GB. ECO 1's part is
+gone, the lane unit test has a part of its own, and the routed groups run on
+6 cores instead of 3.
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          523 s          1.6 GB
+units       0 s          72 s           1.3 GB
+early       72 s         233 s          1.1 GB
+layout      0 s          about 881 s    (to the final GDS)
+route       881 s        915 s          3.4 GB
+routing     881 s        1,043 s        8.6 GB
+checks      951 s        1,006 s        2.5 GB
+=========== ============ ============== ==============================
+
+The routed groups fell from 1,116 to 915 s on twice the cores, but the
+phase after the GDS now holds about 19 cores' worth of work on 15 cores, so
+the routing group (894 s on commit e01da8d) and the checks (771 s) each took
+longer and ended last, at 1,924 s and 1,957 s. The layout also took about
+134 s more than on commit e01da8d (881 against 747 s): its ECO stages repair
+to the new 0.32 ns margin, and the clock-tree stage sizes the last level. The
+work after the GDS, about 14,000 core-seconds, needs at least 930 s on 15
+cores, so with this layout CI cannot end below about 30.3 minutes without
+taking work out of it; the miss stands, and is listed in the README.
+
 History
 -------
 
@@ -413,6 +448,9 @@ c683659                             33.8 minutes     Release 1.3: third layout
 e01da8d                             31.1 minutes     Release 1.4: ECO 1 through
                                                      its final timing and its
                                                      layout check
+8462a8c                             32.7 minutes     Release 2.0: ECO 1 folded,
+                                                     lane unit test, routed
+                                                     groups on 6 cores
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more

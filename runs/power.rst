@@ -303,7 +303,11 @@ Timing at sign-off, on the release layout: setup +0.346 ns (func, slow,
 0.1.3), +0.267 ns on 0.1.4's cells (the kit cell check, at a clock-gate
 enable fed by ``s_px_tvalid``), hold +0.087 ns (fast) and +0.258 ns (slow).
 The clock report gives 0.589 ns of skew and 2.395 ns of insertion at slow,
-0.259 and 1.113 ns at fast. Every project check passed and each bad case was
+0.259 and 1.113 ns at fast. No clock gate was added. The clock-gating setup
+checks at slow (``make kit-timing``, ``runs/kit_release_timing.txt``) read
++0.436 ns on 0.1.3 and +0.267 ns on 0.1.4, both at the dispatcher's gate
+enable that ``s_px_tvalid`` feeds through its 2.6 ns input budget; the worst
+gate-enable hold is +0.507 ns (0.1.3) and +0.472 ns (0.1.4) at slow. Every project check passed and each bad case was
 refused (``runs/checks_run12.txt``).
 
 Not done and not measured

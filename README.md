@@ -10,86 +10,62 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-Release 1.4 added the `TOKEN_BEATS` counter (0x030) as ECO 1 on Release 1.3's
-signed-off routed database. For Release 2.0 the counter is folded into the
-RTL, testbench, model and control unit test, the ECO's scripts and its
-sign-off configuration are retired, and the block is laid out again from the
-folded RTL. Release 2.0 is not yet signed off; the figures below are Release
-1.4's, from run 11 on commit e01da8d.
+Release 2.0 folds ECO 1 (the `TOKEN_BEATS` counter at 0x030, which Release
+1.4 added on Release 1.3's routed database) into the RTL, lays the block out
+again, and cuts the power of the sustained workload from 258.03 to
+230.81 mW, 10.5% less, with the function, the clock, the ports and every
+target unchanged. The cuts come from a breakdown of sign-off's power report
+([runs/power.rst](runs/power.rst)): the register file's and the output FIFO's
+write data are held at zero in the windows and columns that a cycle does not
+write, and the clock tree's last level takes lighter buffers where its
+registers have the time for them.
 
-The design is **signed off** (Release 1.4). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit e01da8d with `build/` empty rebuilt Release 1.3
-byte for byte (DEF sha256 5bb948dccfec) and ECO 1 on it (DEF sha256
-b5b75189a7cf) in 108 minutes, and ended in SIGNOFF PASS for both
-configurations, `wpe` (29 groups) and `wpe_eco1` (30 groups, the frozen check
-included), with every project check passing on both layouts and each bad case
-refused ([runs/signoff_run11.txt](runs/signoff_run11.txt),
-[runs/signoff_eco1_run11.txt](runs/signoff_eco1_run11.txt),
-[runs/checks_run11.txt](runs/checks_run11.txt),
-[runs/checks_eco1_run11.txt](runs/checks_eco1_run11.txt)). The picture is the
-ECO layout. Each lane's register file is an L-shaped fence under and beside
-its row buffer, with the predictor in a region against the fence's east edge
-([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The layout steps time
-the slow corner on both releases of the kit's standard cells, the read
-selects reach the register file through buffer trees built by location, and
-each SRAM's read-data registers stand at its pins
-([runs/kit_release_closure.rst](runs/kit_release_closure.rst)). The RTL is
-frozen, with the outline recorded below.
+The design is **signed off** (Release 2.0). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 8131c15 with `build/` empty took 66 minutes and
+ended in SIGNOFF PASS (29 groups, the power goal of at most 232.2 mW among
+them), with every project check passing and each bad case refused
+([runs/signoff_run12.txt](runs/signoff_run12.txt),
+[runs/checks_run12.txt](runs/checks_run12.txt); final DEF sha256
+88271ee0a1a7). The picture is that layout. Each lane's register file is an
+L-shaped fence under and beside its row buffer, with the predictor in a
+region against the fence's east edge
+([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The RTL is frozen at
+the fold's commit, with the power cut as a change after the freeze, and the
+outline as recorded below. Two targets stay open, neither a sign-off check:
+CI takes 32.7 minutes against the 30 aimed at, and the global route ends with
+32 gcell edges over the adjusted capacity, all with free tracks (section Open
+items).
 
 ## Targets and results
 
-The block's figures are those of Release 1.3's layout, which run 11 rebuilt
-byte for byte: they come from run 10 (2026-12-25) and run 11 (2026-12-26,
-figures in [runs/signoff.csv](runs/signoff.csv)), their project checks, and
-`make excerpts` and `make kit-timing` on the same layout. The runs that led there are in
-[runs/](runs/README.rst), the last ones in
-[runs/kit_release_closure.rst](runs/kit_release_closure.rst).
+Figures come from run 12, the Release 2.0 run (2026-12-26, figures in
+[runs/signoff.csv](runs/signoff.csv)), its project checks and `make excerpts`
+on the same layout. Release 1.4's figures are in
+[runs/eco1_layout.rst](runs/eco1_layout.rst) and
+[runs/signoff_run11.txt](runs/signoff_run11.txt).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Clock, every mode and corner | 155 MHz (6.45 ns), no negative setup or hold slack | setup +0.343 ns (func, slow), hold +0.083 ns (func and shift, fast) | met | sign-off slack |
-| Kit's own cell release (0.1.4) | no negative setup or hold slack at both corners, in both modes | setup +0.308 ns (func, slow), hold +0.072 ns (fast); +0.308 ns on sign-off's SPEF too ([runs/kit_release_timing.txt](runs/kit_release_timing.txt)) | met | `make checks` (check-kit-timing) |
+| Power on `test=workload` | at most 232.2 mW, a tenth below Release 1.4's 258.03 mW, typical corner | 230.81 mW (Release 1.4 258.03; the folded baseline 259.62); clock group 89.09 mW against 100.64, registers 80.88 against 96.64 | met, by 1.4 mW | sign-off power and goals, [runs/power.rst](runs/power.rst) |
+| Clock, every mode and corner | 155 MHz (6.45 ns), worst setup at least +0.293 ns at slow func (Release 1.3's less 50 ps), hold not negative | setup +0.346 ns (func, slow), hold +0.087 ns (func and shift, fast), +0.258 ns (slow) | met | sign-off slack |
+| Kit's own cell release (0.1.4) | setup at least +0.258 ns at slow func, hold not negative at both corners and in both modes | setup +0.267 ns (func, slow, at a clock-gate enable fed by `s_px_tvalid`), hold +0.154 ns (slow), +0.071 ns (fast); slew and capacitance within 0.1.4's limits at the slow corner | met | `make checks` (check-kit-timing) |
 | Throughput | at least 970 samples a lane per 1,000 cycles | 975 | met | bench `test=workload` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 15 of 15 bench items, 100% lines and 99.5% branches (one exclusion), 28 of 30 by the bench alone (29 with the large-residual test) and 20 of 20 | met | sign-off bench, coverage, mutants |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 bench items (12 runs, `test=tokens` among them), 100% lines and 99.2% branches (one exclusion), 28 of 30 (27 by the bench alone, 90%) and 20 of 20 | met | sign-off bench, coverage, mutants |
 | Predictor loop | 10 cycles, no exception on it | 2 + 8 register steps in both lanes, no exception ([runs/loop_bound.txt](runs/loop_bound.txt)) | met | `make checks` (check_loop) |
-| Register-file read paths | met with no exception | worst +0.654 ns (lane 0; lane 1 +0.720 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
+| Register-file read paths | met with no exception | worst +0.513 ns (lane 0; lane 1 +0.589 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
 | Register-file regions | one region a lane, bounds recorded | one exclusive fence of two boxes a lane, bounds printed by the floorplan script and in [runs/regfile_fences.txt](runs/regfile_fences.txt) | met | floorplan check |
-| Predictor abutting its register file | at most 50 um from the region's edge | +17 um (lane 0) and +18 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
-| Die | 5,545,000 to 5,560,000 um2, 1.6:1, 62% start | 2,979.36 x 1,863.54 um, 5.552 mm2 | met | floorplan, sign-off goals |
-| Insertion delay | 3.0 ns, every register and SRAM pin | 2.280 ns (slow), 1.013 ns (fast) | met | `make checks` (clock_report) |
-| Clock skew | 0.6 ns, every register and SRAM pin | 0.518 ns (slow), 0.238 ns (fast), func and shift; no useful skew spent | met | `make checks` (clock_report) |
-| Clock slew at registers | 150 ps at the typical corner | 115.0 ps | met | sign-off clocks |
-| Data slew | 0.65 ns | 0.476 ns worst (slow) | met | sign-off electrical |
-| Static IR drop | 3% a rail | 0.196% VDD, 0.167% VSS | met | sign-off ir |
+| Predictor abutting its register file | at most 50 um from the region's edge | +14 um (lane 0) and +13 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
+| Die, pins, macros | 5,545,000 to 5,560,000 um2, 1.6:1; pins, pin order and macro places unchanged | 2,979.36 x 1,863.54 um, 5.552 mm2; the floorplan script places pins and macros by the same rules, and the abstract matches the layout | met | floorplan check, sign-off goals, check-views |
+| Insertion delay | 3.0 ns, every register and SRAM pin | 2.395 ns (slow), 1.113 ns (fast) | met | `make checks` (clock_report) |
+| Clock skew | 0.6 ns, every register and SRAM pin | 0.589 ns (slow), 0.259 ns (fast), func and shift; no useful skew spent | met, by 11 ps | `make checks` (clock_report) |
+| Clock slew at registers | 150 ps at the typical corner | 109.7 ps | met | sign-off clocks |
+| Data slew | 0.65 ns | 0.538 ns worst (slow) | met | sign-off electrical |
+| Static IR drop | 3% a rail | 0.213% VDD, 0.215% VSS | met | sign-off ir |
 | DRC, LVS, antennas | clean | 0, clean, 0 | met | sign-off drc, lvs, antenna |
-| Global route | no gcell edge short of tracks | 27 edges over the adjusted capacity by 28 tracks; the detailed route's wires fit the free tracks at 26 of them and take one track more than is free at one (x 2210, y 850, in lane 0's band east of its predictor, at a TopMetal1 strap); detailed route 0 violations, sign-off DRC clean | not met at one edge | `make route-study`, router DRC check |
+| Global route | no gcell edge over its capacity | 32 edges over the adjusted capacity, all with free tracks; detailed route 0 violations, sign-off DRC clean. A smaller reserve left 3 but moved the layout past the skew limit (0.604 ns) | not met | [runs/power.rst](runs/power.rst), router DRC check |
 | Equivalence with the RTL | proved | the final netlist proved equal to the RTL directly, registers paired by name; also in two steps through the synthesized netlist; sign-off equiv and rtl pass | met | `make checks` (equiv-final, equiv-chain) |
-| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 3.5 ps and hold within 1.6 ps, fast within 1.9 and 0.7 ps ([runs/view_model_hold.rst](runs/view_model_hold.rst) gives the model's timer settings) | met | `make checks` (check-views, [runs/views_run.txt](runs/views_run.txt)) |
-| Power | reported | 258.1 mW on `test=workload`, typical corner (Release 1.2: 255.7 mW) | reported | sign-off power |
-
-### ECO 1 layout
-
-Figures come from the same run's sign-off of `signoff/wpe_eco1.toml` and
-`make eco1-checks` on the ECO layout in `build/eco1`, both at commit e01da8d
-([runs/eco1_layout.rst](runs/eco1_layout.rst) has the stages and the runs
-that decided them).
-
-| Target | Limit | Measured | Status | Run |
-|---|---|---|---|---|
-| Frozen design | ports, pins, pin order, outline and placement as in Release 1.3's final layout, fill included | all five kept with no exception; cells_added 314, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 413 | met | sign-off frozen |
-| Clock, every mode and corner | no negative setup or hold slack, worst setup within 20 ps of Release 1.3's | setup +0.343 ns (func, slow; Release 1.3 +0.343), hold +0.083 ns (fast) | met | sign-off slack |
-| Kit's own cell release (0.1.4) | as the block, worst setup within 20 ps of +0.308 ns | setup +0.308 ns (func, slow), hold +0.072 ns (fast), +0.193 ns (slow); slew and capacitance within 0.1.4's limits at the slow corner (worst slew 0.616 ns against 0.65 ns, at a new gate that reads `u_cfg_core.request_seen` 1.5 mm away) | met | `make eco1-checks` (check-kit-timing) |
-| Worst path through an ECO cell | reported | setup +0.709 ns (slow; +0.620 ns on 0.1.4), `command_address[4]` to `read_word[0]` through the read select; hold +0.120 ns (fast), `m_tok_tready` to the beat strobe | met | `make eco1-timing` |
-| Insertion delay and skew, new sinks included | 3.0 ns and 0.6 ns | 2.299 ns and 0.536 ns (slow), 1.024 ns and 0.249 ns (fast), func and shift; the latest sink is a new counter flop (`u_regs.token_beats[15]`, 2.299 ns against Release 1.3's latest 2.280 ns) | met | `make eco1-checks` (clock_report) |
-| DRC, LVS, antennas, IR drop | clean, 3% | 0, clean, 0, 0.196% (worst rail) | met | sign-off drc, lvs, antenna, ir |
-| Equivalence | proved | the final netlist equals the patched RTL's synthesis (sign-off equiv) and the patched RTL (sign-off rtl, and the direct proof of `make eco1-checks`) | met | sign-off equiv, rtl; equiv-final |
-| Scan | all 17 chains shift | 33 new scan flops in chain 2 (1,811 flops, the others 1,778 or 1,779 on core_clk and 79 on cfg_clk) | met | `make eco1-checks` (scan_shift) |
-| Patched bench, coverage, mutants | as the block | 16 of 16 bench items with the added run `test=tokens`, 100% lines and 99.2% branches, 29 of 30 and 20 of 20 mutants | met | sign-off bench, coverage, mutants |
-| Power on `test=workload` | reported, before and after | 258.03 mW, against 258.07 mW for Release 1.3 in the same run | reported | sign-off power |
-
-Clock-path slew at every tree pin is not checked by a project script,
-because the constraints set no clock-path slew limit; sign-off's clocks check
-holds the register pins to 150 ps at the typical corner.
+| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 3.5 ps and hold within 1.5 ps, fast within 2.2 and 0.7 ps; core_clk's minimum period 6.104 ns in the block (model 6.106) | met | `make checks` (check-views) |
+| CI | 30 minutes, time and parts recorded | 32.7 minutes on commit 8462a8c (Release 1.4: 31.1); layout to GDS 881 s, then the routed groups on 6 cores (915 s), the routing group (1,043 s) and the checks (1,006 s) side by side | not met | [runs/ci.rst](runs/ci.rst) |
 
 ## Releases
 
@@ -100,12 +76,27 @@ holds the register pins to 150 ps at the typical corner.
 | 1.2 | 05e1f31 | b8cc471 | SIGNOFF PASS and every check of `make checks`, the view check included: signed off |
 | 1.3 | c683659 | 2a98552 | SIGNOFF PASS and every check of `make checks`, the check on the kit's 0.1.4 cells included: signed off |
 | 1.4 | fd144a2 | e01da8d | ECO 1 (`TOKEN_BEATS`) on Release 1.3's layout: SIGNOFF PASS for `wpe` and `wpe_eco1` and every check of `make checks` and `make eco1-checks`: signed off |
+| 2.0 | 57f303f | 8131c15 | ECO 1 folded into the RTL and the power cut to 230.81 mW: SIGNOFF PASS, the power goal included, and every check of `make checks`: signed off |
 
 Releases 1.3 and 1.4 stay buildable from their commits. A clean checkout of
 2a98552 rebuilds Release 1.3 with `make signoff`, and one of e01da8d rebuilds
 Release 1.3 and then ECO 1 on it, each with its own sign-off run. Later
 commits hold the folded RTL and no longer carry `eco/` or
 `signoff/wpe_eco1.toml`.
+
+Release 2.0 is commit 57f303f, which records run 12; its build inputs are those of
+commit 8131c15, and the commits after it change records and documents only.
+Its RTL is the fold of ECO 1 (commit b51936c, where the RTL freeze now
+stands; `runs/fold.txt` shows the folded sources equal to Release 1.4's
+patched copy) with the write-data isolation on top, laid out again with the
+flow's lighter last clock level and its mended tree branches. The ports, pin
+shapes, pin order, outline and macro places are those of Releases 1.1 to 1.4.
+The power work took twelve layouts after the baseline, failed ones included
+([runs/power.rst](runs/power.rst)): a whole tree of lighter buffers cost
+0.14 ns of setup to on-chip variation, a last level of `sg13g2_buf_4`
+throughout and larger gate clusters saved up to 14 mW more but routed to 0.67
+to 0.75 ns of skew, and sizing each last-level buffer by the arrival at its
+registers kept the skew at 0.589 ns.
 
 Release 1.4 is commit fd144a2, which records run 11; its build inputs are
 those of commit e01da8d, and the commits after it change documents only. Its
@@ -159,7 +150,9 @@ added the large-residual test ([runs/residual_test.rst](runs/residual_test.rst))
 
 ## Frozen outline
 
-The RTL is frozen at commit 55d84d4. The die is 2,979.36 x 1,863.54 um
+The RTL is frozen at commit b51936c, which folds ECO 1 into Release 1.3's RTL
+(frozen at commit 55d84d4); the power cut is a change after the freeze, made
+from the power breakdown. The die is 2,979.36 x 1,863.54 um
 (5.552 mm2), which 62% starting utilisation at 1.6:1 gives for the
 102,675-cell netlist; `flow/settings.tcl` holds it as `frozen_outline` and
 the specification's floorplan notes derive it. Later RTL changes need a
@@ -169,30 +162,30 @@ reason from a report, a review or a failing test.
 
 | Item | Figure | Where |
 |---|---|---|
-| Global route at one edge | 27 gcell edges end over the adjusted capacity (28 tracks), against 13 in Release 1.2; at one of them (x 2210, y 850, lane 0's band east of its predictor, at a TopMetal1 strap) the detailed route's wires take one track more than the study counts free. The detailed route has 0 violations and sign-off's DRC is clean | `make route-study`, [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
-| CI time | 31.1 minutes on commit e01da8d (Release 1.4, with ECO 1 through its final timing in a part of its own, 370 s in the shadow of the block's checks), over the 30 aimed at; 33.8 minutes on commit 45f0dff. The layout's third corner (ECO about 50 to 90 s longer), the kit cell check with its bad case (about 360 s of a 4-core lane) and a third tiling of sign-off's routing check on this layout (about 300 s) added the time; giving the routing group a part of its own moved the tail to the routed timing groups and left the wall time unchanged | [runs/ci.rst](runs/ci.rst) |
-| Power of the select trees | 258.1 mW against 255.7 mW in Release 1.2; the select trees draw 5.1 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
-| Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing, [runs/eco1_checks.rst](runs/eco1_checks.rst) |
-| Mutant survivors | `running` in the frame sequencer is equivalent by analysis. `msb[4]` of the token mask is reachable and now caught: an unclamped prediction of -17,461 gives a 14-bit sample a residual of 33,844, whose packed value has its leading one at bit 16, and the large-residual test of the top fails with the bit stuck at 0 (29 of 30 caught). The locked bench has no such input, and a release run counts that bench alone, so there the mutant still survives (28 of 30) | sign-off mutants, [runs/residual_test.rst](runs/residual_test.rst) |
-| Coverage | two saturation arms need 2^32 events, and ECO 1's counter adds a third (branches 99.2% on the patched RTL); the patched control unit test reaches it by forcing the counter | sign-off coverage |
-| ECO 1 clock skew | the new counter flops are the latest core_clk sinks (2.299 ns against Release 1.3's 2.280 ns), so skew rose from 0.518 to 0.536 ns of the 0.6 ns allowed. Their gate copies hang on the net with room whose arrival is nearest the other counters' mean (1.330 against 1.298 ns) | [runs/eco1_layout.rst](runs/eco1_layout.rst) |
-| ECO 1 long reads | the enable cone copied from the patched netlist reads `u_cfg_core.request_seen` and the held command 1.5 mm west of the counter; the worst slew on the kit's 0.1.4 cells is 0.616 ns of 0.65 ns at such a gate input, and the worst setup through an ECO cell +0.709 ns | `make eco1-checks` (check-kit-timing), `make eco1-timing` |
-| ECO 1 mutants | on the patched RTL the release draw catches 29 of 30 (the survivor is `running`, as in Release 1.3) and 20 of 20; a study of 16 mutants of the new logic left two: no saturation (2^32 beats, caught by the unit test) and the strobe without reset (equivalent under legal resets) | sign-off mutants of `signoff/wpe_eco1.toml` |
-| Sign-off rtl check | passes, but part of the 88,675 compare points rest on 20,000 random cycles rather than a proof: 309 in run 6, 316 in runs 7 to 9, 308 in run 10, and 586 in a clean-checkout run of commit 5adb521 that is not recorded here; the count moves from run to run, and the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
+| Global route | 32 gcell edges end over the adjusted capacity, all with free tracks, caused by the via stacks under the TopMetal1 straps (27 in Release 1.3, where one edge took one track more than the study counted free). Region reserves act as further cuts in this router (997 edges); a smaller reserve everywhere left 3 edges, all in one spot of lane 0's band, but moved the layout to 0.604 ns of skew, so it was not taken. The detailed route has 0 violations and sign-off's DRC is clean | [runs/power.rst](runs/power.rst), [runs/congestion.rst](runs/congestion.rst) |
+| Margins at the release | power 230.81 of 232.2 mW (1.4 mW), skew 0.589 of 0.6 ns (11 ps), setup on 0.1.4 +0.267 against +0.258 ns (9 ps); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/power.rst](runs/power.rst) |
+| CI time | 32.7 minutes on commit 8462a8c, over the 30 aimed at (31.1 on Release 1.4). The routed groups took 6 cores after ECO 1's part was retired and fell from 1,116 to 915 s, but the phase after the GDS then held about 19 cores' worth of work on 15, and the routing group and the checks became the tail; the layout also took 134 s more with the new margin repair. The work after the GDS needs at least 930 s on 15 cores, so this layout cannot give under about 30.3 minutes without taking work out of CI | [runs/ci.rst](runs/ci.rst) |
+| Power not cut | the SRAMs' capture registers run on every edge (bound 1.5 mW); power measured on the sustained workload alone, and a flat image may draw more in the head words (review case W3) | [runs/power.rst](runs/power.rst) |
+| Power of the select trees | the select trees draw 5.4 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
+| Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing |
+| Mutant survivors | the release draw leaves 2 of 30: `running` in the frame sequencer, equivalent by analysis, and bit 0 of one position's NN sample in the register file's read select (`above2` inverted into `nn_sample`), which the bench does not catch (not traced further); 28 caught (27 by the bench alone). A mutant that loosens a write-data isolation term changes power alone, and only the lane unit test sees it | sign-off mutants, `make unit-lane` |
+| Coverage | three saturation arms need 2^32 events (two counters and `TOKEN_BEATS`, branches 99.2%); the control unit test reaches `TOKEN_BEATS`' by forcing the counter | sign-off coverage |
+| Sign-off rtl check | passes, but 302 of 88,774 compare points rest on 20,000 random cycles rather than a proof in run 12 (309 to 316 in earlier runs); the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
+| No proof of the isolation against the old RTL | the claim that every register holds the same value in every cycle rests on the bench, the lane unit test, the one-hot and band assertions, and the netlist's proof against the new RTL; a proof of the new RTL against the old was not written (review case W8) | doc/design_review.rst |
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3) and 31.1 on commit e01da8d (Release 1.4), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), and 108 on commit e01da8d, which signs off the block and ECO 1. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3), 31.1 on commit e01da8d (Release 1.4) and 32.7 on commit 8462a8c (Release 2.0), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), 108 on commit e01da8d, which signed off the block and ECO 1, and 66 on commit 8131c15. You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, bench, coverage and mutants, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
+| `make test` | The CI test: lock, design, bench, coverage and mutants, the lane unit test, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
 | `make bench` | Every bench run in Verilator |
-| `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators |
+| `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators, and the lane unit test in Verilator (`make unit-lane` alone, which CI runs) |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
@@ -202,6 +195,7 @@ each step.
 | `make excerpts` | The fence bounds, register-file read paths and loop bound excerpts in `runs/` |
 | `make kit-timing` | Setup and hold of the final layout at both corners and in both modes on both releases of the kit's standard cells, on sign-off's own SPEF files (after `make signoff`; `KIT_TIMING_LAYOUT` and `KIT_TIMING_SIGNOFF` point it at another build); `make kit-timing-bad` checks that a session refuses inputs it cannot read |
 | `make route-study` | The global route's over-capacity edges against the detailed route's free tracks |
+| `make power-breakdown` | The power of a sign-off run with its power group by class, unit and register group, with cell areas, hold bounds and data-pin estimates (`POWER_SIGNOFF` names the run's folder, `POWER_NETLIST` its final netlist) |
 | `make select-tree` | The read-select cones, the reset chain and the buffer count of a final layout, with its worst read-select and reset paths, picked on that layout, split on both cell releases (after `make signoff`) |
 
 The project checks, run by `scripts/run_checks.py`, which holds each miss to
