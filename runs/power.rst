@@ -101,21 +101,27 @@ reducible.
 Reducible parts
 ~~~~~~~~~~~~~~~
 
-================================================= ============ =============
-Part                                              Bound (mW)   Basis
-================================================= ============ =============
-Last-level clock buffers: ``sg13g2_buf_16``'s     about 20     internal power
-own power above a lighter cell's                                29.7 mW, input
-                                                               capacitance on
-                                                               the level above
-Register data pins of clock-gated words while     about 22     20.4 + 3.3 mW
-their clocks are stopped (register files, FIFO)                internal, less
-                                                               clock pins
-Register clock pins on hold edges                 7.9          hold fractions
-Clock gate copies (fewer, larger clusters)        about 11     measured, run G
-Read selects, setup repair buffers, upsized       not bounded  needed by the
-cells                                                          timing margins
-================================================= ============ =============
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bound (mW)
+     - Basis
+   * - Last-level clock buffers: sg13g2_buf_16's own power above a lighter cell's
+     - about 20
+     - internal power 29.7 mW, and input capacitance on the level above
+   * - Register data pins of clock-gated words while their clocks are stopped (register files, FIFO)
+     - about 22
+     - 20.4 + 3.3 mW internal, less clock pins
+   * - Register clock pins on hold edges
+     - 7.9
+     - hold fractions
+   * - Clock gate copies (fewer, larger clusters)
+     - about 11
+     - measured, run G
+   * - Read selects, setup repair buffers, upsized cells
+     - not bounded
+     - needed by the timing margins
 
 The parts that can be bounded sum to about 60 mW, above the 26 mW that the
 target asks for, so the cuts went ahead on the largest of them.
