@@ -95,12 +95,14 @@ First review
        ``set_max_delay`` with a written reason.
      - ``signoff run --early`` in both modes in CI.
    * - R9
-     - The cell ceiling in the limits is twice the 112,000 estimate, beyond
-       what the sign-off command fits at this node.
+     - A planned cell count above the 112,000 estimate lets the size check
+       pass a design beyond what the sign-off command fits at this node.
      - high
-     - The ceiling is kept. ``LANES`` is set at the first synthesis to the
-       count nearest 112,000, below its range if two lanes exceed 150,000.
-     - The first synthesis count in ``runs/``.
+     - The limits give 112,000, so the size check allows 168,000 cells.
+       ``LANES`` is set at the first synthesis to the count nearest 112,000,
+       below its range if two lanes exceed 150,000.
+     - The first synthesis count and the sign-off run's cell count in
+       ``runs/``.
    * - R10
      - The limits set no goal on insertion delay or skew, so a 3.4 ns tree
        would pass the command.

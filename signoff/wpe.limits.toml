@@ -1,7 +1,7 @@
 # Jalandhar-WPE limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 224000
+cells = 112000
 
 [limits]
 ir_drop_pct = 3.0
