@@ -23,8 +23,9 @@ module wpe_cfg_port (
 
   logic core_up;
   logic ack_sync;
-  logic start;
-  logic finish;
+  logic pending;
+  logic ack_rst_n;
+  logic idle_request;
   logic command_clk;
   logic rdata_clk;
 
@@ -43,38 +44,48 @@ module wpe_cfg_port (
     .q   (ack_sync)
   );
 
-  // Register a request only with both sides out of reset and idle
-  assign start = cfg_req && !cfg_ack && !request && !ack_sync && core_up;
+  // core_up falls at any instant, so in each state only one register reads it: pending
+  // while the port is idle, to start an access, and cfg_ack while it is pending, to finish
+  // it. No clock edge can then start or finish an access in one register and not another.
+  assign idle_request = cfg_req && !pending && !cfg_ack && !ack_sync;
 
-  // An acknowledge caught in the synchroniser when the core reset hits has flushed out
-  // before core_up rises, two edges after the release, so it never finishes the repeated access
-  assign finish = request && ack_sync && core_up;
-
+  // Pending from the start until cfg_ack has risen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
-    end else if (finish) begin
-      request <= 1'b0;
+      pending <= 1'b0;
+    end else if (cfg_ack) begin
+      pending <= 1'b0;
+    end else if (idle_request && core_up) begin
+      pending <= 1'b1;
     end
   end
 
-  // Acknowledge the master until it lowers the request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Finish on the synchronised acknowledge with the core out of reset. An acknowledge caught
+  // in the synchroniser when the core reset hits has flushed out before core_up rises, two
+  // edges after the release, so the access stays pending and the core carries it out again.
+  // cfg_ack falls once the master lowers cfg_req and pending has cleared.
+  always_ff @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
       cfg_ack <= 1'b0;
-    end else if (finish) begin
+    end else if (pending && ack_sync && core_up) begin
       cfg_ack <= 1'b1;
-    end else if (!cfg_req) begin
+    end else if (!cfg_req && !pending) begin
       cfg_ack <= 1'b0;
     end
   end
 
-  // Command word, held without reset
+  // A cfg reset clears pending before cfg_ack, so that the request below never rises on it
+  assign ack_rst_n = rst_n || pending;
+
+  // The request to the core falls on the edge on which cfg_ack rises. Only one of its two
+  // terms changes on any edge, and pending clears before cfg_ack in a reset, so it has no
+  // glitch.
+  assign request = pending && !cfg_ack;
+
+  // Command word, held without reset, loaded while the port is idle and the master requests
   wpe_clock_gate u_command_gate (
     .clk     (clk),
-    .enable  (start),
+    .enable  (idle_request),
     .scan_en (scan_en),
     .gclk    (command_clk)
   );
@@ -89,10 +100,11 @@ module wpe_cfg_port (
   logic unused_command;
   assign unused_command = ^{cfg_addr[1:0], cfg_wdata[31:28]};
 
-  // Capture the core read data on the acknowledge
+  // Capture the core read data while the synchronised acknowledge is seen and cfg_ack is low,
+  // so on the edge on which cfg_ack rises as well
   wpe_clock_gate u_rdata_gate (
     .clk     (clk),
-    .enable  (finish),
+    .enable  (request && ack_sync),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );

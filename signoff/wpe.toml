@@ -40,8 +40,9 @@ reason = "The interface ignores the byte offset of a word address, the reserved 
 # Crossings between cfg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.request", "u_cfg_core.acknowledge"]
-reason = "Request and acknowledge of the four-phase control handshake, each through a two-flop synchroniser in the receiving domain"
+from = ["u_cfg_port.pending", "u_cfg_core.acknowledge"]
+gated_by = ["u_cfg_port.cfg_ack"]
+reason = "Request and acknowledge of the four-phase control handshake, each through a two-flop synchroniser in the receiving domain. The request is the pending register cleared by cfg_ack, which rises on the edge on which the request falls; only one of the two changes on any edge, and a cfg reset clears pending before cfg_ack, so the request has no glitch"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,7 +60,7 @@ reason = "The read word is held on core_clk from the acknowledge until the reque
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "The core reset enters through its own synchroniser on core_clk and is passed to cfg_clk through a second one, which tells the port that the core is in reset"
+reason = "The core reset enters through its own synchroniser on core_clk, and through a second one on cfg_clk whose output tells the port that the core is in reset. That output falls at any instant, and in each state of the port only one register reads it: the pending register while the port is idle, to start an access, and cfg_ack while an access is pending, to finish it; no clock gate enable reads it. A clock edge therefore starts or finishes an access in every register of the port or in none"
 
 [[crossing]]
 scheme = "reset"
