@@ -20,6 +20,8 @@ module wpe_cfg_core (
 
   logic request_sync;
   logic request_seen;
+  logic seen_rst_n;
+  logic running;
   logic read_clk;
 
   // Bring the request into core_clk
@@ -29,16 +31,30 @@ module wpe_cfg_core (
     .q   (request_sync)
   );
 
-  // Run one access on the rising request
+  // Out of reset from the first edge after the release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b0;
+      running <= 1'b0;
     end else begin
-      request_seen <= request_sync;
+      running <= 1'b1;
     end
   end
 
-  assign access = request_sync && !request_seen;
+  // Run one access on the rising request, or on a request still up after a reset, from the
+  // second edge after the release
+  always_ff @(posedge clk or negedge seen_rst_n) begin
+    if (!seen_rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync && running;
+    end
+  end
+
+  // A reset clears running before request_seen, so that its assertion never raises the access,
+  // which opens the read word's clock gate
+  assign seen_rst_n = rst_n || running;
+
+  assign access = request_sync && !request_seen && running;
 
   // The command word is held by the cfg side until the acknowledge falls
   assign write = command_write;

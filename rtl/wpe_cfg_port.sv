@@ -23,7 +23,9 @@ module wpe_cfg_port (
 
   logic core_up;
   logic ack_sync;
+  logic live;
   logic pending;
+  logic pending_rst_n;
   logic ack_rst_n;
   logic idle_request;
   logic command_clk;
@@ -44,14 +46,23 @@ module wpe_cfg_port (
     .q   (ack_sync)
   );
 
+  // Out of the cfg reset from the first edge after the release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
   // core_up falls at any instant, so in each state only one register reads it: pending
   // while the port is idle, to start an access, and cfg_ack while it is pending, to finish
   // it. No clock edge can then start or finish an access in one register and not another.
-  assign idle_request = cfg_req && !pending && !cfg_ack && !ack_sync;
+  assign idle_request = cfg_req && live && !pending && !cfg_ack && !ack_sync;
 
   // Pending from the start until cfg_ack has risen
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pending_rst_n) begin
+    if (!pending_rst_n) begin
       pending <= 1'b0;
     end else if (cfg_ack) begin
       pending <= 1'b0;
@@ -74,7 +85,9 @@ module wpe_cfg_port (
     end
   end
 
-  // A cfg reset clears pending before cfg_ack, so that the request below never rises on it
+  // A cfg reset clears live, then pending, then cfg_ack, so that its assertion never raises the
+  // command word's load or the request below
+  assign pending_rst_n = rst_n || live;
   assign ack_rst_n = rst_n || pending;
 
   // The request to the core falls on the edge on which cfg_ack rises. Only one of its two
