@@ -10,6 +10,10 @@
 // run side by side. Every copy must give one outcome of the specification's table of control
 // accesses across resets (Interface, Control access across resets).
 //
+// The same sweep then runs with a cfg reset of the minimum length in place of the core reset, with
+// no register taken from copy b. Throughout, neither reset's assertion may raise the command word's
+// or the read word's load, the core's read word load or the request to the core.
+//
 // Built with PORT_TB_BEFORE, the test names the registers of the control port as it stood before
 // its request register became the only reader of core_up at the start of an access, so that it
 // can be run on that design.
@@ -136,7 +140,8 @@ module port_sweep #(
 );
 
   localparam real SKEW = 0.1;
-  localparam real RESET_LENGTH = 4.0 * CORE_PERIOD + 0.05;
+  localparam real CORE_RESET_LENGTH = 4.0 * CORE_PERIOD + 0.05;
+  localparam real CFG_RESET_LENGTH = 4.0 * CFG_PERIOD + 0.05;
   localparam int LAST_EDGE = 26;
   localparam int MIXES = 4;
   localparam int TIMEOUT = 400;
@@ -179,6 +184,8 @@ module port_sweep #(
   int      test_acks [3];
   logic    in_test [3];
   int      bad_acks [3];
+  int      async_rises [3];
+  int      high_in_reset [3];
   int      runs_before [3];
   int      runs_after [3];
   int      wrong_runs [3];
@@ -216,6 +223,16 @@ module port_sweep #(
       end
     end
 
+    // Loads and the request rise only out of reset, so never on a reset's assertion
+    always @(posedge u_path.u_port.u_command_gate.enable or posedge u_path.u_port.u_rdata_gate.enable or
+             posedge u_path.request) begin
+      if (!u_path.u_port.rst_n) async_rises[k]++;
+    end
+
+    always @(posedge u_path.u_core.u_read_gate.enable) begin
+      if (!u_path.core_rst_sync_n) async_rises[k]++;
+    end
+
     // Accesses that the core carries out out of reset, from the request under test on
     always @(posedge core_clk) begin
       if (counting[k] && core_rst_sync_n[k] && access[k]) begin
@@ -232,7 +249,7 @@ module port_sweep #(
     end
   end
 
-  // One access on copy k; gives up after TIMEOUT edges
+  // One access on copy k; gives up after TIMEOUT edges, or at once when the cfg reset asserts
   task automatic cfg_access(int k, logic we, logic [11:0] addr, logic [31:0] data,
                             output logic [31:0] rdata, output logic done);
     int waited;
@@ -245,10 +262,15 @@ module port_sweep #(
     cfg_wdata[k] = data;
     waited = 0;
     while (!done && waited < TIMEOUT) begin
+      if (!cfg_rst_n[k]) begin
+        if (cfg_ack[k]) high_in_reset[k]++;
+        cfg_req[k] = 1'b0;
+        return;
+      end
       @(posedge cfg_clk);
       #1;
       waited++;
-      if (cfg_ack[k]) done = 1'b1;
+      if (cfg_ack[k] && cfg_rst_n[k]) done = 1'b1;
     end
     if (done) rdata = cfg_rdata[k];
     cfg_req[k] = 1'b0;
@@ -289,15 +311,17 @@ module port_sweep #(
     follow_done[k] = follow_done[k] && done;
   endtask
 
-  // The core reset of copy k, falling SKEW before (early) or after edge E
-  task automatic core_reset(int k, int edge_index, logic late);
+  // The core or cfg reset of copy k, falling SKEW before (early) or after edge E
+  task automatic reset_pulse(int k, int edge_index, logic late, logic cfg);
     @(reference);
     repeat (edge_index - 1) @(posedge cfg_clk);
     #(late ? CFG_PERIOD + SKEW : CFG_PERIOD - SKEW);
-    core_rst_n[k] = 1'b0;
+    if (cfg) cfg_rst_n[k] = 1'b0;
+    else core_rst_n[k] = 1'b0;
     reset_fall[k] = $realtime;
-    #(RESET_LENGTH);
-    core_rst_n[k] = 1'b1;
+    #(cfg ? CFG_RESET_LENGTH : CORE_RESET_LENGTH);
+    if (cfg) cfg_rst_n[k] = 1'b1;
+    else core_rst_n[k] = 1'b1;
     reset_rise[k] = $realtime;
   endtask
 
@@ -313,6 +337,7 @@ module port_sweep #(
     repeat (edge_index) @(posedge cfg_clk);
     #0.01;
     case (mix)
+      -1: ;
       0: begin
 `ifdef PORT_TB_BEFORE
         bit_value = g_copy[1].u_path.u_port.request;
@@ -378,9 +403,17 @@ module port_sweep #(
     for (int i = 0; i < ack_times[k].size(); i++) begin
       if (ack_times[k][i] > fall && ack_times[k][i] < reset_rise[k]) during++;
     end
-    where = $sformatf("%s: %s with the reset at edge %0d, copy %0d (%s)", NAME,
-                      we ? "write of CTRL" : "read of STAGED[0]", edge_index, k,
-                      k == 0 ? "early" : k == 1 ? "late" : mix_name[mix]);
+    where = $sformatf("%s: %s with the %s reset at edge %0d, copy %0d (%s)", NAME,
+                      we ? "write of CTRL" : "read of STAGED[0]", mix < 0 ? "cfg" : "core", edge_index, k,
+                      k == 0 ? "early" : k == 1 ? "late" : mix < 0 ? "early" : mix_name[mix]);
+    if (async_rises[k] != 0) begin
+      $display("ERROR %s: a load or the request rose %0d times during a reset", where, async_rises[k]);
+      errors++;
+    end
+    if (mix < 0) begin
+      judge_cfg(k, where, we);
+      return;
+    end
     acked_before = test_done[k] && ack_time[k] < fall;
     if (!test_done[k] || !follow_done[k]) begin
       $display("ERROR %s: an access was not acknowledged", where);
@@ -437,6 +470,50 @@ module port_sweep #(
     end
   endfunction
 
+  // After a cfg reset: abandoned at the port, carried out completely or not at all, and never
+  // another command in its place
+  function automatic void judge_cfg(int k, string where, logic we);
+    int          runs;
+    logic [31:0] expected;
+    runs = runs_before[k] + runs_after[k];
+    if (!follow_done[k]) begin
+      $display("ERROR %s: an access after the reset was not acknowledged", where);
+      errors++;
+      return;
+    end
+    if (bad_acks[k] != 0 || high_in_reset[k] != 0) begin
+      $display("ERROR %s: cfg_ack rose %0d times with cfg_rst_n or cfg_req low, and was high %0d times in the reset",
+               where, bad_acks[k], high_in_reset[k]);
+      errors++;
+    end
+    if (test_acks[k] > 1) begin
+      $display("ERROR %s: cfg_ack rose %0d times for one request", where, test_acks[k]);
+      errors++;
+    end
+    if (wrong_runs[k] != 0) begin
+      $display("ERROR %s: the core carried out %0d accesses that were not the one requested", where,
+               wrong_runs[k]);
+      errors++;
+    end
+    if (runs > 1 || (test_done[k] && runs != 1)) begin
+      $display("ERROR %s: carried out %0d times, acknowledged %0d", where, runs, test_done[k]);
+      errors++;
+    end
+    if (!we && test_done[k] && test_rdata[k] !== STAGED_VALUE) begin
+      $display("ERROR %s: read %h, expected %h", where, test_rdata[k], STAGED_VALUE);
+      errors++;
+    end
+    if (staged_after[k] !== STAGED_VALUE) begin
+      $display("ERROR %s: STAGED[0] reads %h after the reset", where, staged_after[k]);
+      errors++;
+    end
+    expected = (we && runs == 1) ? 32'h3 : 32'h0;
+    if (ctrl_after[k] !== expected) begin
+      $display("ERROR %s: CTRL reads %h after the reset, expected %h", where, ctrl_after[k], expected);
+      errors++;
+    end
+  endfunction
+
   task automatic run_case(int edge_index, int mix, logic we);
     for (int k = 0; k < 3; k++) begin
       cfg_rst_n[k] = 1'b0;
@@ -449,6 +526,8 @@ module port_sweep #(
       counting[k] = 1'b0;
       test_acks[k] = 0;
       bad_acks[k] = 0;
+      async_rises[k] = 0;
+      high_in_reset[k] = 0;
       runs_before[k] = 0;
       runs_after[k] = 0;
       wrong_runs[k] = 0;
@@ -474,9 +553,9 @@ module port_sweep #(
       master(2, we);
       begin
         fork
-          core_reset(0, edge_index, 1'b0);
-          core_reset(1, edge_index, 1'b1);
-          core_reset(2, edge_index, 1'b0);
+          reset_pulse(0, edge_index, 1'b0, mix < 0);
+          reset_pulse(1, edge_index, 1'b1, mix < 0);
+          reset_pulse(2, edge_index, 1'b0, mix < 0);
           mix_in(edge_index, mix);
         join
         repeat (2) @(posedge cfg_clk);
@@ -493,7 +572,7 @@ module port_sweep #(
     splits = 0;
     finished = 1'b0;
     for (int op = 0; op < 2; op++) begin
-      for (int mix = 0; mix < MIXES; mix++) begin
+      for (int mix = -1; mix < MIXES; mix++) begin
         for (int edge_index = 1; edge_index <= LAST_EDGE; edge_index++) begin
           run_case(edge_index, mix, op == 0);
         end
