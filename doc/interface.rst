@@ -129,7 +129,8 @@ Dispatcher rules
 
 The dispatcher takes beats in stream order and never reorders them. A lane
 is free when it holds no group, or when it has taken the last beat of its
-current group. A stream id is bound while its group is open.
+current group. A stream id is bound while its group is open. A group is
+open from its first beat until its ``tlast`` beat, a draining group included.
 
 ====================================== ============================================ ==============
 Beat                                   Action                                       Counter
@@ -204,7 +205,8 @@ The port is a four-phase handshake on cfg_clk. You raise ``cfg_req`` with
 ``cfg_ack``. Raise the next request only after ``cfg_ack`` has fallen. An
 access takes about 6 cfg_clk cycles. Every register lives in the core
 clock domain, so every access needs a running core_clk and a core out of
-reset.
+reset. Either clock may run at any rate up to its rated one, and cfg_clk may
+stop between accesses.
 
 Addresses are byte addresses of 32-bit words, and ``cfg_addr[1:0]`` is
 ignored. A read of an unmapped address returns zero, and a write to it or to
@@ -237,6 +239,8 @@ Address     Name             Access Reset      Content
 0x200+4n    ``ACTIVE[n]``    RO     default    Active tree node ``n``, 0 to 6
 =========== ================ ====== ========== ===============================================
 
+Bits that the map does not name read zero, and writes to them are ignored.
+
 WC counters are 32-bit and saturate. A read leaves them unchanged, and any write clears them. If an
 increment and the clearing write fall in the same core cycle, the write wins.
 
@@ -252,8 +256,10 @@ token stream idle. A core reset clears every counter.
 ``TOKEN_BEATS`` counts a beat one core cycle after it: a beat transferred on
 core_clk edge n (``m_tok_tvalid`` and ``m_tok_tready`` high before it) is
 registered in the packer on edge n and enters the counter on edge n + 1. The
-core serves an access on the third core_clk edge that samples the port's
-request (two synchroniser stages, then the access edge m). A read
+core serves an access on the third core_clk edge that samples the request
+register, which the cfg side sets on the first cfg_clk edge that sees
+``cfg_req`` high with the port idle (two synchroniser stages, then the access
+edge m). A read
 served on edge m returns the beats transferred up to edge m - 2. A clear on
 edge m loses the beat of edge m - 1 and counts the beats from edge m on.
 

@@ -43,9 +43,14 @@ last beat holds four tokens and its two unused slots are freed only when the
 beat is taken.
 
 The output FIFO has six rows of six tokens, so 36 credits. A group that runs
-without input gaps or output stalls takes 16,790 cycles from its first beat
-to its last token beat, which is the 16,780 slots of the schedule plus the
-pipeline.
+without input gaps or output stalls takes 16,790 cycles at the lane, from its
+first beat in to its last token beat out, which is the 16,780 slots of the
+schedule plus the pipeline. At the block's ports, with one open group,
+``s_px_tvalid`` high from the first beat and ``m_tok_tready`` high
+throughout, the last token beat is transferred 16,792 core_clk edges after
+the edge that transferred the first pixel beat, with two lanes and with five
+(``tb/unit/latency_tb.sv`` in ``make units``): the dispatcher and the packer
+add two cycles.
 
 Register file
 -------------

@@ -96,9 +96,10 @@ new sub-errors of ``(x, y)`` to the sub-errors of entry ``(x+1, y-1)``. The
 old sub-errors of that entry are the ones read at stage 1 and carried down
 the pipeline. The accumulation is suppressed at ``x = 127``, where the entry
 does not exist. Above row 0 the previous row is an all-zero row that still
-receives the NE accumulation, as in JPEG XL. Row 0 reads it as zeros and its
-accumulation writes instead of adding, so nothing needs clearing at the start
-of a group. Stage 10 also reads the row-8 sample of slot 8 for the row-buffer
+receives the NE accumulation, as in JPEG XL. Row 0 reads zero true errors
+from it, and the sub-errors that its own samples accumulated there (zero at
+entry 0 and at its NE entry). Row 0's accumulation writes instead of adding,
+so nothing needs clearing at the start of a group. Stage 10 also reads the row-8 sample of slot 8 for the row-buffer
 store.
 
 Row buffer
