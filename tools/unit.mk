@@ -1,7 +1,7 @@
 # Unit tests of the shared units, in the simulator and in Verilator
 
 UNIT_BUILD ?= build/core
-CORE_TESTS := dispatch control port packer top residual
+CORE_TESTS := dispatch control port packer top residual latency
 UNIT_SEED ?= 1
 UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
