@@ -54,12 +54,19 @@ First review
        master take ``cfg_rdata`` during the reset. A request raised during a
        cfg reset can still be carried out in the core.
      - medium
-     - ``cfg_ack`` and ``cfg_rdata`` come from cfg_clk flip-flops loaded on
-       the synchronised acknowledge. The core reset state reaches cfg_clk
-       through a reset synchroniser that asserts at once. The outcome of every
-       cut-off access is stated in the interface.
+     - ``cfg_ack`` and ``cfg_rdata`` come from cfg_clk flip-flops, and
+       ``cfg_rdata`` loads only while the synchronised acknowledge is seen
+       and ``cfg_ack`` is low. The core reset state reaches cfg_clk through a
+       reset synchroniser that asserts at once, and in each state of the port
+       one register reads it: the pending register while the port is idle,
+       ``cfg_ack`` while an access is pending. No clock edge then starts or
+       finishes an access in one register and not another. The outcome of
+       every cut-off access is stated in the interface.
      - Bench run ``test=reset_min``, each reset in every cfg_clk cycle of a
-       read and of a write at its minimum length.
+       read and of a write at its minimum length; ``tb/unit/port_tb.sv``
+       (``make units``), each reset on either side of every edge of an
+       access, and each register of the cfg side taking the late side
+       alone.
    * - R5
      - A threshold write in mid-group changes the contexts of every lane part
        way through a group. A write in the learner's update cycle has no
@@ -522,3 +529,79 @@ specification and the planned change.
        the lane description says that an unwritten window's write data is
        zero.
      - :doc:`specification`, :doc:`lane`.
+
+Control port across resets (Release 2.1)
+----------------------------------------
+
+The cases below concern the control port's two sides under the asynchronous
+assertion of either reset. Each has its test, or is listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The cfg side's view of the core reset fed the request register, the
+       ``cfg_ack`` register and both clock gate enables. A core reset in the
+       setup window of the edge that starts an access set the request without
+       loading the command, so the core carried out the previous command and
+       the master got an acknowledge for a write never done. At the edge that
+       finishes it, ``cfg_ack`` could rise with the request still up, so the
+       core repeated the access after the reset and ``cfg_ack`` pulsed with
+       ``cfg_req`` low.
+     - high
+     - In each state one register reads the core's reset state: the pending
+       register at the start, ``cfg_ack`` at the finish. The request to the
+       core is pending and not ``cfg_ack``, and falls on the edge on which
+       ``cfg_ack`` rises. The loads read neither.
+     - ``tb/unit/port_tb.sv``: 39 failing cases on the design before the
+       change, none after it, in both simulators.
+   * - C2
+     - A core reset cleared the core side's request register while the
+       synchronised request was up, so the access signal rose at the reset's
+       assertion and opened the read word's clock gate. The read word has no
+       reset and the cfg side reads it.
+     - medium
+     - A running register clears first and gates the access, and the request
+       register's reset waits for it. A request still up when the reset ends
+       is carried out on the second core_clk edge after the release.
+     - ``tb/unit/port_tb.sv`` counts every rise of the read word's load
+       during a core reset.
+   * - C3
+     - A cfg reset cleared the pending register, which raised the command
+       word's load where the master still requested.
+     - medium
+     - A live register clears first and gates the load and the start;
+       pending's reset waits for it, and ``cfg_ack``'s for pending.
+     - ``tb/unit/port_tb.sv`` counts every rise of the command and read word
+       loads and of the request during a cfg reset, and sweeps a cfg reset
+       over every edge of an access.
+   * - C4
+     - The one register that reads the core's reset state in a state samples
+       an asynchronous fall, and can go metastable when the reset falls in
+       its setup window. ``cfg_ack`` drives the port directly.
+     - low
+     - Accepted. The outcome is one row of the table whichever value the
+       register settles to, and it has the rest of the cfg_clk cycle to
+       settle before any other register or the master samples it.
+     - None (reasoning; no simulation shows metastability).
+   * - C5
+     - A cfg reset that cuts off a request which the core's synchroniser has
+       already taken, followed within about three core_clk cycles by a new
+       request with another command, can have the core carry out the new
+       command for the old request and then again for the new one. The
+       interface does not rule this out for a request in the first cycle
+       after the reset.
+     - medium
+     - Open. The cfg side cannot tell after its reset whether the core took
+       the request. Reachable where core_clk runs slower than about three
+       sevenths of cfg_clk, since the reset, its release and the live
+       register take seven cfg_clk edges and the core's access edge comes up
+       to three core_clk cycles after the request falls.
+     - None yet; the split test waits out the core's synchroniser before
+       its next request.

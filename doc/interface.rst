@@ -259,7 +259,8 @@ registered in the packer on edge n and enters the counter on edge n + 1. The
 core serves an access on the third core_clk edge that samples the request
 register, which the cfg side sets on the first cfg_clk edge that sees
 ``cfg_req`` high with the port idle (two synchroniser stages, then the access
-edge m). A read
+edge m); a request still up when a core reset ends is served on the second
+edge after the release. A read
 served on edge m returns the beats transferred up to edge m - 2. A clear on
 edge m loses the beat of edge m - 1 and counts the beats from edge m on.
 
@@ -384,3 +385,10 @@ after either reset ends
 A request is registered only when the cfg side is out of reset, the core is
 out of reset (as seen through the synchroniser) and no earlier access is
 still in progress. ``cfg_ack`` never rises while either reset is asserted.
+The cfg side's view of the core reset falls at any instant, so in each state
+one register reads it: the request register while the port is idle, and
+``cfg_ack`` while an access is pending. The request to the core falls on the
+edge on which ``cfg_ack`` rises. A core reset that asserts at a cfg_clk edge
+therefore gives one row of the table above, never a mix of two. Neither
+reset's assertion raises the request or a load of the command or of the read
+data on either side.

@@ -382,7 +382,7 @@ Change record
 The RTL is frozen at commit b51936c, which folds ECO 1 into it for Release
 2.0, since a re-spin carries its ECOs in the RTL. The power cut that follows
 is an RTL change after that freeze, made from the power breakdown in
-``runs/power.rst``. Release 1.3's RTL was frozen at
+``runs/power.rst``, and the control port repair of Release 2.1 is another. Release 1.3's RTL was frozen at
 commit 55d84d4, and ECO 1 was made on that release's layout as a patch that
 make applied to a copy of the sources. Each change is listed here with the
 release that first carries it.
@@ -410,4 +410,14 @@ Power 2.0           Each register-file window and each output FIFO slot column
                     (:doc:`lane`, Register file). No register holds another
                     value in any cycle, and the ports and registers behave as
                     before
+Port  2.1           In each state of the control port one register reads the
+                    core's reset state: the pending register while the port
+                    is idle, ``cfg_ack`` while an access is pending. The
+                    request to the core is pending and not ``cfg_ack``.
+                    Neither reset's assertion raises the request or a load;
+                    a request still up when a core reset ends is carried out
+                    on the second core_clk edge after the release, one edge
+                    later than before. Cycle timing at the ports is otherwise
+                    unchanged (:doc:`interface`, Control access across
+                    resets)
 ===== ============= ==============================================================
