@@ -32,7 +32,7 @@ help:
 	@echo "make test      the CI test: bench, coverage and mutants, the layout to GDS, the project checks,"
 	@echo "               the early sign-off run and the routed sign-off groups"
 	@echo "make bench     every bench run in Verilator"
-	@echo "make units     unit tests; make unit-lane runs the lane's alone"
+	@echo "make units     unit tests; make unit-lane and make unit-port run the lane's and the control port's alone"
 	@echo "make layout    synthesis, floorplan, grid, scan, placement"
 	@echo "make route     the layout from the clock tree to the final files"
 	@echo "make checks    the project checks on the final layout and their bad cases"
@@ -80,9 +80,10 @@ ci-function:
 	$(call ci_part,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_GROUPS) \
 		--out $(CI_OUT)/function)
 
-# Run the lane unit test, which watches the write data that the bench cannot see
+# Run the lane unit test, which watches the write data that the bench cannot see, and the control
+# port's test of both resets at every edge of an access
 ci-units:
-	$(call ci_part,units,$(MAKE) --no-print-directory unit-lane)
+	$(call ci_part,units,$(MAKE) --no-print-directory unit-lane unit-port)
 
 # Build the full-size layout through detailed routing to GDS and run the project checks
 ci-layout: route ci-checks
