@@ -587,8 +587,10 @@ assertion of either reset. Each has its test, or is listed as open.
        its setup window. ``cfg_ack`` drives the port directly.
      - low
      - Accepted. The outcome is one row of the table whichever value the
-       register settles to, and it has the rest of the cfg_clk cycle to
-       settle before any other register or the master samples it.
+       register settles to. It has the rest of the cfg_clk cycle to settle
+       before another register or the master samples it; the clock gates,
+       whose latches see it after half a cycle, can then only load a word
+       that has not changed.
      - None (reasoning; no simulation shows metastability).
    * - C5
      - A cfg reset that cuts off a request which the core's synchroniser has
