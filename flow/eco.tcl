@@ -27,6 +27,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/
 
 set block [ord::get_db_block]
 
+# The slow corner's clock latency at a pin, in this session of every corner
+proc slow_latency {pin} {
+    expr {[get_property $pin arrival_max_rise] / $::clock_late_derate}
+}
+
 # Repair in rounds until setup and hold are met, then mend the limits on OpenRCX's wires
 # Each round repairs on the extracted wires and routes again only the nets whose cells or pins
 # changed. The repairs keep margins, so that a round's new routes, which can take a few picoseconds
@@ -88,23 +93,27 @@ for {set round 1} {$round <= $limits_round} {incr round} {
     }
 
     # Move late SRAM clock taps to earlier tree nets in the first round
+    # This session times every corner, and a pin's early and late arrivals then come from different
+    # corners. The slow corner's latency, midway between its early and late arrival as the clock
+    # report takes it, is the latest arrival over the corners less the constraints' late derate.
     # Routing moves the tree's arrivals away from the estimates that chose each SRAM's tap. Where a
-    # macro's read data now reach their capture registers with less than the setup margin, its clock
-    # buffer moves to the tree net within sram_clock_radius that gains the missing time, or as much of
-    # it as the skew bound allows: the macro's latency, midway between early and late as the clock
-    # report takes it, stays within clock_max_skew less eco_skew_margin of the latest register's.
-    # This follows the gate buffers, whose delay counts in that latest latency.
+    # macro's read data now reach their capture registers with less than eco_sram_read_margin, which
+    # no repair of the logic can add to, its clock buffer moves to the tree net within
+    # sram_clock_radius that gains the missing time, or as much of it as the skew bound allows: the
+    # macro's latency, midway between early and late as the clock report takes it, stays within
+    # clock_max_skew less eco_skew_margin of the latest register's. This follows the gate buffers,
+    # whose delay counts in that latest latency.
     if {$round == 1} {
         set latest 0.0
         foreach pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
-            set latest [expr {max($latest, [mid_arrival $pin])}]
+            set latest [expr {max($latest, [slow_latency $pin])}]
         }
         set tree_nets {}
         foreach driver [get_cells clkbuf_*_$clock_entry_port] {
             set output [get_pins -of_objects $driver -filter "direction == output"]
             set loads [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
             if {$loads < $clock_fanout} {
-                lappend tree_nets [list [get_nets -of_objects $output] [mid_arrival $output] \
+                lappend tree_nets [list [get_nets -of_objects $output] [slow_latency $output] \
                     {*}[[sta::sta_to_db_inst $driver] getLocation]]
             }
         }
@@ -119,12 +128,12 @@ for {set round 1} {$round <= $limits_round} {incr round} {
                 continue
             }
             set slack [get_property [lindex $paths 0] slack]
-            if {$slack >= $eco_setup_margin} {
+            if {$slack >= $eco_sram_read_margin} {
                 continue
             }
-            set wanted [expr {$eco_setup_margin - $slack}]
-            set allowed [expr {[mid_arrival $macro_pin] - ($latest - $clock_max_skew + $eco_skew_margin)}]
-            set present [mid_arrival [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]]
+            set wanted [expr {$eco_sram_read_margin - $slack}]
+            set allowed [expr {[slow_latency $macro_pin] - ($latest - $clock_max_skew + $eco_skew_margin)}]
+            set present [slow_latency [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]]
             lassign [[sta::sta_to_db_inst [get_cells -of_objects $macro_pin]] getLocation] macro_x macro_y
             set best ""
             set best_gain 0.0
@@ -156,6 +165,127 @@ for {set round 1} {$round <= $limits_round} {incr round} {
                 [get_full_name $buffer] [get_full_name $net] $slack $best_gain $allowed]
         }
         puts "eco: $moved SRAM clock taps moved"
+    }
+
+    if {$round == $limits_round} {
+        # Slow the SRAM clocks that are early against the skew bound
+        # A tap chosen at the tree stage for a macro's read data can leave its clock more than the
+        # skew bound ahead of the latest register once routed. This runs on OpenRCX's wires, once
+        # the gate buffers are routed, since their wires make the latest registers later. The
+        # latencies come from a session of the slow corner alone (flow/sram_clock_skew.tcl), since
+        # this one mixes the corners in each pin's early and late arrival. Each such pin takes the
+        # way of slowing its clock that adds least while bringing its latency within clock_max_skew
+        # less eco_skew_margin of the latest register's, or else the one that adds most: a lighter
+        # cell for its buffer, or a cell of its own in series beside the pin. Every way keeps the
+        # slew at the pin within sram_clock_slew and eco_sram_read_margin of read slack at the slow
+        # corner there, and here, at every corner, the writes into the macro must keep
+        # sram_clock_hold_margin, or the next way in that order is tried.
+        set skew_def $eco_dir/sram_clock_skew.def
+        write_def $skew_def
+        set ::env(SKEW_DEF) $skew_def
+        set ::env(SKEW_SPEF) "[file rootname $eco_dir/openrcx.spef]_[dict get $corner_wires slow].spef"
+        set report [exec openroad -no_init -no_splash -threads $threads -exit flow/sram_clock_skew.tcl 2>@ stderr]
+        file delete $skew_def
+        set slowed 0
+        set series 0
+        foreach line [split $report "\n"] {
+            if {![string match "sram_clock_skew: *" $line]} {
+                continue
+            }
+            puts "eco: [string range $line 17 end]"
+            set fields [lrange $line 1 end]
+            if {[lindex $fields 0] eq "latest"} {
+                set floor [lindex $fields 3]
+                continue
+            }
+            if {![string match "sram_clock_*" [lindex $fields 0]]} {
+                continue
+            }
+            set buffer [get_cells [lindex $fields 0]]
+            set start [lindex $fields 2]
+            set reaching {}
+            set short {}
+            foreach {way master added slew slack} [lrange $fields 5 end] {
+                if {$slew > $sram_clock_slew || $slack < $eco_sram_read_margin} {
+                    continue
+                }
+                if {$start + $added >= $floor} {
+                    lappend reaching [list $added $way $master]
+                } else {
+                    lappend short [list $added $way $master]
+                }
+            }
+            set ways [concat [lsort -real -index 0 $reaching] [lsort -real -decreasing -index 0 $short]]
+            set output [get_pins -of_objects $buffer -filter "direction == output"]
+            set macro_pin [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
+            set macro_inputs [get_pins -of_objects [get_cells -of_objects $macro_pin] -filter "direction == input"]
+            set original [get_property $buffer ref_name]
+            set taken "none"
+            foreach candidate $ways {
+                lassign $candidate added way master
+                if {$way eq "light"} {
+                    replace_cell $buffer $master
+                } else {
+                    set macro_iterm [[sta::sta_to_db_inst [get_cells -of_objects $macro_pin]] findITerm \
+                        [get_property $macro_pin lib_pin_name]]
+                    lassign [pin_location $macro_iterm] x y
+                    set dbu [$block getDbUnitsPerMicron]
+                    set name sram_delay_[expr {$series + 1}]
+                    insert_buffer -buffer_cell $master -net [get_nets -of_objects $output] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name $name -net_name ${name}_net
+                }
+                set holds [find_timing_paths -to $macro_inputs -path_delay min]
+                set hold [expr {[llength $holds] ? [get_property [lindex $holds 0] slack] : 1.0}]
+                if {$hold >= $sram_clock_hold_margin} {
+                    set taken "$way $master"
+                    if {$way eq "light"} {
+                        incr slowed
+                    } else {
+                        incr series
+                    }
+                    break
+                }
+                if {$way eq "light"} {
+                    replace_cell $buffer $original
+                } else {
+                    remove_buffers $name
+                }
+            }
+            puts [format "eco: %s takes %s" [get_full_name $buffer] $taken]
+        }
+        puts "eco: $slowed SRAM clock buffers made lighter, $series SRAM clock delay cells added"
+
+        # Feed the late leaves from earlier tree nets
+        # The leaf stays in place, and only its input wire changes.
+        set retapped 0
+        foreach line [split $report "\n"] {
+            if {![string match "sram_clock_skew: retap *" $line]} {
+                continue
+            }
+            lassign [lrange $line 2 3] leaf net
+            set iterm [[sta::sta_to_db_inst [get_cells $leaf]] findITerm A]
+            $iterm disconnect
+            $iterm connect [sta::sta_to_db_net [get_nets $net]]
+            incr retapped
+        }
+        puts "eco: $retapped leaves fed from earlier tree nets"
+
+        # Lighter leaves where the routed wires leave room
+        set lightened 0
+        foreach line [split $report "\n"] {
+            if {![string match "sram_clock_skew: light *" $line]} {
+                continue
+            }
+            replace_cell [get_cells [lindex $line 2]] $clock_light_buffer
+            incr lightened
+        }
+        puts "eco: $lightened leaves take $clock_light_buffer"
+
+        # Hold where the clock changes above made a capture later than its launch by more
+        if {$slowed + $series + $retapped + $lightened} {
+            repair_timing -hold -hold_margin 0.0
+        }
     }
 
     # Repair slew, capacitance, setup and hold on the routes

@@ -174,6 +174,23 @@ set eco_cap_margin 10
 # Bound on core_clk skew, and the part of it that a moved SRAM clock tap leaves free
 set clock_max_skew 0.6
 set eco_skew_margin 0.05
+# The constraints' late derate, by which the ECO takes the slow corner's latency from a pin's latest
+# arrival
+set clock_late_derate 1.05
+# Read slack that an SRAM's clock tap keeps, and the lighter cells for its buffer, the cells in
+# series, the pin slew at the slow corner and the hold slack of the writes with which the ECO may
+# slow an SRAM clock that is early against the skew bound
+set eco_sram_read_margin 0.32
+set sram_clock_slow_buffers {sg13g2_buf_4 sg13g2_buf_2}
+set sram_clock_series_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set sram_clock_slew 0.16
+set sram_clock_hold_margin 0.03
+# What the ECO allows for the longer wire when a late leaf takes an earlier tree net, and how much
+# earlier than needed that net may be
+set clock_retap_wire 0.03
+set clock_retap_overshoot 0.15
+# Room that a leaf made lighter after routing keeps inside the skew bound
+set clock_light_margin 0.03
 # Functional bound on data slew, and the setup margin of the touch-up after the shift ECO
 # The touch-up repairs setup to 0.32 ns on the flow's wires at every corner, 0.1.4's cells included,
 # which keeps sign-off above Release 1.3's worst setup less 50 ps (0.293 ns, and 0.258 ns on 0.1.4).

@@ -42,7 +42,14 @@ reason = "The interface ignores the byte offset of a word address, the reserved 
 scheme = "synchroniser"
 from = ["u_cfg_port.pending", "u_cfg_core.acknowledge"]
 gated_by = ["u_cfg_port.cfg_ack"]
-reason = "Request and acknowledge of the four-phase control handshake, each through a two-flop synchroniser in the receiving domain. The request is the pending register cleared by cfg_ack, which rises on the edge on which the request falls; only one of the two changes on any edge, and a cfg reset clears pending before cfg_ack, so the request has no glitch"
+reason = "Request and acknowledge of the four-phase control handshake, each through a two-flop synchroniser in the receiving domain. The request is the pending register gated by cfg_ack, which rises on the edge on which the request falls; only one of the two changes on any edge, and a cfg reset clears pending before cfg_ack, so the request has no glitch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_ack"]
+to = ["u_cfg_core.u_request_sync.stage1"]
+gated_by = ["u_cfg_port.pending"]
+reason = "cfg_ack ends the request: the request synchroniser's first stage takes pending and not cfg_ack, one gate in the cfg_clk domain whose inputs never change on the same edge, so that the request falls on the edge on which cfg_ack rises"
 
 [[crossing]]
 scheme = "qualified"
