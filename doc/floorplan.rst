@@ -309,9 +309,18 @@ repairs setup and hold twice on the routes and repairs antennas with
 ``sg13g2_antennanp`` diodes. After detailed routing, an ECO stage extracts the
 wires, repairs slew, capacitance, setup and hold on them, and routes again
 only the nets whose cells or pins changed. In its first round it also moves
-the clock buffer of any SRAM whose read data miss the setup margin to an
-earlier tree net within 300 um, as far as the skew bound allows, because the
-routed tree arrives differently from the estimates that chose the tap. The
+the clock buffer of any SRAM whose read data have less than 0.32 ns of slack
+to an earlier tree net within 300 um, as far as the skew bound allows, because
+the routed tree arrives differently from the estimates that chose the tap. Its
+last round, on OpenRCX's wires, holds the tree to 50 ps inside the skew bound
+at the slow corner, measured in a session of that corner alone
+(``flow/sram_clock_skew.tcl``): an SRAM clock pin that is early gets a lighter
+buffer or a buffer in series beside the pin, within its read slack, its slew
+and the hold of the writes into the macro; a leaf whose latest register is
+late takes its clock from an earlier tree net with room for a load; and every
+leaf whose registers stay 30 ps inside the bound with a ``sg13g2_buf_4``
+takes one, since the routed wires show what the tree stage could only
+estimate. Hold is then repaired where any clock moved. The
 functional constraints leave the crossings into core_clk's clock gates
 without a hold check, so a second ECO stage repairs hold in the scan shift
 mode, under the functional bound on data slew. A last touch-up repairs slew
