@@ -6,35 +6,40 @@ with its pins on the die edge, its supply straps on TopMetal1 and nothing on
 TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
 on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
-the block expects of the SoC and what its views contain. Release 2.0 carries
-the ``TOKEN_BEATS`` counter of Release 1.4 (section Registers) in its RTL, is
-laid out again, and draws 230.81 mW on the sustained workload instead of
-258.03 mW. Its ports, pin shapes, pin order, outline and macro places are
-those of Releases 1.1 to 1.4, so your floorplan and pin plan stand. The
-figures below come from the Release 2.0 release run, ``make signoff`` on a
-clean checkout of commit 8131c15 (DEF sha256 88271ee0a1a7), unless a line
-names another run.
+the block expects of the SoC and what its views contain. Release 2.1 repairs
+the control port's handling of a core reset that asserts at a cfg_clk edge
+(section Control port), and is laid out again. Its ports, pin shapes, pin
+order, outline and macro places are those of Releases 1.1 to 2.0, so your
+floorplan and pin plan stand. The figures below come from the Release 2.1
+release run, ``make signoff`` on a clean checkout of commit 5c5e534 (DEF
+sha256 66a4ce5ca7f0), unless a line names another run.
 
-Changes in Release 2.0
+Changes in Release 2.1
 ----------------------
 
 ================================== =========================================
 What                               Change for the SoC top
 ================================== =========================================
 Ports, pins, outline, macros       None
-Function and registers             None; ``TOKEN_BEATS`` at 0x030 as in 1.4
-Power on the sustained workload    230.81 mW (1.4: 258.03 mW)
-``core_clk`` insertion, slow       2.395 ns (1.4: 2.299 ns), skew 0.589 ns
-Port registers' mean arrival       ``core_clk`` 2.157 ns at slow (1.3:
-                                   2.13 ns), ``cfg_clk`` 1.252 ns (0.958 ns)
+Control port                       Every row of the table of control
+                                   accesses across resets holds with either
+                                   reset at any instant; a request still up
+                                   when a core reset ends is served one
+                                   core_clk edge later than before; cycle
+                                   timing otherwise unchanged
+Power on the sustained workload    230.01 mW (2.0: 230.81 mW)
+``core_clk`` insertion, slow       2.397 ns (2.0: 2.395 ns), skew 0.571 ns
+Port registers' mean arrival       ``core_clk`` 2.155 ns at slow (2.0:
+                                   2.157 ns), ``cfg_clk`` 1.211 ns (1.252 ns)
 Timing models                      Written again from the new layout; core
-                                   clock minimum period 6.104 ns at slow
+                                   clock minimum period 6.256 ns at slow
+                                   (2.0: 6.104 ns)
 ================================== =========================================
 
-Rebalance the top's clocks to the new models. The block's port registers see
-``core_clk`` about 27 ps and ``cfg_clk`` about 0.29 ns later than in Release
-1.3, and the models' reference registers see them at 2.210 and 1.218 ns late
-at the slow corner, against 2.014 and 0.873 ns (section Port budgets).
+Rebalance the top's clocks to the new models. The models' reference
+registers see ``core_clk`` and ``cfg_clk`` at 2.207 and 1.070 ns late at the
+slow corner, against 2.210 and 1.218 ns in Release 2.0 (section Port
+budgets).
 
 Views
 -----
@@ -92,11 +97,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.213% VDD,  Sign-off ir, release run, every
-                                   0.215% VSS   TopMetal1 pin held ideal
+Static IR drop inside the block    0.194% VDD,  Sign-off ir, release run, every
+                                   0.155% VSS   TopMetal1 pin held ideal
 Drop left to your grid at the      2.78%        3% less 0.22%
 straps
-Power                              230.8 mW     Sign-off power, release run,
+Power                              230.0 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -116,15 +121,15 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.395          0.589     ``make checks`` (clock report) in the
-core_clk    fast    1.113          0.259     release run, func and shift alike
-cfg_clk     slow    1.333          0.186
-cfg_clk     fast    0.598          0.077
+core_clk    slow    2.397          0.571     ``make checks`` (clock report) in the
+core_clk    fast    1.128          0.294     release run, func and shift alike
+cfg_clk     slow    1.324          0.240
+cfg_clk     fast    0.556          0.073
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
-``core_clk`` lie within 0.166 ns of their mean of 2.157 ns, and those of
-``cfg_clk`` within 0.105 ns of 1.252 ns (sign-off clocks, release run).
+``core_clk`` lie within 0.266 ns of their mean of 2.155 ns, and those of
+``cfg_clk`` within 0.126 ns of 1.211 ns (sign-off clocks, release run).
 
 Port budgets
 ------------
@@ -167,10 +172,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    2.210            1.999
-core_clk    fast    1.028            0.930
-cfg_clk     slow    1.218            1.102
-cfg_clk     fast    0.564            0.511
+core_clk    slow    2.207            1.997
+core_clk    fast    1.023            0.926
+cfg_clk     slow    1.070            0.968
+cfg_clk     fast    0.484            0.438
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -233,20 +238,18 @@ repaired with, so that a model that passes leaves at least half that margin to
 your top. What remains between the two timings comes from the models'
 interpolation in their slew and load tables and from the router's timer,
 which writes the models, against OpenSTA, which times both sides. A model of
-the wrong corner is far outside it. The late clock-to-output arc of
-``m_tok_tvalid``, for one, starts at 3.002 ns in ``wpe_slow.lib`` and
-1.341 ns in ``wpe_fast.lib`` (smallest clock slew and load).
+the wrong corner is far outside it.
 
 The first table gives the largest difference of a port's slack on the model
 from its slack in the block, and the second each clock's minimum period, both
 from ``make check-views`` on the release layout, over the 485 ports timed at
-each corner (``runs/views_run.txt``).
+each corner (``runs/checks_run14.txt``).
 
 =========== ================================ ==============================
 Corner      Setup, largest (ns)              Hold, largest (ns)
 =========== ================================ ==============================
-slow        -0.0029 at ``m_tok_tdata[73]``   -0.0010 at ``cfg_wdata[10]``
-fast        -0.0014 at ``m_tok_tdata[91]``   -0.0007 at ``m_tok_tdata[228]``
+slow        -0.0042 at ``cfg_rdata[12]``     +0.0013 at ``m_tok_tdata[70]``
+fast        -0.0016 at ``cfg_rdata[20]``     -0.0008 at ``m_tok_tdata[65]``
 =========== ================================ ==============================
 
 Before the model sessions timed gate inputs one by one, the slow model read
@@ -257,17 +260,16 @@ the hold slack of ``m_tok_tready`` 39 ps below the block's (0.4734 against
 =========== ======= ================= =================
 Clock       Corner  Model period (ns) Block period (ns)
 =========== ======= ================= =================
-core_clk    slow    6.4160            6.4027
-cfg_clk     slow    4.2045            4.2035
-core_clk    fast    2.7310            2.7310
-cfg_clk     fast    1.7115            1.7112
+core_clk    slow    6.2564            6.2558
+cfg_clk     slow    2.7951            2.7951
+core_clk    fast    2.5755            2.5753
+cfg_clk     fast    1.2945            1.2941
 =========== ======= ================= =================
 
 ``make check-views-bad`` writes a fast model in a session that
 has the slow corner loaded as well, and moves one pin of the abstract by one
 track. The check must refuse both. The fast model of that session read like
-the good one at every port but took the slow corner's minimum periods
-(core_clk 6.4160 ns against 2.7310 ns).
+the good one at every port but took the slow corner's minimum periods.
 
 Resets
 ------
@@ -364,19 +366,18 @@ own. Slack is in ns, the worst over every check.
 ====== ====== ============ ============ =========== ===========
 Corner Mode   Setup, 0.1.3 Setup, 0.1.4 Hold, 0.1.3 Hold, 0.1.4
 ====== ====== ============ ============ =========== ===========
-slow   func   +0.346       +0.267       +0.258      +0.154
-slow   shift  +1.349       +1.252       +0.258      +0.154
-fast   func   +2.278       +2.193       +0.087      +0.071
-fast   shift  +4.524       +4.451       +0.087      +0.071
+slow   func   +0.194       +0.164       +0.188      +0.146
+slow   shift  +1.516       +1.376       +0.188      +0.146
+fast   func   +2.609       +2.550       +0.055      +0.030
+fast   shift  +4.538       +4.451       +0.055      +0.030
 ====== ====== ============ ============ =========== ===========
 
-On 0.1.3 the worst setup path is lane 0's row-buffer read, from the macro's
-``A_DOUT[58]`` to ``u_rowbuf.u_sram.rdata[58]``, which the SRAM's access
-bounds. On 0.1.4 it is the dispatcher's clock-gate enable that ``s_px_tvalid``
-feeds (``u_dispatch.u_input.u_spare_gate``), +0.267 ns, which leaves 9 ps
-over the 0.258 ns that the block holds on 0.1.4; that enable reads +0.436 ns
-on 0.1.3. The worst hold path at the slow corner runs between two scan
-neighbours of lane 0's register file. Release 1.2's layout
+On both releases the worst setup path is the read of learner node 5's
+histogram SRAM, from the macro's ``A_DOUT[29]`` to ``u_hist.rdata[29]``, which
+the SRAM's access bounds: +0.194 ns on 0.1.3 and +0.164 ns on 0.1.4, below the
++0.293 and +0.258 ns that Release 1.3 set as the block's margins. The worst
+hold path at the fast corner runs from a register-file window to a band
+register's scan input in lane 0. Release 1.2's layout
 missed setup on 0.1.4 by 0.069 ns on 8 endpoints, on lane 0's register-file
 read path and on the core reset's paths to the staged clock gates' enables
 (run record *Closing on both cell releases*).
@@ -384,9 +385,8 @@ read path and on the core reset's paths to the staged clock gates' enables
 ``make check-kit-timing``, one of the project checks, times the final layout
 on 0.1.4 alone in the same sessions, at both corners and in both modes, on the
 flow's own final wires (``wpe_slow.spef`` and ``wpe_fast.spef``), and fails on
-any negative setup or hold slack. The Release 2.0 run read +0.267 ns of setup
-(at a clock-gate enable of the dispatcher that ``s_px_tvalid`` feeds) and
-+0.071 ns of hold there.
+any negative setup or hold slack. The Release 2.1 run read +0.164 ns of setup
+(at that SRAM read) and +0.030 ns of hold there.
 
 On 0.1.4 the port budgets of ``core_clk`` count from another reference
 register than on 0.1.3, the one nearest that release's mean clock arrival.
@@ -402,11 +402,11 @@ Item                                      State
 Cell library release                      The models carry the platform's release of the
                                           kit's standard cells (0.1.3). On the kit's own
                                           release (0.1.4) the block meets at both corners
-                                          and in both modes, with setup +0.267 ns and hold
-                                          +0.071 ns (section Cell library release). If your
+                                          and in both modes, with setup +0.164 ns and hold
+                                          +0.030 ns (section Cell library release). If your
                                           top times with 0.1.4, expect the block's paths to
                                           read up to 0.1 ns worse than the models
-Sign-off rtl check                        Passes, with 302 of 88,774 compare points resting
+Sign-off rtl check                        Passes, with 578 of 88,780 compare points resting
                                           on 20,000 random cycles in the release run. The
                                           project's direct equivalence check proves the final
                                           netlist equal to the RTL
@@ -416,10 +416,20 @@ Mutants and coverage                      Two of 30 drawn mutants survive: one i
                                           not traced further. Three saturation arms need
                                           2^32 events; the control unit test reaches
                                           ``TOKEN_BEATS``' by forcing the counter
-Margins                                   Setup +0.346 ns (+0.267 ns on 0.1.4), clock skew
-                                          0.589 ns against 0.6 ns, clock slew 109.7 ps against
-                                          150 ps, power 230.81 mW against the 232.2 mW goal.
-                                          Global routing leaves 32 gcell edges over the
-                                          adjusted capacity, all with free tracks; the
-                                          detailed route has no violation
+Margins                                   Setup +0.194 ns (+0.164 ns on 0.1.4), below the
+                                          +0.293 ns (+0.258 ns) that Release 1.3 set, at one
+                                          SRAM read; hold +0.055 ns (+0.030 ns on 0.1.4) at
+                                          the fast corner; clock skew 0.571 ns against 0.6 ns,
+                                          clock slew 110.5 ps against 150 ps, power 230.01 mW
+                                          against the 232.2 mW goal. Global routing leaves 25
+                                          gcell edges over the adjusted capacity, none short
+                                          of tracks; the detailed route has no violation
+Control port                              A cfg reset that cuts off a request which the core
+                                          has already taken, followed within about three
+                                          core_clk cycles by a request with another command,
+                                          can have the core carry out the new command for the
+                                          old request and then again; keep core_clk above
+                                          about three sevenths of cfg_clk, or let three
+                                          core_clk cycles pass after a cfg reset asserts
+                                          before the next request (design review case C5)
 ========================================= ====================================================

@@ -2,19 +2,19 @@ name,figure,value
 wpe,bench_cycles,33574
 wpe,bench_samples_per_lane_kcycle,975
 wpe,bench_single_group_samples_per_kcycle,976
-wpe,cell_area_um2,3.27258e+06
+wpe,cell_area_um2,3.30013e+06
 wpe,core_area_um2,5.44924e+06
 wpe,die_area_um2,5.55216e+06
-wpe,excepted_endpoints,2232
+wpe,excepted_endpoints,2200
 wpe,exceptions,17
-wpe,hold_slack_ns,0.086829
+wpe,hold_slack_ns,0.055158
 wpe,max_delays_ns,6.45
 wpe,period_ns,6.45
-wpe,power_mw,230.807
-wpe,setup_slack_ns,0.345589
-wpe,synth_cells,104075
-wpe,timed_endpoints,174665
-wpe,wire_length_um,1.07734e+07
+wpe,power_mw,230.014
+wpe,setup_slack_ns,0.194238
+wpe,synth_cells,103891
+wpe,timed_endpoints,175366
+wpe,wire_length_um,1.09956e+07
 wpe_eco1,bench_cycles,33574
 wpe_eco1,bench_samples_per_lane_kcycle,975
 wpe_eco1,bench_single_group_samples_per_kcycle,976
