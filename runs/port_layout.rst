@@ -109,7 +109,10 @@ Cell area (sign-off)             3,272,582 um2   3,301,360    3,300,129
 Global route, edges over         32              25           25
 ================================ =============== ============ ============
 
-The breakdown of run 14 is in ``runs/power_breakdown_run14.txt``. The worst
+Run 14 is the first sign-off run with the locked limits' planned size of
+112,000 cells: its size group counted 99,673 cells, buffers and ties aside,
+against at most 168,000 (103,891 synthesized). The breakdown of run 14 is in
+``runs/power_breakdown_run14.txt``. The worst
 setup path on both cell releases is still node 5's read. The later captures
 behind the lighter leaves took the fast corner's hold from +0.078 to
 +0.055 ns (+0.068 to +0.030 ns on 0.1.4), after the ECO's hold repair with no
