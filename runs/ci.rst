@@ -14,9 +14,11 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit 8462a8c (the build inputs of Release 2.0
-with documents after them), passed in 32 minutes 40 seconds (1,960 s) on an
-idle machine, over the 30 minutes aimed at (section Measured run on commit
+The latest measured run, on commit 50b673c (the build inputs of Release 2.1
+with documents after them), passed in 57 minutes 58 seconds (3,478 s), far
+over the 30 minutes aimed at (section Measured run on commit 50b673c). The
+run on commit 8462a8c (the build inputs of Release 2.0) passed in 32 minutes
+40 seconds (1,960 s) on an idle machine (section Measured run on commit
 8462a8c). The run on commit e01da8d (the build inputs of Release 1.4) passed
 in 31 minutes 5 seconds (1,865 s) (section Measured run on commit e01da8d). Release 1.3's CI,
 on commit 45f0dff, passed in 33 minutes 51 seconds (2,031 s) on an idle
@@ -48,7 +50,7 @@ early     the placed layout              sign-off ``--early`` on         2
                                          ``6_placed.def``
 checks    the final files, wires and     ``scripts/run_checks.py``,      4 a check, about 5 for
           picture                        two lanes                       the equivalence checker
-units     nothing                        ``make unit-lane``              4 to build, 1 to run
+units     nothing                        ``make unit-lane unit-port``    4 to build, 1 to run
 route     the final GDS                  sign-off groups constrained,    6 (3 up to Release 1.4)
                                          exceptions, macros, grid, slack
 routing   the final GDS                  sign-off group routing          4
@@ -392,6 +394,36 @@ about 747 s against about 845 s then. That difference was not traced, and
 is taken as the spread between runs on an idle machine. CI stays over its
 30-minute aim by about one minute, and the README lists it as open.
 
+Measured run on commit 50b673c
+------------------------------
+
+``.ci/run`` on a clean clone of commit 50b673c, with an empty HOME and
+``env -i`` (PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE kept), passed in
+3,478 s. The machine was shared for the first two minutes with the end of a
+timing run on eight threads, and idle after that. Peak memory in use was
+26.8 GB. The units part now runs the control port's split test as well.
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          743 s          1.6 GB
+units       0 s          134 s          1.3 GB
+early       136 s        375 s          1.1 GB
+layout      0 s          about 1,748 s  (to the final GDS)
+route       1,748 s      1,436 s        3.4 GB
+routing     1,748 s      1,726 s        8.6 GB
+checks      1,855 s      1,505 s        2.6 GB
+=========== ============ ============== ==============================
+
+The layout took twice as long as on commit 8462a8c (1,748 against 881 s):
+the routed ECO's last round now runs a slow-corner session and re-routes
+about 1,000 nets for its lighter leaves, and the ECO stages took 932, 199 and
+183 s in the release run against 587, 134 and 125 s in Release 2.0's. The
+parts after the GDS also each took about half again as long as on commit
+8462a8c (route 1,436 against 915 s, checks 1,505 against 1,006 s, routing
+1,726 against 1,043 s); the cause was not found. The miss stands, and is
+listed in the README.
+
 Measured run on commit 8462a8c
 ------------------------------
 
@@ -451,6 +483,10 @@ e01da8d                             31.1 minutes     Release 1.4: ECO 1 through
 8462a8c                             32.7 minutes     Release 2.0: ECO 1 folded,
                                                      lane unit test, routed
                                                      groups on 6 cores
+50b673c                             58.0 minutes     Release 2.1: the routed
+                                                     ECO holds the clock tree
+                                                     to the skew bound; the
+                                                     control port's split test
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more

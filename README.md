@@ -10,62 +10,68 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-Release 2.0 folds ECO 1 (the `TOKEN_BEATS` counter at 0x030, which Release
-1.4 added on Release 1.3's routed database) into the RTL, lays the block out
-again, and cuts the power of the sustained workload from 258.03 to
-230.81 mW, 10.5% less, with the function, the clock, the ports and every
-target unchanged. The cuts come from a breakdown of sign-off's power report
-([runs/power.rst](runs/power.rst)): the register file's and the output FIFO's
-write data are held at zero in the windows and columns that a cycle does not
-write, and the clock tree's last level takes lighter buffers where its
-registers have the time for them.
+Release 2.1 repairs the control port, whose view of the core reset could
+start an access in one register and not another when that reset asserted at
+a cfg_clk edge (a write acknowledged but never done, or an access repeated
+after its acknowledge); now one register reads the core's reset state in each
+state of the port, and neither reset's assertion raises a load
+([runs/control_port_resets.rst](runs/control_port_resets.rst)). The locked
+limits now give the requirements' 112,000 cells as the planned size. The
+block is laid out again, with the routed ECO holding the clock tree to the
+skew bound ([runs/port_layout.rst](runs/port_layout.rst)). Ports, pins,
+outline, macros and cycle timing at the ports are unchanged, except that a
+request still up when a core reset ends is served one core_clk edge later.
 
-The design is **signed off** (Release 2.0). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit 8131c15 with `build/` empty took 66 minutes and
-ended in SIGNOFF PASS (29 groups, the power goal of at most 232.2 mW among
-them), with every project check passing and each bad case refused
-([runs/signoff_run12.txt](runs/signoff_run12.txt),
-[runs/checks_run12.txt](runs/checks_run12.txt); final DEF sha256
-88271ee0a1a7). The picture is that layout. Each lane's register file is an
+The design is **signed off** (Release 2.1). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 5c5e534 with `build/` empty took 100 minutes on
+a machine that other work shared, and ended in SIGNOFF PASS (29 groups, the
+power goal of at most 232.2 mW among them), with every project check passing
+and each bad case refused ([runs/signoff_run14.txt](runs/signoff_run14.txt),
+[runs/checks_run14.txt](runs/checks_run14.txt); final DEF sha256
+66a4ce5ca7f0). The picture is that layout. Each lane's register file is an
 L-shaped fence under and beside its row buffer, with the predictor in a
 region against the fence's east edge
 ([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The RTL is frozen at
-the fold's commit, with the power cut as a change after the freeze, and the
-outline as recorded below. Two targets stay open, neither a sign-off check:
-CI takes 32.7 minutes against the 30 aimed at, and the global route ends with
-32 gcell edges over the adjusted capacity, all with free tracks (section Open
-items).
+the fold's commit, with the power cut and the control port repair as changes
+after the freeze, and the outline as recorded below. Open, none a sign-off
+check: the setup margins that Release 1.3 set (+0.194 ns against +0.293 ns,
+and +0.164 ns against +0.258 ns on the kit's 0.1.4 cells, both at the read of
+one learner SRAM), CI time, and 25 gcell edges over the global route's
+adjusted capacity (section Open items).
 
 ## Targets and results
 
-Figures come from run 12, the Release 2.0 run (2026-12-26, figures in
-[runs/signoff.csv](runs/signoff.csv)), its project checks and `make excerpts`
-on the same layout. Release 1.4's figures are in
-[runs/eco1_layout.rst](runs/eco1_layout.rst) and
-[runs/signoff_run11.txt](runs/signoff_run11.txt).
+Figures come from run 14, the Release 2.1 run (2026-12-27, figures in
+[runs/signoff.csv](runs/signoff.csv)), its project checks, `make excerpts`
+and `make kit-timing` on the same layout. Release 2.0's figures are in
+[runs/signoff_run12.txt](runs/signoff_run12.txt) and
+[runs/checks_run12.txt](runs/checks_run12.txt), and the first layout of this
+release's RTL (run 13) in [runs/port_layout.rst](runs/port_layout.rst).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Power on `test=workload` | at most 232.2 mW, a tenth below Release 1.4's 258.03 mW, typical corner | 230.81 mW (Release 1.4 258.03; the folded baseline 259.62); clock group 89.09 mW against 100.64, registers 80.88 against 96.64 | met, by 1.4 mW | sign-off power and goals, [runs/power.rst](runs/power.rst) |
-| Clock, every mode and corner | 155 MHz (6.45 ns), worst setup at least +0.293 ns at slow func (Release 1.3's less 50 ps), hold not negative | setup +0.346 ns (func, slow), hold +0.087 ns (func and shift, fast), +0.258 ns (slow) | met | sign-off slack |
-| Kit's own cell release (0.1.4) | setup at least +0.258 ns at slow func, hold not negative at both corners and in both modes | setup +0.267 ns (func, slow, at a clock-gate enable fed by `s_px_tvalid`), hold +0.154 ns (slow), +0.071 ns (fast); slew and capacitance within 0.1.4's limits at the slow corner | met | `make checks` (check-kit-timing) |
+| Power on `test=workload` | at most 232.2 mW, a tenth below Release 1.4's 258.03 mW, typical corner | 230.01 mW (Release 2.0 230.81; run 13 235.02); clock group 87.20 mW, registers 80.94 | met, by 2.2 mW | sign-off power and goals |
+| Clock, every mode and corner | 155 MHz (6.45 ns), worst setup at least +0.293 ns at slow func (Release 1.3's less 50 ps), hold not negative | setup +0.194 ns (func, slow, the read of learner node 5's histogram SRAM), hold +0.055 ns (func and shift, fast), +0.188 ns (slow) | 155 MHz met; the setup margin not met, by 0.099 ns | sign-off slack |
+| Kit's own cell release (0.1.4) | setup at least +0.258 ns at slow func, hold not negative at both corners and in both modes | setup +0.164 ns (func, slow, the same SRAM read), hold +0.146 ns (slow), +0.030 ns (fast); slew and capacitance within 0.1.4's limits at the slow corner | hold met; the setup margin not met, by 0.094 ns | `make checks` (check-kit-timing) |
 | Throughput | at least 970 samples a lane per 1,000 cycles | 975 | met | bench `test=workload` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 bench items (12 runs, `test=tokens` among them), 100% lines and 99.2% branches (one exclusion), 28 of 30 (27 by the bench alone, 90%) and 20 of 20 | met | sign-off bench, coverage, mutants |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 bench items (12 runs), 99.8% lines and 98.7% branches (one exclusion), 28 of 30 and 20 of 20 | met | sign-off bench, coverage, mutants |
+| Control port across resets | every row of the interface's table, with either reset at every edge of an access | 780 cases in both simulators at three clock pairs, each register of the cfg side taking the late side alone; 972 errors on the port before the repair | met | `make unit-port` ([runs/control_port_resets.rst](runs/control_port_resets.rst)) |
+| Planned size | at most 1.5 times the planned 112,000 cells | 99,673 cells, buffers and ties aside (168,000 allowed); 103,891 synthesized | met | sign-off size |
 | Predictor loop | 10 cycles, no exception on it | 2 + 8 register steps in both lanes, no exception ([runs/loop_bound.txt](runs/loop_bound.txt)) | met | `make checks` (check_loop) |
-| Register-file read paths | met with no exception | worst +0.513 ns (lane 0; lane 1 +0.589 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
+| Register-file read paths | met with no exception | worst +0.345 ns (lane 0; lane 1 +0.447 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
 | Register-file regions | one region a lane, bounds recorded | one exclusive fence of two boxes a lane, bounds printed by the floorplan script and in [runs/regfile_fences.txt](runs/regfile_fences.txt) | met | floorplan check |
-| Predictor abutting its register file | at most 50 um from the region's edge | +14 um (lane 0) and +13 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
+| Predictor abutting its register file | at most 50 um from the region's edge | +14 um (lane 0) and +17 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
 | Die, pins, macros | 5,545,000 to 5,560,000 um2, 1.6:1; pins, pin order and macro places unchanged | 2,979.36 x 1,863.54 um, 5.552 mm2; the floorplan script places pins and macros by the same rules, and the abstract matches the layout | met | floorplan check, sign-off goals, check-views |
-| Insertion delay | 3.0 ns, every register and SRAM pin | 2.395 ns (slow), 1.113 ns (fast) | met | `make checks` (clock_report) |
-| Clock skew | 0.6 ns, every register and SRAM pin | 0.589 ns (slow), 0.259 ns (fast), func and shift; no useful skew spent | met, by 11 ps | `make checks` (clock_report) |
-| Clock slew at registers | 150 ps at the typical corner | 109.7 ps | met | sign-off clocks |
-| Data slew | 0.65 ns | 0.538 ns worst (slow) | met | sign-off electrical |
-| Static IR drop | 3% a rail | 0.213% VDD, 0.215% VSS | met | sign-off ir |
+| Insertion delay | 3.0 ns, every register and SRAM pin | 2.397 ns (slow), 1.128 ns (fast) | met | `make checks` (clock_report) |
+| Clock skew | 0.6 ns, every register and SRAM pin | 0.571 ns (slow), 0.294 ns (fast), func and shift; no useful skew spent | met, by 29 ps | `make checks` (clock_report) |
+| Clock slew at registers | 150 ps at the typical corner | 110.5 ps | met | sign-off clocks |
+| Data slew | 0.65 ns | 0.505 ns worst (slow) | met | sign-off electrical |
+| Static IR drop | 3% a rail | 0.194% VDD, 0.155% VSS | met | sign-off ir |
 | DRC, LVS, antennas | clean | 0, clean, 0 | met | sign-off drc, lvs, antenna |
-| Global route | no gcell edge over its capacity | 32 edges over the adjusted capacity, all with free tracks; detailed route 0 violations, sign-off DRC clean. A smaller reserve left 3 but moved the layout past the skew limit (0.604 ns) | not met | [runs/power.rst](runs/power.rst), router DRC check |
+| Global route | no gcell edge over its capacity | 25 edges over the adjusted capacity, none short of tracks; detailed route 0 violations, sign-off DRC clean | not met | global route log of run 14, router DRC check |
 | Equivalence with the RTL | proved | the final netlist proved equal to the RTL directly, registers paired by name; also in two steps through the synthesized netlist; sign-off equiv and rtl pass | met | `make checks` (equiv-final, equiv-chain) |
-| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 3.5 ps and hold within 1.5 ps, fast within 2.2 and 0.7 ps; core_clk's minimum period 6.104 ns in the block (model 6.106) | met | `make checks` (check-views) |
-| CI | 30 minutes, time and parts recorded | 32.7 minutes on commit 8462a8c (Release 1.4: 31.1); layout to GDS 881 s, then the routed groups on 6 cores (915 s), the routing group (1,043 s) and the checks (1,006 s) side by side | not met | [runs/ci.rst](runs/ci.rst) |
+| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 4.2 ps and hold within 1.3 ps, fast within 1.6 and 0.8 ps; core_clk's minimum period 6.256 ns in the block and the model | met | `make checks` (check-views) |
+| CI | 30 minutes, time and parts recorded | 58.0 minutes on commit 50b673c (Release 2.0: 32.7): layout to GDS about 1,748 s, then the routed groups (1,436 s), the routing group (1,726 s) and the checks (1,505 s) side by side | not met | [runs/ci.rst](runs/ci.rst) |
 
 ## Releases
 
@@ -77,12 +83,29 @@ on the same layout. Release 1.4's figures are in
 | 1.3 | c683659 | 2a98552 | SIGNOFF PASS and every check of `make checks`, the check on the kit's 0.1.4 cells included: signed off |
 | 1.4 | fd144a2 | e01da8d | ECO 1 (`TOKEN_BEATS`) on Release 1.3's layout: SIGNOFF PASS for `wpe` and `wpe_eco1` and every check of `make checks` and `make eco1-checks`: signed off |
 | 2.0 | 57f303f | 8131c15 | ECO 1 folded into the RTL and the power cut to 230.81 mW: SIGNOFF PASS, the power goal included, and every check of `make checks`: signed off |
+| 2.1 | a3212c8 | 5c5e534 | Control port repaired across resets, planned size 112,000, laid out again: SIGNOFF PASS and every check of `make checks`: signed off, with Release 1.3's setup margins missed |
 
 Releases 1.3 and 1.4 stay buildable from their commits. A clean checkout of
 2a98552 rebuilds Release 1.3 with `make signoff`, and one of e01da8d rebuilds
 Release 1.3 and then ECO 1 on it, each with its own sign-off run. Later
 commits hold the folded RTL and no longer carry `eco/` or
 `signoff/wpe_eco1.toml`.
+
+Release 2.1 is commit a3212c8, which records run 14; its build inputs are those
+of commit 5c5e534, and the commits after it change records and documents only.
+Its RTL changes two modules of the control port (commits 5cd6d50 and
+b45605a) and nothing else; `tb/unit/port_tb.sv` holds it to the table of
+control accesses across resets. The first layout of that RTL on Release 2.0's
+flow (run 13, commit b45605a) missed the skew limit (0.676 ns), the power goal
+(235.02 mW) and the crossings group, which lacked an entry for ``cfg_ack``
+into the request synchroniser. The routed ECO now measures the clock tree at
+the slow corner alone and holds it 50 ps inside the skew bound: it slows ten
+early SRAM clock pins within their read slack, feeds nine late leaves from
+earlier tree nets, and gives 773 leaves a lighter buffer where the routed
+wires leave room, which also took the power back under the goal
+([runs/port_layout.rst](runs/port_layout.rst)). The read of learner node 5's
+histogram SRAM stays at +0.194 ns: its tap may move no earlier against the
+skew bound, and the registers that capture its data sit on an early leaf.
 
 Release 2.0 is commit 57f303f, which records run 12; its build inputs are those of
 commit 8131c15, and the commits after it change records and documents only.
@@ -152,7 +175,8 @@ added the large-residual test ([runs/residual_test.rst](runs/residual_test.rst))
 
 The RTL is frozen at commit b51936c, which folds ECO 1 into Release 1.3's RTL
 (frozen at commit 55d84d4); the power cut is a change after the freeze, made
-from the power breakdown. The die is 2,979.36 x 1,863.54 um
+from the power breakdown, and the control port repair of Release 2.1 another,
+made from a failing test. The die is 2,979.36 x 1,863.54 um
 (5.552 mm2), which 62% starting utilisation at 1.6:1 gives for the
 102,675-cell netlist; `flow/settings.tcl` holds it as `frozen_outline` and
 the specification's floorplan notes derive it. Later RTL changes need a
@@ -162,30 +186,33 @@ reason from a report, a review or a failing test.
 
 | Item | Figure | Where |
 |---|---|---|
-| Global route | 32 gcell edges end over the adjusted capacity, all with free tracks, caused by the via stacks under the TopMetal1 straps (27 in Release 1.3, where one edge took one track more than the study counted free). Region reserves act as further cuts in this router (997 edges); a smaller reserve everywhere left 3 edges, all in one spot of lane 0's band, but moved the layout to 0.604 ns of skew, so it was not taken. The detailed route has 0 violations and sign-off's DRC is clean | [runs/power.rst](runs/power.rst), [runs/congestion.rst](runs/congestion.rst) |
-| Margins at the release | power 230.81 of 232.2 mW (1.4 mW), skew 0.589 of 0.6 ns (11 ps), setup on 0.1.4 +0.267 against +0.258 ns (9 ps); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/power.rst](runs/power.rst) |
-| CI time | 32.7 minutes on commit 8462a8c, over the 30 aimed at (31.1 on Release 1.4). The routed groups took 6 cores after ECO 1's part was retired and fell from 1,116 to 915 s, but the phase after the GDS then held about 19 cores' worth of work on 15, and the routing group and the checks became the tail; the layout also took 134 s more with the new margin repair. The work after the GDS needs at least 930 s on 15 cores, so this layout cannot give under about 30.3 minutes without taking work out of CI | [runs/ci.rst](runs/ci.rst) |
+| Setup margins of Release 1.3 | +0.194 ns against +0.293 ns at slow func, and +0.164 ns against +0.258 ns on the kit's 0.1.4 cells, both on the read of learner node 5's histogram SRAM (a 5.6 ns access): the tree stage found no tree net within 300 um early enough for that macro's read clock, the routed ECO may move it only 0.02 ns earlier against the skew bound, and its capture registers hang on an early leaf. Not mended: a later clock for those capture registers, or the tap with the skew bound's room, would be the next run. Sign-off's slack group passes | [runs/port_layout.rst](runs/port_layout.rst) |
+| Global route | 25 gcell edges end over the adjusted capacity, none short of tracks (Release 2.0: 32). The detailed route has 0 violations and sign-off's DRC is clean | global route log of run 14, [runs/congestion.rst](runs/congestion.rst) |
+| Margins at the release | power 230.01 of 232.2 mW (2.2 mW), skew 0.571 of 0.6 ns (29 ps), hold +0.030 ns at the fast corner on 0.1.4 (+0.055 ns on 0.1.3); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/port_layout.rst](runs/port_layout.rst) |
+| CI time | 58.0 minutes on commit 50b673c, against the 30 aimed at (32.7 on Release 2.0). The routed ECO's new last round doubled the layout part (1,748 against 881 s), and the parts after the GDS each took about half again as long as on commit 8462a8c, for a cause not found | [runs/ci.rst](runs/ci.rst) |
+| Control port, cut-off request | a cfg reset that cuts off a request which the core's synchroniser has already taken, followed within about three core_clk cycles by a request with another command, can have the core carry out the new command for the old request and then again; reachable where core_clk runs slower than about three sevenths of cfg_clk. Found by reasoning, not mended, not tested (review case C5) | doc/design_review.rst |
+| Control port, sampling register | the one register that reads the core's reset state in a state can go metastable when the reset falls in its setup window; it has the rest of the cfg_clk cycle to settle, and either value gives one row of the table (review case C4). Not simulated | doc/design_review.rst |
 | Power not cut | the SRAMs' capture registers run on every edge (bound 1.5 mW); power measured on the sustained workload alone, and a flat image may draw more in the head words (review case W3) | [runs/power.rst](runs/power.rst) |
-| Power of the select trees | the select trees draw 5.4 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
+| Power of the select trees | the select trees draw about 5.4 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
 | Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing |
-| Mutant survivors | the release draw leaves 2 of 30: `running` in the frame sequencer, equivalent by analysis, and bit 0 of one position's NN sample in the register file's read select (`above2` inverted into `nn_sample`), which the bench does not catch (not traced further); 28 caught (27 by the bench alone). A mutant that loosens a write-data isolation term changes power alone, and only the lane unit test sees it | sign-off mutants, `make unit-lane` |
-| Coverage | three saturation arms need 2^32 events (two counters and `TOKEN_BEATS`, branches 99.2%); the control unit test reaches `TOKEN_BEATS`' by forcing the counter | sign-off coverage |
-| Sign-off rtl check | passes, but 302 of 88,774 compare points rest on 20,000 random cycles rather than a proof in run 12 (309 to 316 in earlier runs); the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
+| Mutant survivors | the release draw leaves 2 of 30: `running` in the frame sequencer, equivalent by analysis, and bit 0 of one position's NN sample in the register file's read select (`above2` inverted into `nn_sample`), which the bench does not catch (not traced further); 28 caught. A mutant that loosens a write-data isolation term changes power alone, and only the lane unit test sees it | sign-off mutants, `make unit-lane` |
+| Coverage | three saturation arms need 2^32 events (two counters and `TOKEN_BEATS`), and two cases of the learner's bin and bound are never reached; branches 98.7%. The control unit test reaches `TOKEN_BEATS`' arm by forcing the counter | sign-off coverage |
+| Sign-off rtl check | passes, but 578 of 88,780 compare points rest on 20,000 random cycles rather than a proof in run 14 (302 in run 12); the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
 | No proof of the isolation against the old RTL | the claim that every register holds the same value in every cycle rests on the bench, the lane unit test, the one-hot and band assertions, and the netlist's proof against the new RTL; a proof of the new RTL against the old was not written (review case W8) | doc/design_review.rst |
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3), 31.1 on commit e01da8d (Release 1.4) and 32.7 on commit 8462a8c (Release 2.0), on an idle machine ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), 108 on commit e01da8d, which signed off the block and ECO 1, and 66 on commit 8131c15. You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3), 31.1 on commit e01da8d (Release 1.4), 32.7 on commit 8462a8c (Release 2.0) and 58.0 on commit 50b673c (Release 2.1) ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), 108 on commit e01da8d, which signed off the block and ECO 1, 66 on commit 8131c15, and 100 on commit 5c5e534 (shared throughout). You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, bench, coverage and mutants, the lane unit test, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
+| `make test` | The CI test: lock, design, bench, coverage and mutants, the lane and control port unit tests, the layout to GDS, the project checks and their bad cases, the early sign-off run on the placed layout, the routed sign-off groups (constrained, exceptions, macros, grid, routing, slack) |
 | `make bench` | Every bench run in Verilator |
-| `make units` | Unit tests of the shared units and the large-residual test of the top, in both simulators, and the lane unit test in Verilator (`make unit-lane` alone, which CI runs) |
+| `make units` | Unit tests of the shared units, the control port's test of both resets at every edge of an access (`make unit-port` alone), the large-residual test and the port latency measurement of the top, in both simulators, and the lane unit test in Verilator (`make unit-lane` alone); CI runs `unit-lane` and `unit-port` |
 | `make layout` | Synthesis, floorplan, grid, scan, placement |
 | `make route` | Clock tree, routing, the ECO stages, fill and the final files |
 | `make checks` | The project checks on the final layout, each with a bad input it must refuse |
