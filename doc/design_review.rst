@@ -594,16 +594,21 @@ assertion of either reset. Each has its test, or is listed as open.
      - None (reasoning; no simulation shows metastability).
    * - C5
      - A cfg reset that cuts off a request which the core's synchroniser has
-       already taken, followed within about three core_clk cycles by a new
-       request with another command, can have the core carry out the new
-       command for the old request and then again for the new one. The
-       interface does not rule this out for a request in the first cycle
-       after the reset.
+       already taken lets the core carry out the cut access and raise its
+       acknowledge after the reset. Where core_clk runs far below cfg_clk, a
+       cfg reset of 4 cfg_clk cycles can end before that acknowledge has
+       fallen. The next request is then acknowledged by the old access's
+       acknowledge and never reaches the core, or the core can carry out
+       the new command for the old request and then again.
      - medium
-     - Open. The cfg side cannot tell after its reset whether the core took
-       the request. Reachable where core_clk runs slower than about three
-       sevenths of cfg_clk, since the reset, its release and the live
-       register take seven cfg_clk edges and the core's access edge comes up
-       to three core_clk cycles after the request falls.
-     - None yet; the split test waits out the core's synchroniser before
-       its next request.
+     - ``cfg_rst_n``'s minimum length is 4 cfg_clk cycles and 3 core_clk
+       cycles, with both clocks running (:doc:`interface`, Resets). The core
+       carries out a cut request at most two core_clk cycles after the reset
+       asserts, and its acknowledge falls within the third, so the
+       acknowledge is over before the cfg side lets a new request in. No
+       RTL change; either clock may still run at any rate up to its rated
+       one.
+     - None in the project's tests. The split test holds a cfg reset for 4
+       cfg_clk cycles, which is shorter than 3 core_clk cycles at its slow
+       core pair (core_clk at a third of cfg_clk), and waits out the core's
+       synchroniser before its next request.

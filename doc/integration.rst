@@ -283,8 +283,8 @@ Reset          Minimum length                      Clears
 ============== =================================== =====================================
 ``core_rst_n`` 4 core_clk cycles, both clocks      Lanes, FIFOs, packer,
                running                             learner, trees, counters
-``cfg_rst_n``  4 cfg_clk cycles, both clocks       The control port's cfg_clk side
-               running
+``cfg_rst_n``  4 cfg_clk cycles and 3 core_clk     The control port's cfg_clk side
+               cycles, both clocks running
 ============== =================================== =====================================
 
 A shorter pulse has no defined effect. After a core reset, ``s_px_tready``
@@ -424,12 +424,4 @@ Margins                                   Setup +0.194 ns (+0.164 ns on 0.1.4), 
                                           against the 232.2 mW goal. Global routing leaves 25
                                           gcell edges over the adjusted capacity, none short
                                           of tracks; the detailed route has no violation
-Control port                              A cfg reset that cuts off a request which the core
-                                          has already taken, followed within about three
-                                          core_clk cycles by a request with another command,
-                                          can have the core carry out the new command for the
-                                          old request and then again; keep core_clk above
-                                          about three sevenths of cfg_clk, or let three
-                                          core_clk cycles pass after a cfg reset asserts
-                                          before the next request (design review case C5)
 ========================================= ====================================================

@@ -344,7 +344,8 @@ Reset          Minimum length                 Clears
 ``core_rst_n`` 4 core_clk cycles, with both   Lanes, FIFOs, packer, learner, both trees
                clocks running                 (to the default tree), counters, ``CTRL``,
                                               ``FRAME``. Starts the histogram clear
-``cfg_rst_n``  4 cfg_clk cycles, with both    The control port's cfg_clk side
+``cfg_rst_n``  4 cfg_clk cycles and 3         The control port's cfg_clk side
+               core_clk cycles, with both
                clocks running
 ============== ============================== ===========================================
 

@@ -420,4 +420,7 @@ Port  2.1           In each state of the control port one register reads the
                     later than before. Cycle timing at the ports is otherwise
                     unchanged (:doc:`interface`, Control access across
                     resets)
+Reset 2.2           ``cfg_rst_n``'s minimum length is 4 cfg_clk cycles and 3
+                    core_clk cycles, with both clocks running, in place of 4
+                    cfg_clk cycles (:doc:`interface`, Resets). No RTL change
 ===== ============= ==============================================================

@@ -10,9 +10,11 @@
 // run side by side. Every copy must give one outcome of the specification's table of control
 // accesses across resets (Interface, Control access across resets).
 //
-// The same sweep then runs with a cfg reset of the minimum length in place of the core reset, with
-// no register taken from copy b. Throughout, neither reset's assertion may raise the command word's
-// or the read word's load, the core's read word load or the request to the core.
+// The same sweep then runs with a cfg reset of 4 cfg_clk cycles in place of the core reset, with
+// no register taken from copy b. That is the cfg_clk part of the reset's minimum length; at the
+// slow core pair it is shorter than the 3 core_clk cycles that the minimum also asks. Throughout,
+// neither reset's assertion may raise the command word's or the read word's load, the core's read
+// word load or the request to the core.
 //
 // Built with PORT_TB_BEFORE, the test names the registers of the control port as it stood before
 // its request register became the only reader of core_up at the start of an access, so that it

@@ -190,7 +190,6 @@ reason from a report, a review or a failing test.
 | Global route | 25 gcell edges end over the adjusted capacity, none short of tracks (Release 2.0: 32). The detailed route has 0 violations and sign-off's DRC is clean | global route log of run 14, [runs/congestion.rst](runs/congestion.rst) |
 | Margins at the release | power 230.01 of 232.2 mW (2.2 mW), skew 0.571 of 0.6 ns (29 ps), hold +0.030 ns at the fast corner on 0.1.4 (+0.055 ns on 0.1.3); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/port_layout.rst](runs/port_layout.rst) |
 | CI time | 58.0 minutes on commit 50b673c, against the 30 aimed at (32.7 on Release 2.0). The routed ECO's new last round doubled the layout part (1,748 against 881 s), and the parts after the GDS each took about half again as long as on commit 8462a8c, for a cause not found | [runs/ci.rst](runs/ci.rst) |
-| Control port, cut-off request | a cfg reset that cuts off a request which the core's synchroniser has already taken, followed within about three core_clk cycles by a request with another command, can have the core carry out the new command for the old request and then again; reachable where core_clk runs slower than about three sevenths of cfg_clk. Found by reasoning, not mended, not tested (review case C5) | doc/design_review.rst |
 | Control port, sampling register | the one register that reads the core's reset state in a state can go metastable when the reset falls in its setup window; it has the rest of the cfg_clk cycle to settle, and either value gives one row of the table (review case C4). Not simulated | doc/design_review.rst |
 | Power not cut | the SRAMs' capture registers run on every edge (bound 1.5 mW); power measured on the sustained workload alone, and a flat image may draw more in the head words (review case W3) | [runs/power.rst](runs/power.rst) |
 | Power of the select trees | the select trees draw about 5.4 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
