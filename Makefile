@@ -19,11 +19,12 @@ CHECKS_OUT := $(FLOW_BUILD)/checks
 CHECKS := clock_tree=clock-report floorplan=check-floorplan-final router_drc=check-route-drc \
 	predictor_loop=check-loop top_metal2=check-topmetal2 scan_shift=scan-shift reset_x=xcheck \
 	equivalence=equiv-final equivalence_steps=equiv-chain predictor_abutment=check-abutment views=check-views \
-	kit_timing=check-kit-timing
+	kit_timing=check-kit-timing setup_margin=check-setup-margin
 BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad router_drc_bad=check-route-drc-bad \
 	predictor_loop_bad=check-loop-bad top_metal2_bad=check-topmetal2-bad scan_shift_bad=scan-shift-bad \
 	reset_x_bad=xcheck-bad equivalence_bad=equiv-final-bad equivalence_steps_bad=equiv-route-bad \
-	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad
+	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad \
+	setup_margin_bad=check-setup-margin-bad
 
 .PHONY: help test ci ci-function ci-units ci-layout ci-early ci-checks ci-route ci-routing checks unit-lane signoff signoff-checks \
 	signoff-run bench units views

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
 # Kit cell release check
+#
+# Times the final layout on one release of the kit's standard cells in each session of corner and
+# mode (or those that --session names), and holds setup and hold slack to zero, or setup to the
+# margin that --setup-margin gives a session, and the slow corner's slew and capacitance to their
+# limits.
 
 import argparse
 import os
@@ -99,18 +104,38 @@ def main():
     parser.add_argument("--release", default="0.1.4", help="the kit's release of the standard cells")
     parser.add_argument("--jobs", type=int, default=2, help="sessions that run side by side")
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")
+    parser.add_argument("--session", action="append", default=[], metavar="CORNER-MODE",
+                        help="a session to run, in place of all of them")
+    parser.add_argument("--setup-margin", action="append", default=[], metavar="CORNER-MODE=NS",
+                        help="worst setup slack that a session must reach, in place of zero")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     options.spef = pairs(options.spef, "--spef", [corner for corner, _ in CORNERS])
     options.sdc = pairs(options.sdc, "--sdc", MODES) if options.sdc else {}
+    every = [f"{corner}-{mode}" for corner, _ in CORNERS for mode in MODES]
+    unknown = [name for name in options.session if name not in every]
+    if unknown or len(set(options.session)) != len(options.session):
+        say(f"FAIL  --session must name each of {', '.join(every)} at most once, not {' '.join(options.session)}")
+        sys.exit(1)
+    margins = {}
+    for item in options.setup_margin:
+        name, _, value = item.partition("=")
+        chosen = options.session or every
+        if name not in chosen or name in margins or not re.fullmatch(r"\d+\.\d+", value):
+            say(f"FAIL  --setup-margin must be SESSION=NS for a session that runs, once each, not {item}")
+            sys.exit(1)
+        margins[name] = float(value)
     os.makedirs(options.out, exist_ok=True)
     started = time.time()
     say(f"standard cells {options.release}, netlist {os.path.join(options.layout, 'wpe.v')}, "
         f"parasitics {', '.join(options.spef[corner] for corner, _ in CORNERS)}"
         + (f", constraints {', '.join(options.sdc[mode] for mode in MODES)}" if options.sdc else ""))
+    for name, margin in sorted(margins.items()):
+        say(f"{name.replace('-', ' ')}: worst setup must reach {margin:+.4f} ns")
 
     # Run the sessions, the slow corner first
-    sessions = [(corner, corner_name, mode) for corner, corner_name in CORNERS for mode in MODES]
+    sessions = [(corner, corner_name, mode) for corner, corner_name in CORNERS for mode in MODES
+                if not options.session or f"{corner}-{mode}" in options.session]
     with ThreadPoolExecutor(max(1, options.jobs)) as pool:
         runs = [pool.submit(run_session, options, corner, mode) for corner, _, mode in sessions]
         results = [run.result() for run in runs]
@@ -127,6 +152,14 @@ def main():
                          for check in CHECKS)
         met = all(figures[check][0] >= 0 for check in CHECKS)
         say(f"{'pass' if met else 'FAIL'}  {corner} {mode}: {text}")
+        # Hold setup to the session's margin where one is given
+        margin = margins.get(f"{corner}-{mode}")
+        if margin is not None:
+            reached = figures["setup"][0] >= margin
+            met = met and reached
+            say(f"{'pass' if reached else 'FAIL'}  {corner} {mode} setup margin: WNS {figures['setup'][0]:+.4f} ns "
+                f"against a margin of {margin:+.4f} ns" + ("" if reached else
+                f", {margin - figures['setup'][0]:.4f} ns short"))
         # Hold the slow corner to the slew and capacitance limits as well
         limits_met = True
         for kind, unit in zip(LIMITS, ("ns", "fF")):
@@ -143,8 +176,11 @@ def main():
         say(f"FAIL, {misses} of {len(sessions)} sessions on the {options.release} cells miss or did not finish, "
             f"{seconds:.0f} s")
         sys.exit(1)
-    say(f"PASS, setup and hold met in all {len(sessions)} sessions and slew and capacitance within the limits at the "
-        f"{' and '.join(ELECTRICAL_CORNERS)} corner on the {options.release} cells, {seconds:.0f} s")
+    electrical = [corner for corner in ELECTRICAL_CORNERS if any(corner == run[0] for run in sessions)]
+    say(f"PASS, setup and hold met in all {len(sessions)} sessions"
+        + (f", setup margins reached in {', '.join(sorted(margins))}" if margins else "")
+        + (f" and slew and capacitance within the limits at the {' and '.join(electrical)} corner" if electrical else "")
+        + f" on the {options.release} cells, {seconds:.0f} s")
 
 
 if __name__ == "__main__":

@@ -19,7 +19,7 @@ REFUSE = set -o pipefail; if $(1) 2>&1 | tee $(2); then echo "$@: $(4) passed"; 
 	echo "$@: $(4) was refused, as it must be"
 
 .PHONY: check-loop check-loop-bad check-topmetal2 check-topmetal2-bad check-route-drc check-route-drc-bad \
-	check-abutment check-abutment-bad check-kit-timing check-kit-timing-bad
+	check-abutment check-abutment-bad check-kit-timing check-kit-timing-bad check-setup-margin check-setup-margin-bad
 
 # Predictor loop bound and its exceptions
 check-loop: $(LOOP_NETLIST)
@@ -88,18 +88,45 @@ check-abutment-bad: $(ABUTMENT_DEF)
 # run at a time on 2 threads each, so the check keeps to the 4 cores of the others.
 KIT_CHECK_THREADS ?= 2
 KIT_CHECK_INPUTS := $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.v $(FINAL_DIR)/wpe.spef
-KIT_CHECK = python3 scripts/check_kit_timing.py --layout $(FINAL_DIR) --release 0.1.4 \
-	--spef slow=$(FINAL_DIR)/wpe_slow.spef --spef fast=$(FINAL_DIR)/wpe_fast.spef --jobs 2 --threads $(KIT_CHECK_THREADS)
+# Worst setup at slow func that the final layout must keep on each cell release: Release 1.3's less
+# 50 ps (README, Targets and results)
+SETUP_MARGIN ?= 0.293
+KIT_SETUP_MARGIN ?= 0.258
+KIT_CHECK_SPEF = --spef slow=$(FINAL_DIR)/wpe_slow.spef --spef fast=$(FINAL_DIR)/wpe_fast.spef
+KIT_CHECK = python3 scripts/check_kit_timing.py --layout $(FINAL_DIR) --release 0.1.4 $(KIT_CHECK_SPEF) \
+	--jobs 2 --threads $(KIT_CHECK_THREADS)
 
 check-kit-timing: $(KIT_CHECK_INPUTS)
 	mkdir -p $(CHECK_BUILD)
-	set -o pipefail; $(KIT_CHECK) --out $(CHECK_BUILD)/kit_timing 2>&1 | tee $(CHECK_BUILD)/check_kit_timing.txt
+	set -o pipefail; $(KIT_CHECK) --setup-margin slow-func=$(KIT_SETUP_MARGIN) --out $(CHECK_BUILD)/kit_timing 2>&1 \
+		| tee $(CHECK_BUILD)/check_kit_timing.txt
+
+# Setup margin on the cells that sign-off times with (0.1.3), at slow func, in one session of 4 threads
+MARGIN_CHECK = python3 scripts/check_kit_timing.py --layout $(FINAL_DIR) --release 0.1.3 $(KIT_CHECK_SPEF) \
+	--session slow-func --jobs 1 --threads 4
+
+check-setup-margin: $(KIT_CHECK_INPUTS)
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; $(MARGIN_CHECK) --setup-margin slow-func=$(SETUP_MARGIN) --out $(CHECK_BUILD)/setup_margin 2>&1 \
+		| tee $(CHECK_BUILD)/check_setup_margin.txt
+
+# Shorten core_clk's period by 0.25 ns in a copy of the functional constraints
+# Setup at slow func then falls 0.25 ns, below the margin, while staying positive for a layout
+# whose worst setup lies between the margin and 0.543 ns. The check must refuse it on the margin.
+MARGIN_CHECK_BAD := $(CHECK_BUILD)/setup_margin_bad
+check-setup-margin-bad: $(KIT_CHECK_INPUTS)
+	mkdir -p $(MARGIN_CHECK_BAD)
+	awk '$$1 == "create_clock" && $$3 == "core_clk" && $$4 == "-period" { $$5 -= 0.25; found++ } 1; \
+		END { exit found != 1 }' constraints/func.sdc > $(MARGIN_CHECK_BAD)/func.sdc
+	$(call REFUSE,$(MARGIN_CHECK) --setup-margin slow-func=$(SETUP_MARGIN) --sdc func=$(MARGIN_CHECK_BAD)/func.sdc \
+		--sdc shift=constraints/shift.sdc --out $(MARGIN_CHECK_BAD),$(MARGIN_CHECK_BAD)/check.txt,FAIL  slow func setup margin,the core_clk period 0.25 ns shorter)
 
 # Shorten core_clk's period by 0.5 ns and hold every pin to 50 ps and 10 fF in copies of both modes' constraints
 # In shift mode the tester drives both clocks at one period, so cfg_clk is shortened with core_clk there.
 # Alone, core_clk at 39.5 ns against cfg_clk at 40 ns would have its crossings timed at edges 0.5 ns apart.
 # The design-wide slew and capacitance limits (in the library's ns and pF) lie below most nets' figures,
-# so the slow corner's slew and capacitance parts must fail as well as setup.
+# so the slow corner's slew and capacitance parts must fail as well as setup. Only the slow corner's
+# sessions run, since every part that must fail is timed there.
 KIT_CHECK_BAD := $(CHECK_BUILD)/kit_timing_bad
 KIT_CHECK_SHORTEN = awk -v clocks='$(2)' 'BEGIN { wanted = split(clocks, names) } \
 	$$1 == "create_clock" && $$4 == "-period" { for (i in names) if ($$3 == names[i]) { $$5 -= 0.5; found++ } } 1; \
@@ -111,7 +138,8 @@ check-kit-timing-bad: $(KIT_CHECK_INPUTS)
 	mkdir -p $(KIT_CHECK_BAD)
 	$(call KIT_CHECK_SHORTEN,func,core_clk)
 	$(call KIT_CHECK_SHORTEN,shift,core_clk cfg_clk)
-	$(call REFUSE,$(KIT_CHECK) --sdc func=$(KIT_CHECK_BAD)/func.sdc --sdc shift=$(KIT_CHECK_BAD)/shift.sdc --out $(KIT_CHECK_BAD),$(KIT_CHECK_BAD)/check.txt,FAIL  slow func: setup WNS -,the core_clk period 0.5 ns shorter)
+	$(call REFUSE,$(KIT_CHECK) --session slow-func --session slow-shift --sdc func=$(KIT_CHECK_BAD)/func.sdc \
+		--sdc shift=$(KIT_CHECK_BAD)/shift.sdc --out $(KIT_CHECK_BAD),$(KIT_CHECK_BAD)/check.txt,FAIL  slow func: setup WNS -,the core_clk period 0.5 ns shorter)
 	for part in 'slow func slew' 'slow func capacitance' 'slow shift slew' 'slow shift capacitance'; do \
 		grep -q "FAIL  $$part: [1-9]" $(KIT_CHECK_BAD)/check.txt || { echo "check-kit-timing-bad: $$part passed"; exit 1; }; \
 	done
