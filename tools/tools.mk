@@ -99,7 +99,8 @@ $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_shift_hold.odb flow/global_rou
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_detail_route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_detail_route.odb flow/eco.tcl flow/helpers.tcl flow/extract.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_detail_route.odb flow/eco.tcl flow/sram_clock_skew.tcl flow/helpers.tcl flow/extract.tcl \
+		$(FLOW_SETTINGS)
 	$(LAYPNR_ROUTE) -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/10_eco_shift.odb: $(FLOW_BUILD)/10_eco.odb flow/eco_shift.tcl flow/helpers.tcl flow/extract.tcl \
@@ -137,15 +138,18 @@ clock-report: $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.spef
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report.txt
 
+# The bound is held in the functional mode at the slow corner alone, the session whose skew the
+# check reports first, and the refusal must name that skew.
 clock-report-bad: $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.spef
 	mkdir -p $(CLOCK_REPORT_DIR)
-	set -o pipefail; if $(CLOCK_REPORT_FILES) CLOCK_SKEW_LIMIT=0.01 \
+	set -o pipefail; if $(CLOCK_REPORT_FILES) CLOCK_SKEW_LIMIT=0.01 CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=slow \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_bad.txt; then \
 		echo "clock-report-bad: a skew bound of 10 ps passed"; exit 1; \
-	else \
-		echo "clock-report-bad: a skew bound of 10 ps was refused, as it must be"; \
-	fi
+	fi; \
+	grep -q '^clock_report: FAIL func slow core_clk skew: ' $(CLOCK_REPORT_DIR)/clock_report_bad.txt || \
+		{ echo "clock-report-bad: a skew bound of 10 ps was refused for another reason"; exit 1; }; \
+	echo "clock-report-bad: a skew bound of 10 ps was refused, as it must be"
 
 # Picture of the placed layout
 picture: $(FLOW_BUILD)/6_placed.png
