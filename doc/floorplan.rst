@@ -265,15 +265,36 @@ last level of ``sg13g2_buf_4`` throughout saved 7 mW more but routed to
 0.68 ns of skew, because the routed wires slow a weak buffer's edge more than
 the estimate at this stage shows (``runs/power.rst``).
 
-The SRAM clock pins are taken off ``core_clk`` before the tree is built. Each
-then gets a ``sg13g2_buf_8`` of its own, which stands beside the driver of a
-tree net within 300 um of the pin and drives the wire to the macro. The net is
-the one whose arrival, plus 0.25 ns for the buffer, is nearest that of the
-earliest register that captures the macro's read data without being later.
-The read access takes most of the period and grows with the slew of the clock
-at the macro, which a leaf buffer shared with registers made 0.63 ns in the
-first routed layout. An SRAM clocked ahead of the tree would widen the skew,
-which counts the SRAM pins too.
+The SRAM reads are the block's longest paths: the access takes most of the
+period. The skew bound counts the SRAM clock pins too, and lets an SRAM's
+clock run up to 0.6 ns ahead of the latest register; the read gains whatever
+its capture registers arrive after the macro. The tree stage therefore clocks
+the capture registers late and the macros early, and spends the skew bound on
+the reads alone:
+
+* The SRAM clock pins are taken off ``core_clk`` before the tree is built.
+* Once the tree is built, each macro's capture registers that arrive more than
+  0.1 ns ahead of the latest register leave their leaf buffer. Each cluster of
+  at most eight of them gets a ``sg13g2_buf_4`` at its middle, hung on the
+  tree net within 300 um whose arrival, plus 0.2 ns for the buffer, comes
+  nearest to the latest register without being later. Nets driven by the tree
+  builder's weakest buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``, which it
+  uses to balance some leaves) do not feed them: capture buffers hung there
+  came out of routing up to 0.3 ns later than estimated. A leaf buffer left
+  with no load is removed.
+* Each SRAM clock pin then gets a ``sg13g2_buf_8`` of its own, which stands
+  beside the driver of a tree net within 300 um of the pin and drives the
+  wire to the macro. The net is the one whose arrival, plus 0.25 ns for the
+  buffer, comes nearest to 0.29 ns ahead of the latest register; a net later
+  than that, or earlier by more than 0.1 ns, costs four times the difference
+  on top. Routing and the routed ECO's gate buffers make the latest register
+  about 0.17 ns later than the tree stage estimates, so the SRAM pins land
+  near the skew bound's floor. A buffer of its own keeps the clock's slew at
+  the macro low, which the read access grows with: a leaf buffer shared with
+  registers made it 0.63 ns in the first routed layout.
+
+The capture registers' other paths start a read's worth of logic after them
+and kept over 1 ns of slack on the trial layouts (``runs/setup_margin_layout.rst``).
 
 ``scan_en`` and each reset that reaches more than 64 registers get a buffer
 tree of their own, built by location eight loads at a time, with a
@@ -311,21 +332,29 @@ wires, repairs slew, capacitance, setup and hold on them, and routes again
 only the nets whose cells or pins changed. In its first round it also moves
 the clock buffer of any SRAM whose read data have less than 0.32 ns of slack
 to an earlier tree net within 300 um, as far as the skew bound allows, because
-the routed tree arrives differently from the estimates that chose the tap. Its
+the routed tree arrives differently from the estimates that chose the tap.
+Where a cluster of capture registers still sees less than 0.32 ns of read
+slack, its buffer then takes its clock from a later tree net within 300 um,
+by the missing time or as much of it as keeps the cluster no later than the
+latest register and the paths from its registers 0.08 ns inside setup. Its
 last round, on OpenRCX's wires, holds the tree to 50 ps inside the skew bound
 at the slow corner, measured in a session of that corner alone
 (``flow/sram_clock_skew.tcl``): an SRAM clock pin that is early gets a lighter
 buffer or a buffer in series beside the pin, within its read slack, its slew
 and the hold of the writes into the macro; a leaf whose latest register is
-late takes its clock from an earlier tree net with room for a load; and every
-leaf whose registers stay 30 ps inside the bound with a ``sg13g2_buf_4``
-takes one, since the routed wires show what the tree stage could only
-estimate. Hold is then repaired where any clock moved. The
+late (or a capture buffer) takes its clock from an earlier tree net with room
+for a load; and every leaf whose registers stay 30 ps inside the bound with a
+``sg13g2_buf_4`` takes one, since the routed wires show what the tree stage
+could only estimate. Hold is then repaired where any clock moved. The
 functional constraints leave the crossings into core_clk's clock gates
 without a hold check, so a second ECO stage repairs hold in the scan shift
 mode, under the functional bound on data slew. A last touch-up repairs slew
 and setup in the functional mode on OpenRCX's wires and keeps the cells that
-the shift repair placed. Filler cells (``sg13g2_fill_1`` and
+the shift repair placed. The first ECO stage and the touch-up report their
+own results on the router's extraction, which agrees with OpenRCX's to about
+10 ps of worst slack here: the next stage extracts again before it repairs,
+and the final wires come from OpenRCX. The shift ECO ends on OpenRCX's wires,
+which the touch-up starts from. Filler cells (``sg13g2_fill_1`` and
 ``sg13g2_fill_2``) go in after detailed routing, without decap cells, whose
 Metal1 breaks the kit's spacing rule beside some neighbours.
 

@@ -255,37 +255,66 @@ dict for {size count} $counts {
 puts "clock_tree: latest register [format %.3f $latest_built] ns as built"
 
 # Find the uninverted nets of the register tree with room for a load
-# A net's arrival is read at its first load pin.
-set tree_nets {}
-set work [list [list $clock_net 0]]
-while {[llength $work]} {
-    lassign [lindex $work 0] net inverted
-    set work [lrange $work 1 end]
-    set loads 0
-    set first_pin ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+# A net's arrival is read at its first load pin, and its driver's cell is kept. Nets that a capture
+# buffer drives (below) are left out.
+proc find_tree_nets {clock_net} {
+    global clock_fanout
+    set tree_nets {}
+    set work [list [list $clock_net 0]]
+    while {[llength $work]} {
+        lassign [lindex $work 0] net inverted
+        set work [lrange $work 1 end]
+        set loads 0
+        set first_pin ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {$first_pin eq ""} {
+                set first_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+            if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+                set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
+                lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
+            }
         }
-        incr loads
-        set inst [$iterm getInst]
-        if {$first_pin eq ""} {
-            set first_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-        if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
-            set flip [string match {sg13g2_inv_*} [[$inst getMaster] getName]]
-            lappend work [list [output_net $inst] [expr {$inverted ^ $flip}]]
+        set driver [driver_of $net]
+        if {$first_pin ne "" && !$inverted && $loads < $clock_fanout && $driver ne "NULL"
+                && ![string match capture_clock_* [[$driver getInst] getName]]} {
+            lappend tree_nets [concat [list $net $loads [get_property $first_pin arrival_max_rise]] [pin_location $driver] \
+                [[[$driver getInst] getMaster] getName]]
         }
     }
-    set driver [driver_of $net]
-    if {$first_pin ne "" && !$inverted && $loads < $clock_fanout && $driver ne "NULL"} {
-        lappend tree_nets [concat [list $net $loads [get_property $first_pin arrival_max_rise]] [pin_location $driver]]
-    }
+    return $tree_nets
 }
+set tree_nets [find_tree_nets $clock_net]
 
-# Find the earliest clock at the registers that capture a macro's read data
-proc capture_arrival {inst} {
-    set times {}
+# Register arrivals as this stage estimates them
+set arrivals [lsort -real [lmap pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+}]]
+set middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "clock_tree: %d tree nets of %s with room for a load, register arrivals %.2f to %.2f ns, middle %.2f ns" \
+    [llength $tree_nets] $clock_entry_port [lindex $arrivals 0] [lindex $arrivals end] $middle]
+
+# Give the registers that capture each macro's read data a late clock of their own
+# A macro's read takes most of the period. The skew bound lets the macro's clock pin run up to
+# clock_max_skew ahead of the latest register, and the read gains what its capture registers
+# arrive after the macro. Captured on an early leaf, the read keeps only the margin of a balanced
+# clock, which routing can take. So each macro's capture registers that arrive more than
+# capture_clock_keep ahead of the latest register leave their leaf and are driven, a cluster of at
+# most a fanout at a time, by a capture_clock_buffer at the cluster's middle. It hangs on the tree
+# net within sram_clock_radius whose arrival, plus capture_clock_buffer_delay, comes nearest to
+# the latest register less capture_clock_lag without being later, and whose driver is none of
+# capture_clock_weak_drivers: the tree builder gives some leaves its weakest buffer to balance
+# them, and capture buffers on such leaves came out of routing up to 0.3 ns later than estimated.
+# The macros' own clocks are tapped early below. The capture registers' other paths start a read's
+# worth of logic later and had over 0.7 ns to spare on the trial layouts. A leaf left with no load
+# goes.
+proc capture_registers {inst} {
+    set found {}
     set work {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -303,40 +332,122 @@ proc capture_arrival {inst} {
             if {[is_repeater $load]} {
                 lappend work [output_net $load]
             } elseif {[$load findITerm CLK] ne "NULL" && [[$load getMaster] getName] ne $::clock_gate_cell} {
-                lappend times [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise]
+                dict set found [$load getName] [$load findITerm CLK]
             }
         }
     }
-    if {![llength $times]} {
-        return ""
-    }
-    tcl::mathfunc::min {*}$times
+    dict values $found
 }
-
-# Aim at the middle of the register arrivals
-set arrivals [lsort -real [lmap pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
-    get_property $pin arrival_max_rise
-}]]
-set middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "clock_tree: %d tree nets of %s with room for a load, register arrivals %.2f to %.2f ns, middle %.2f ns" \
-    [llength $tree_nets] $clock_entry_port [lindex $arrivals 0] [lindex $arrivals end] $middle]
+set capture_target [expr {[lindex $arrivals end] - $capture_clock_lag}]
+set capture_master [[ord::get_db] findMaster $capture_clock_buffer]
+set radius [expr {round($sram_clock_radius * $dbu)}]
+set capture_buffers 0
+set capture_moved 0
+set old_leaves {}
+set macros {}
+foreach iterm $sram_clock_pins {
+    if {[lsearch -exact $macros [$iterm getInst]] < 0} {
+        lappend macros [$iterm getInst]
+    }
+}
+foreach macro $macros {
+    set items {}
+    foreach clock_pin [capture_registers $macro] {
+        set pin [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
+        set driver [driver_of [$clock_pin getNet]]
+        if {[get_property $pin arrival_max_rise] >= [lindex $arrivals end] - $capture_clock_keep
+                || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+            continue
+        }
+        lappend items [concat [list $clock_pin] [pin_location $clock_pin]]
+    }
+    if {![llength $items]} {
+        continue
+    }
+    foreach group [cluster $items $clock_fanout] {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set best -1
+        set best_cost 1e12
+        for {set candidate 0} {$candidate < [llength $tree_nets]} {incr candidate} {
+            lassign [lindex $tree_nets $candidate] net loads arrival driver_x driver_y driver_master
+            if {$driver_master in $capture_clock_weak_drivers} {
+                continue
+            }
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            set reached [expr {$arrival + $capture_clock_buffer_delay}]
+            set late [expr {max(0.0, $reached - $capture_target)}]
+            set cost [expr {$distance <= $radius ? abs($reached - $capture_target) + 4.0 * $late : 1e6 + $distance}]
+            if {$loads < $clock_fanout && $cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
+        if {$best < 0} {
+            error "clock_tree: no tree net left for the capture registers of [$macro getName]"
+        }
+        lassign [lindex $tree_nets $best] net loads arrival driver_x driver_y
+        foreach item $group {
+            set old [[lindex $item 0] getNet]
+            set driver [driver_of $old]
+            if {$driver ne "NULL"} {
+                dict set old_leaves [[$driver getInst] getName] 1
+            }
+            [lindex $item 0] disconnect
+        }
+        set name capture_clock_[incr capture_buffers]
+        lassign [drive_group $group $capture_master $name A X] input
+        $input connect $net
+        lset tree_nets $best 1 [expr {$loads + 1}]
+        incr capture_moved [llength $group]
+        puts [format "clock_tree: %d capture registers of %s through %s on %s, arrival %.2f ns for %.2f ns" \
+            [llength $group] [$macro getName] $name [$net getName] $arrival $capture_target]
+    }
+}
+set removed_leaves 0
+foreach name [dict keys $old_leaves] {
+    set leaf [$block findInst $name]
+    set net [output_net $leaf]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {!$loads} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr removed_leaves
+    }
+}
+puts "clock_tree: $capture_moved capture registers on $capture_buffers buffers of $capture_clock_buffer, $removed_leaves leaves left empty and removed"
+global_connect
+estimate_parasitics -placement
+set tree_nets [find_tree_nets $clock_net]
 
 # Give each SRAM clock pin its own buffer on a tree net nearby
 # The read access takes most of the period and grows with the clock's slew at the macro, so each
 # pin gets a buffer of its own. The buffer hangs on the tree net within the search radius whose
-# arrival, plus the buffer's own delay, comes nearest to the earliest register that captures the
-# macro's read data, less sram_clock_lead, without being later. The nearest net serves where none
-# is that close. The buffer stands beside the net's driver and drives the long wire to the macro
-# itself, so that the tree net keeps the arrival it was chosen for.
+# arrival, plus the buffer's own delay, comes nearest to sram_clock_lead ahead of the latest
+# register, as this stage estimates it. Routing and the routed ECO's gate buffers make the latest
+# register about 0.17 ns later than that estimate, and the SRAM pins about as much, so the pin
+# lands near the skew bound's floor, well ahead of its capture registers. A net later than the
+# target costs four times its lateness on top, and so does one earlier by more than
+# sram_clock_early_room, which the ECO would have to slow against the skew bound. The nearest
+# net serves where none is within the radius. The buffer stands beside the net's driver and
+# drives the long wire to the macro itself, so that the tree net keeps the arrival it was chosen
+# for.
 set radius [expr {round($sram_clock_radius * $dbu)}]
 set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach iterm $sram_clock_pins {
-    set target [capture_arrival [$iterm getInst]]
-    if {$target eq ""} {
-        set target $middle
-    }
-    set target [expr {$target - $sram_clock_lead - $sram_clock_buffer_delay}]
+    set target [expr {[lindex $arrivals end] - $sram_clock_lead - $sram_clock_buffer_delay}]
     lassign [pin_location $iterm] x y
     set best -1
     set best_cost 1e12
@@ -344,7 +455,8 @@ foreach iterm $sram_clock_pins {
         lassign [lindex $tree_nets $candidate] net loads arrival driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         set late [expr {max(0.0, $arrival - $target)}]
-        set cost [expr {$distance <= $radius ? abs($arrival - $target) + 4.0 * $late : 1e6 + $distance}]
+        set early [expr {max(0.0, $target - $arrival - $sram_clock_early_room)}]
+        set cost [expr {$distance <= $radius ? abs($arrival - $target) + 4.0 * ($late + $early) : 1e6 + $distance}]
         if {$loads < $clock_fanout && $cost < $best_cost} {
             set best $candidate
             set best_cost $cost

@@ -37,7 +37,7 @@ proc slow_latency {pin} {
 # changed. The repairs keep margins, so that a round's new routes, which can take a few picoseconds
 # back, leave the ends met. Further rounds run, up to eco_rounds in all, while setup or hold is still
 # missed. A last round reads OpenRCX's wires, as sign-off does, and repairs only slew and capacitance
-# there. With the kit's cut resistance set in the database, the router's extraction and OpenRCX
+# there; its own result is read on the router's extraction. With the kit's cut resistance set in the database, the router's extraction and OpenRCX
 # agree to about 10 ps of worst slack and 5 ps of clock latency on this layout.
 lassign [split $signal_layers -] bottom_layer top_layer
 set limits_round [expr {$eco_rounds + 1}]
@@ -66,7 +66,11 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         buffer_ports -inputs -outputs -buffer_cell $port_buffer
         insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer \
             -net_name test_mode_buffered
-        set slow_gates 0
+        # The slow gates are all found before the first buffer goes in: a buffer changes only its
+        # own gate's load, and timing queries between the edits would each time the whole netlist
+        # again.
+        set slow_nets {}
+        set dbu [$block getDbUnitsPerMicron]
         foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] {
             set output [get_pins -of_objects $gate -filter "direction == output"]
             set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -84,9 +88,13 @@ for {set round 1} {$round <= $limits_round} {incr round} {
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
             }
-            set dbu [$block getDbUnitsPerMicron]
             set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
-            insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects $output] -location $location \
+            lappend slow_nets [list [get_nets -of_objects $output] $location]
+        }
+        set slow_gates 0
+        foreach entry $slow_nets {
+            lassign $entry net location
+            insert_buffer -buffer_cell $gate_buffer -net $net -location $location \
                 -buffer_name gate_buffer_[incr slow_gates] -net_name gate_buffer_net_$slow_gates
         }
         puts "eco: ports buffered, $slow_gates clock gates over $eco_gate_slew ns buffered"
@@ -114,10 +122,11 @@ for {set round 1} {$round <= $limits_round} {incr round} {
             set loads [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
             if {$loads < $clock_fanout} {
                 lappend tree_nets [list [get_nets -of_objects $output] [slow_latency $output] \
-                    {*}[[sta::sta_to_db_inst $driver] getLocation]]
+                    {*}[[sta::sta_to_db_inst $driver] getLocation] $loads]
             }
         }
         set radius [expr {$sram_clock_radius * [$block getDbUnitsPerMicron]}]
+        set added [dict create]
         set moved 0
         foreach buffer [get_cells sram_clock_*] {
             set input [get_pins -of_objects $buffer -filter "direction == input"]
@@ -155,6 +164,7 @@ for {set round 1} {$round <= $limits_round} {incr round} {
                 continue
             }
             lassign $best net arrival x y
+            dict incr added [get_full_name $net]
             set inst [sta::sta_to_db_inst $buffer]
             set iterm [$inst findITerm A]
             $iterm disconnect
@@ -165,6 +175,71 @@ for {set round 1} {$round <= $limits_round} {incr round} {
                 [get_full_name $buffer] [get_full_name $net] $slack $best_gain $allowed]
         }
         puts "eco: $moved SRAM clock taps moved"
+
+        # Give the registers that capture a short read a later clock
+        # The tree stage hangs each cluster of a macro's capture registers on a buffer of its own,
+        # aimed near the latest register, but routing can leave a cluster earlier than aimed. Where
+        # a cluster's read data still arrive with less than eco_sram_read_margin at any timed corner
+        # (0.1.4's cells included), its buffer takes
+        # its clock from the tree net within sram_clock_radius that is later by the missing time,
+        # or by as much of it as is allowed: the cluster stays no later than the latest register,
+        # so the skew is not widened, and the paths that start at its registers keep
+        # eco_setup_margin. The buffer stays beside its registers; only its input wire changes.
+        set later 0
+        foreach buffer [get_cells -quiet capture_clock_*] {
+            set input [get_pins -of_objects $buffer -filter "direction == input"]
+            set output [get_pins -of_objects $buffer -filter "direction == output"]
+            set clock_pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            set registers [get_cells -of_objects $clock_pins]
+            set reads [find_timing_paths -to $registers -path_delay max]
+            if {![llength $reads]} {
+                continue
+            }
+            set slack [get_property [lindex $reads 0] slack]
+            if {$slack >= $eco_sram_read_margin} {
+                continue
+            }
+            set wanted [expr {$eco_sram_read_margin - $slack}]
+            set launches [find_timing_paths -from $registers -path_delay max]
+            set launch [expr {[llength $launches] ? [get_property [lindex $launches 0] slack] : 1.0}]
+            set cluster_latest 0.0
+            foreach pin $clock_pins {
+                set cluster_latest [expr {max($cluster_latest, [slow_latency $pin])}]
+            }
+            set allowed [expr {min($latest - $cluster_latest, $launch - $eco_setup_margin)}]
+            set present [slow_latency $input]
+            lassign [[sta::sta_to_db_inst $buffer] getLocation] buffer_x buffer_y
+            set best ""
+            set best_gain 0.0
+            foreach candidate $tree_nets {
+                lassign $candidate net arrival x y loads
+                set gain [expr {$arrival - $present}]
+                set taken [expr {[dict exists $added [get_full_name $net]] ? [dict get $added [get_full_name $net]] : 0}]
+                if {$gain <= 0.0 || $gain > $allowed || abs($x - $buffer_x) + abs($y - $buffer_y) > $radius
+                        || $loads + $taken >= $clock_fanout} {
+                    continue
+                }
+                if {$best eq "" || ($best_gain < $wanted && $gain > $best_gain) \
+                    || ($gain >= $wanted && $gain < $best_gain)} {
+                    set best $candidate
+                    set best_gain $gain
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: %s keeps its clock, read slack %.3f ns, no tree net later within %.3f ns" \
+                    [get_full_name $buffer] $slack $allowed]
+                continue
+            }
+            lassign $best net
+            dict incr added [get_full_name $net]
+            set iterm [[sta::sta_to_db_inst $buffer] findITerm A]
+            $iterm disconnect
+            $iterm connect [sta::sta_to_db_net $net]
+            incr later
+            puts [format "eco: %s to %s, read slack %.3f ns, clock about %.3f ns later, %.3f ns allowed" \
+                [get_full_name $buffer] [get_full_name $net] $slack $best_gain $allowed]
+        }
+        puts "eco: $later capture clocks moved later"
     }
 
     if {$round == $limits_round} {
@@ -312,13 +387,11 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
     # Time the new wires
-    if {$round < $limits_round} {
-        extract_parasitics -ext_model_file $extraction_rules
-        read_extracted_corners $eco_dir/round$round.spef
-    } else {
-        # A last round that changed nothing leaves the DEF as extracted at its start, and the same wires
-        extract_openrcx $eco_dir/limits.spef $eco_dir/openrcx.spef
-    }
+    # The last round's result is reported on the router's own extraction too: the next stage extracts
+    # again before it repairs, and the final wires come from OpenRCX, whose single-threaded run
+    # took about 150 s here for a report alone.
+    extract_parasitics -ext_model_file $extraction_rules
+    read_extracted_corners $eco_dir/round$round.spef
     puts "eco: after round $round"
     report_worst_slack -max
     report_worst_slack -min

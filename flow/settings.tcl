@@ -146,7 +146,18 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 600
 set clock_fanout 8
 set sram_clock_radius 300
-set sram_clock_lead 0.0
+# How far ahead of the latest register an SRAM clock pin aims, as the tree stage estimates
+# latencies, and how much earlier its tree net may be without a penalty
+set sram_clock_lead 0.29
+set sram_clock_early_room 0.1
+# Clock of the registers that capture a macro's read data: their buffer, its delay as the tree
+# stage estimates it, how far ahead of the latest register they aim to arrive and may already
+# arrive to stay where they are, and the tree buffers too weak to feed them
+set capture_clock_buffer sg13g2_buf_4
+set capture_clock_buffer_delay 0.2
+set capture_clock_lag 0.0
+set capture_clock_keep 0.1
+set capture_clock_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_delay 0.25
 set clock_gate_cell sg13g2_slgcp_1

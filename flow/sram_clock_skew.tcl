@@ -103,7 +103,8 @@ foreach buffer [get_cells sram_clock_*] {
 # takes its clock from a tree net within sram_clock_radius that has room for another load and is
 # earlier by what its latest register is over the bound, plus clock_retap_wire for the longer wire,
 # and by no more than clock_retap_overshoot beyond that. Leaves are taken from the earliest input
-# on, and a leaf below one that moves keeps its net.
+# on, and a leaf below one that moves keeps its net. The buffers that clock the registers capturing
+# a macro's read data count as leaves.
 set earliest 1e9
 foreach pin [all_registers -clock $clock_entry_port -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -120,7 +121,7 @@ proc downstream {net} {
         set cell [get_cells -of_objects $pin]
         set ref [get_property $cell ref_name]
         if {[string match "clkbuf_*" [get_name $cell]] || $ref eq $clock_gate_cell
-                || [string match "gate_buffer_*" [get_name $cell]]} {
+                || [string match "gate_buffer_*" [get_name $cell]] || [string match "capture_clock_*" [get_name $cell]]} {
             set out [get_pins -of_objects $cell -filter "direction == output"]
             lappend sinks {*}[downstream [get_nets -of_objects $out]]
         } else {
@@ -147,14 +148,14 @@ proc tree_below {cell} {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
         set load [get_cells -of_objects $pin]
-        if {[string match "clkbuf_*" [get_name $load]]} {
+        if {[string match "clkbuf_*" [get_name $load]] || [string match "capture_clock_*" [get_name $load]]} {
             lappend names [get_name $load] {*}[tree_below $load]
         }
     }
     return $names
 }
 
-set leaves [lsort -real -index 0 [lmap leaf [get_cells clkbuf_leaf_*_$clock_entry_port] {
+set leaves [lsort -real -index 0 [lmap leaf [concat [get_cells clkbuf_leaf_*_$clock_entry_port] [get_cells -quiet capture_clock_*]] {
     list [mid_arrival [get_pins -of_objects $leaf -filter "direction == input"]] [get_name $leaf]
 }]]
 set shifted [dict create]
