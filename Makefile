@@ -59,7 +59,7 @@ CI_EARLY_CORES := 2
 CI_ROUTE_CORES := 6
 CI_ROUTING_CORES := 4
 CI_CHECK_JOBS := 2
-CI_CHECK_FIRST := kit_timing clock_tree clock_tree_bad views equivalence_steps equivalence
+CI_CHECK_FIRST := kit_timing clock_tree equivalence_steps equivalence views setup_margin clock_tree_bad
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
 CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,slack
 
@@ -95,11 +95,12 @@ ci-early: $(FLOW_BUILD)/6_placed.odb
 		--out $(CI_OUT)/early)
 
 # Run the project checks two at a time, the longest lanes first
-# CI_CHECK_FIRST gives the lanes to start ahead, longest first by the checks' times in the last run:
-# the kit cell check with its bad case (about 365 s), the clock report (about 300 s) and its bad case
-# (about 290 s) in lanes of their own, then the view check with its bad case, the equivalence steps
-# and the direct equivalence job with theirs (about 230 to 290 s each). The short checks then fill in
-# behind them.
+# CI_CHECK_FIRST gives the lanes to start ahead, longest first by the checks' times on run 14 (a
+# release run on a shared machine): the kit cell check with its bad case, now on the slow corner alone
+# (about 540 s), the clock report (520 s), the equivalence steps and the direct equivalence job with
+# their bad cases (490 and 470 s), the view check with its bad case (250 s), the setup margin check
+# with its bad case (about 250 s), and the clock report's bad case in one session (about 150 s).
+# The short checks then fill in behind them.
 # Each check runs as a make of its own, and -o keeps every one of them from rebuilding the stages
 # that they all read, which two of them could otherwise do at once. The checks wait for the picture
 # as well, to keep its threads out of their share.
