@@ -234,8 +234,10 @@ def class_of(name, cell):
         return "clock tree, leaf buffers"
     if leaf.startswith("clkbuf"):
         return "clock tree, upper levels"
-    if leaf.startswith("sram_clock"):
+    if leaf.startswith(("sram_clock", "sram_delay")):
         return "clock tree, SRAM taps"
+    if leaf.startswith("capture_clock"):
+        return "clock tree, SRAM capture buffers"
     if leaf.startswith("gate_buffer"):
         return "clock gate buffers"
     if group == "clock":
