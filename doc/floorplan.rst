@@ -294,7 +294,7 @@ the reads alone:
   registers made it 0.63 ns in the first routed layout.
 
 The capture registers' other paths start a read's worth of logic after them
-and kept over 1 ns of slack on the trial layouts (``runs/setup_margin_layout.rst``).
+and kept over 0.7 ns of slack on the trial layouts (``runs/setup_margin_layout.rst``).
 
 ``scan_en`` and each reset that reaches more than 64 registers get a buffer
 tree of their own, built by location eight loads at a time, with a

@@ -6,40 +6,42 @@ with its pins on the die edge, its supply straps on TopMetal1 and nothing on
 TopMetal2, so your grid and signals can run over it on TopMetal2. Pixels enter
 on the west edge, tokens leave on the east edge, and the clocks, resets,
 control port and scan ports sit on the south edge. This page tells you what
-the block expects of the SoC and what its views contain. Release 2.1 repairs
-the control port's handling of a core reset that asserts at a cfg_clk edge
-(section Control port), and is laid out again. Its ports, pin shapes, pin
-order, outline and macro places are those of Releases 1.1 to 2.0, so your
-floorplan and pin plan stand. The figures below come from the Release 2.1
-release run, ``make signoff`` on a clean checkout of commit 5c5e534 (DEF
-sha256 66a4ce5ca7f0), unless a line names another run.
+the block expects of the SoC and what its views contain. Release 2.2 keeps
+Release 2.1's RTL and is laid out again, with the clock tree spending its
+skew bound on the SRAM reads, which brings back the setup margins that
+Release 1.3 set. Its ports, pin shapes, pin order, outline and macro places
+are those of Releases 1.1 to 2.1, so your floorplan and pin plan stand. The
+figures below come from the Release 2.2 release run, ``make signoff`` on a
+clean checkout of commit 1a54825 (DEF sha256 ced232ce1a30), unless a line
+names another run.
 
-Changes in Release 2.1
+Changes in Release 2.2
 ----------------------
 
 ================================== =========================================
 What                               Change for the SoC top
 ================================== =========================================
 Ports, pins, outline, macros       None
-Control port                       Every row of the table of control
-                                   accesses across resets holds with either
-                                   reset at any instant; a request still up
-                                   when a core reset ends is served one
-                                   core_clk edge later than before; cycle
-                                   timing otherwise unchanged
-Power on the sustained workload    230.01 mW (2.0: 230.81 mW)
-``core_clk`` insertion, slow       2.397 ns (2.0: 2.395 ns), skew 0.571 ns
-Port registers' mean arrival       ``core_clk`` 2.155 ns at slow (2.0:
-                                   2.157 ns), ``cfg_clk`` 1.211 ns (1.252 ns)
+RTL, cycle timing                  None (Release 2.1's RTL)
+``cfg_rst_n``                      Minimum length 4 cfg_clk cycles and 3
+                                   core_clk cycles, with both clocks
+                                   running (was 4 cfg_clk cycles; section
+                                   Resets)
+Power on the sustained workload    229.04 mW (2.1: 230.01 mW)
+``core_clk`` insertion, slow       2.455 ns (2.1: 2.397 ns), skew 0.560 ns
+Port registers' mean arrival       ``core_clk`` 2.187 ns at slow (2.1:
+                                   2.155 ns), ``cfg_clk`` 1.207 ns (1.211 ns)
 Timing models                      Written again from the new layout; core
-                                   clock minimum period 6.256 ns at slow
-                                   (2.0: 6.104 ns)
+                                   clock minimum period 6.010 ns at slow
+                                   (2.1: 6.256 ns)
 ================================== =========================================
 
 Rebalance the top's clocks to the new models. The models' reference
-registers see ``core_clk`` and ``cfg_clk`` at 2.207 and 1.070 ns late at the
-slow corner, against 2.210 and 1.218 ns in Release 2.0 (section Port
-budgets).
+registers see ``core_clk`` and ``cfg_clk`` at 2.241 and 1.070 ns late at the
+slow corner, against 2.207 and 1.070 ns in Release 2.1 (section Port
+budgets). The ``core_clk`` reference register is now a token register of
+lane 0's output FIFO, the register nearest that clock's mean arrival on this
+layout.
 
 Views
 -----
@@ -97,11 +99,11 @@ own.
 ================================== ============ ====================================
 Quantity                           Value        Run
 ================================== ============ ====================================
-Static IR drop inside the block    0.194% VDD,  Sign-off ir, release run, every
-                                   0.155% VSS   TopMetal1 pin held ideal
-Drop left to your grid at the      2.78%        3% less 0.22%
+Static IR drop inside the block    0.174% VDD,  Sign-off ir, release run, every
+                                   0.146% VSS   TopMetal1 pin held ideal
+Drop left to your grid at the      2.82%        3% less 0.18%
 straps
-Power                              230.0 mW     Sign-off power, release run,
+Power                              229.0 mW     Sign-off power, release run,
                                                 workload at the typical corner
 ================================== ============ ====================================
 
@@ -121,15 +123,18 @@ midway between its early and late arrival.
 =========== ======= ============== ========= =======================================
 Clock       Corner  Insertion (ns) Skew (ns) Run
 =========== ======= ============== ========= =======================================
-core_clk    slow    2.397          0.571     ``make checks`` (clock report) in the
-core_clk    fast    1.128          0.294     release run, func and shift alike
-cfg_clk     slow    1.324          0.240
-cfg_clk     fast    0.556          0.073
+core_clk    slow    2.455          0.560     ``make checks`` (clock report) in the
+core_clk    fast    1.132          0.246     release run, func and shift alike
+cfg_clk     slow    1.335          0.258
+cfg_clk     fast    0.565          0.084
 =========== ======= ============== ========= =======================================
 
 The port registers sit closer together. At the slow corner those of
-``core_clk`` lie within 0.266 ns of their mean of 2.155 ns, and those of
-``cfg_clk`` within 0.126 ns of 1.211 ns (sign-off clocks, release run).
+``core_clk`` lie within 0.255 ns of their mean of 2.187 ns, and those of
+``cfg_clk`` within 0.129 ns of 1.207 ns (sign-off clocks, release run). The
+registers that capture the SRAMs' read data are clocked later than the rest
+and the SRAM clock pins earlier, which the skew above includes; neither sits
+on a port.
 
 Port budgets
 ------------
@@ -172,10 +177,10 @@ and the budgets hold as they stand.
 =========== ======= ================ ===============
 Clock       Corner  Late (ns)        Early (ns)
 =========== ======= ================ ===============
-core_clk    slow    2.207            1.997
-core_clk    fast    1.023            0.926
+core_clk    slow    2.241            2.028
+core_clk    fast    1.043            0.944
 cfg_clk     slow    1.070            0.968
-cfg_clk     fast    0.484            0.438
+cfg_clk     fast    0.485            0.439
 =========== ======= ================ ===============
 
 The scan ports, the resets and the crossings between the two clocks carry no
@@ -194,10 +199,11 @@ by hand. The session times the inputs of a gate one by one, as sign-off does.
 The router's timer can also count two inputs of one gate that carry the same
 signal as switching together, which is faster on the early side. At
 ``m_tok_tready``, whose path ends in a multiplexer with the ready signal and
-its complement on two inputs, that reading gives 0.4739 ns of hold slack at
-the slow corner against sign-off's 0.5146 ns for the same register. Keep
-the difference (41 ps) as margin on that port if your top times for such
-switching.
+its complement on two inputs, that reading gave 0.4739 ns of hold slack at
+the slow corner against sign-off's 0.5146 ns for the same register on
+Release 1.1's layout (``runs/view_model_hold.rst``; not measured again since).
+Keep the difference (41 ps) as margin on that port if your top times for
+such switching.
 
 A model holds the setup and hold of every input against its clock, early and
 late clock-to-output arcs of every output, the pin capacitances and limits,
@@ -243,27 +249,28 @@ the wrong corner is far outside it.
 The first table gives the largest difference of a port's slack on the model
 from its slack in the block, and the second each clock's minimum period, both
 from ``make check-views`` on the release layout, over the 485 ports timed at
-each corner (``runs/checks_run14.txt``).
+each corner (``runs/checks_run15.txt``).
 
 =========== ================================ ==============================
 Corner      Setup, largest (ns)              Hold, largest (ns)
 =========== ================================ ==============================
-slow        -0.0042 at ``cfg_rdata[12]``     +0.0013 at ``m_tok_tdata[70]``
-fast        -0.0016 at ``cfg_rdata[20]``     -0.0008 at ``m_tok_tdata[65]``
+slow        -0.0046 at ``cfg_rdata[21]``     -0.0013 at ``cfg_wdata[8]``
+fast        -0.0028 at ``cfg_rdata[24]``     -0.0009 at ``cfg_rdata[0]``
 =========== ================================ ==============================
 
 Before the model sessions timed gate inputs one by one, the slow model read
 the hold slack of ``m_tok_tready`` 39 ps below the block's (0.4734 against
-0.5128 ns) and the check failed on that figure. It now reads 0.5122 ns.
+0.5128 ns) and the check failed on that figure. On the Release 2.2 layout the
+model reads 0.5977 ns against the block's 0.5984 ns.
 ``make view-path`` prints that port's path pin by pin in both timers.
 
 =========== ======= ================= =================
 Clock       Corner  Model period (ns) Block period (ns)
 =========== ======= ================= =================
-core_clk    slow    6.2564            6.2558
-cfg_clk     slow    2.7951            2.7951
-core_clk    fast    2.5755            2.5753
-cfg_clk     fast    1.2945            1.2941
+core_clk    slow    6.0094            6.0098
+cfg_clk     slow    2.6553            2.6552
+core_clk    fast    2.5467            2.5467
+cfg_clk     fast    1.3100            1.3099
 =========== ======= ================= =================
 
 ``make check-views-bad`` writes a fast model in a session that
@@ -366,18 +373,19 @@ own. Slack is in ns, the worst over every check.
 ====== ====== ============ ============ =========== ===========
 Corner Mode   Setup, 0.1.3 Setup, 0.1.4 Hold, 0.1.3 Hold, 0.1.4
 ====== ====== ============ ============ =========== ===========
-slow   func   +0.194       +0.164       +0.188      +0.146
-slow   shift  +1.516       +1.376       +0.188      +0.146
-fast   func   +2.609       +2.550       +0.055      +0.030
-fast   shift  +4.538       +4.451       +0.055      +0.030
+slow   func   +0.440       +0.325       +0.197      +0.170
+slow   shift  +1.552       +1.405       +0.197      +0.170
+fast   func   +2.725       +2.665       +0.055      +0.034
+fast   shift  +4.530       +4.437       +0.055      +0.034
 ====== ====== ============ ============ =========== ===========
 
-On both releases the worst setup path is the read of learner node 5's
-histogram SRAM, from the macro's ``A_DOUT[29]`` to ``u_hist.rdata[29]``, which
-the SRAM's access bounds: +0.194 ns on 0.1.3 and +0.164 ns on 0.1.4, below the
-+0.293 and +0.258 ns that Release 1.3 set as the block's margins. The worst
-hold path at the fast corner runs from a register-file window to a band
-register's scan input in lane 0. Release 1.2's layout
+On 0.1.3 the worst setup path is the read of learner node 3's histogram
+SRAM, from the macro's ``A_DOUT[0]`` to ``u_hist.rdata[0]``, at +0.440 ns; on
+0.1.4 it is lane 0's path from the schedule's read select to the stage-1 error
+sum, at +0.325 ns. Both lie above the +0.293 and +0.258 ns that Release 1.3
+set as the block's margins. The worst hold path at the fast corner runs on
+0.1.3 between two of lane 1's predictor registers, to a scan input, and on
+0.1.4 from a register-file window to a band register's scan input in lane 0. Release 1.2's layout
 missed setup on 0.1.4 by 0.069 ns on 8 endpoints, on lane 0's register-file
 read path and on the core reset's paths to the staged clock gates' enables
 (run record *Closing on both cell releases*).
@@ -385,8 +393,11 @@ read path and on the core reset's paths to the staged clock gates' enables
 ``make check-kit-timing``, one of the project checks, times the final layout
 on 0.1.4 alone in the same sessions, at both corners and in both modes, on the
 flow's own final wires (``wpe_slow.spef`` and ``wpe_fast.spef``), and fails on
-any negative setup or hold slack. The Release 2.1 run read +0.164 ns of setup
-(at that SRAM read) and +0.030 ns of hold there.
+any negative setup or hold slack and on setup below +0.258 ns at slow func.
+``make check-setup-margin`` times slow func on 0.1.3 the same way and fails
+below +0.293 ns. The Release 2.2 run read +0.3246 ns of setup and +0.0336 ns
+of hold on 0.1.4, and +0.4402 ns of setup on 0.1.3; on Release 2.1's layout
+the two checks read +0.1642 and +0.1942 ns and failed.
 
 On 0.1.4 the port budgets of ``core_clk`` count from another reference
 register than on 0.1.3, the one nearest that release's mean clock arrival.
@@ -402,11 +413,12 @@ Item                                      State
 Cell library release                      The models carry the platform's release of the
                                           kit's standard cells (0.1.3). On the kit's own
                                           release (0.1.4) the block meets at both corners
-                                          and in both modes, with setup +0.164 ns and hold
-                                          +0.030 ns (section Cell library release). If your
-                                          top times with 0.1.4, expect the block's paths to
-                                          read up to 0.1 ns worse than the models
-Sign-off rtl check                        Passes, with 578 of 88,780 compare points resting
+                                          and in both modes, with setup +0.325 ns and hold
+                                          +0.034 ns (section Cell library release). If your
+                                          top times with 0.1.4, expect the block's worst
+                                          setup to read about 0.12 ns below the models'
+                                          (+0.325 against +0.440 ns on this layout)
+Sign-off rtl check                        Passes, with 581 of 88,780 compare points resting
                                           on 20,000 random cycles in the release run. The
                                           project's direct equivalence check proves the final
                                           netlist equal to the RTL
@@ -416,12 +428,11 @@ Mutants and coverage                      Two of 30 drawn mutants survive: one i
                                           not traced further. Three saturation arms need
                                           2^32 events; the control unit test reaches
                                           ``TOKEN_BEATS``' by forcing the counter
-Margins                                   Setup +0.194 ns (+0.164 ns on 0.1.4), below the
-                                          +0.293 ns (+0.258 ns) that Release 1.3 set, at one
-                                          SRAM read; hold +0.055 ns (+0.030 ns on 0.1.4) at
-                                          the fast corner; clock skew 0.571 ns against 0.6 ns,
-                                          clock slew 110.5 ps against 150 ps, power 230.01 mW
-                                          against the 232.2 mW goal. Global routing leaves 25
-                                          gcell edges over the adjusted capacity, none short
-                                          of tracks; the detailed route has no violation
+Margins                                   Hold +0.055 ns (+0.034 ns on 0.1.4) at the fast
+                                          corner; clock skew 0.560 ns against 0.6 ns, clock
+                                          slew 130.5 ps against 150 ps, power 229.04 mW
+                                          against the 232.2 mW goal. Global routing leaves 29
+                                          gcell edges over the adjusted capacity after its
+                                          first pass, none short of tracks; the detailed
+                                          route has no violation
 ========================================= ====================================================

@@ -20,9 +20,9 @@ which the view check did not yet ask for). Run 10 built the layout of
 cause of the timing model's hold figure at ``m_tok_tready``, and
 ``views_run.txt`` the views and their check from run 10. The excerpts ``regfile_fences.txt``,
 ``regfile_read_paths.txt`` and ``loop_bound.txt`` come from ``make
-excerpts`` on the release layout of run 14. The record Kit cell release timing comes from
+excerpts`` on the release layout of run 15. The record Kit cell release timing comes from
 ``make kit-timing`` on the same layout: its setup and hold on both releases
-of the kit's standard cells, on run 14's own SPEF files. :doc:`select_tree_study` gives the
+of the kit's standard cells, on run 15's own SPEF files. :doc:`select_tree_study` gives the
 cause of the read-select and reset paths that failed on the kit's release in
 Release 1.2, from ``make select-tree`` on Release 1.2's layout (``select_tree_paths.txt``).
 :doc:`eco1_checks` records the project checks of ``make eco1-checks`` on a
@@ -337,6 +337,18 @@ the release run of Release 2.0.
      - +0.087
      - 32 over adjusted, free tracks
      - 0
+   * - ``signoff_run15.txt``, ``checks_run15.txt``, release 2.2
+     - 1a54825
+     - sign-off, every check, 229.04 mW
+     - 2
+     - 150,916 placed
+     - 28,568
+     - 5.552 (die)
+     - +0.440, +0.325 on 0.1.4
+     - 0
+     - +0.055
+     - 29 over adjusted, free tracks
+     - 0
 
 :doc:`control_port_resets` records the control port's repair across resets
 and the split test that shows it, and :doc:`port_layout` the layouts of that
@@ -344,4 +356,9 @@ RTL: run 13 (commit b45605a, Release 2.0's flow), which failed the skew
 limit, the power goal and the crossings group, and run 14
 (``signoff_run14.txt``, ``checks_run14.txt``, ``power_breakdown_run14.txt``),
 the Release 2.1 release run from commit 5c5e534, whose figures
+``signoff.csv`` held until run 15.
+:doc:`setup_margin_layout` records the trial layouts that brought back
+Release 1.3's setup margins and shortened the ECO stages, and run 15
+(``signoff_run15.txt``, ``checks_run15.txt``, ``power_breakdown_run15.txt``),
+the Release 2.2 release run from commit 1a54825, whose figures
 ``signoff.csv`` holds.

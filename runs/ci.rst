@@ -14,10 +14,12 @@ its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
 the end.
 
-The latest measured run, on commit 50b673c (the build inputs of Release 2.1
-with documents after them), passed in 57 minutes 58 seconds (3,478 s), far
-over the 30 minutes aimed at (section Measured run on commit 50b673c). The
-run on commit 8462a8c (the build inputs of Release 2.0) passed in 32 minutes
+The latest measured run, on commit 5c32d27 (the build inputs of Release 2.2
+with a run record after them), passed in 38 minutes 28 seconds (2,308 s) on
+an idle machine, over the 30 minutes aimed at and over Release 2.0's 32.7
+(section Measured run on commit 5c32d27). The run on commit 50b673c (the
+build inputs of Release 2.1 with documents after them) passed in 57 minutes
+58 seconds (3,478 s). The run on commit 8462a8c (the build inputs of Release 2.0) passed in 32 minutes
 40 seconds (1,960 s) on an idle machine (section Measured run on commit
 8462a8c). The run on commit e01da8d (the build inputs of Release 1.4) passed
 in 31 minutes 5 seconds (1,865 s) (section Measured run on commit e01da8d). Release 1.3's CI,
@@ -394,6 +396,64 @@ about 747 s against about 845 s then. That difference was not traced, and
 is taken as the spread between runs on an idle machine. CI stays over its
 30-minute aim by about one minute, and the README lists it as open.
 
+Measured run on commit 5c32d27
+------------------------------
+
+``.ci/run`` on a clean clone of commit 5c32d27, with an empty HOME and
+``env -i`` (PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE kept), on an idle
+machine (15 cores, "Intel(R) Xeon(R) Processor @ 2.60GHz", 49 GB; the fixed
+loop took 1.80 s), passed in 2,308 s, 08:11 to 08:50 on 2026-12-27. Peak
+memory in use was 26.5 GB. The layout's final DEF is the release run's
+(sha256 ced232ce1a30).
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          632 s          1.6 GB
+units       0 s          108 s          1.3 GB
+early       108 s        296 s          1.1 GB
+layout      0 s          about 1,048 s  (to the final GDS)
+route       1,048 s      1,145 s        3.4 GB
+routing     1,048 s      1,026 s        8.6 GB
+checks      1,137 s      1,166 s        2.6 GB
+=========== ============ ============== ==============================
+
+The layout's stages (``build/flow/stage_times.txt``): synthesis about 19 s,
+floorplan to placement 89 s, clock tree 163 s, shift hold 12 s, global route
+73 s, detailed route 32 s, the three ECO stages 452, 133 and 42 s (run 14's
+release run: 871, 155 and 179 s), fill and final files 9 s, GDS 23 s.
+
+After the GDS the route part's groups ended at 137 s (grid), 369 s
+(macros), 551 s (slack) and 1,143 s (exceptions, constrained). The checks
+ran in two lanes of 1,166 s, which together held 2,330 s of checks: the two
+equivalence bad cases 357 and 388 s, the clock report 433 s, the kit cell
+check 290 s and its bad case 148 s, the view check 165 s, the new setup
+margin check 110 s and its bad case 104 s, the clock report's bad case, now
+in one session, 77 s (479 s in run 14's checks), and the rest 158 s. The
+three parts after the GDS ended within 230 s of each other (routing at
+2,074 s, route at 2,194 s, checks at 2,304 s), so no one of them alone sets
+the end.
+
+Against Release 2.0's run on commit 8462a8c (1,960 s), the layout took 167 s
+more (1,048 against 881 s): the routed ECO's last round, new in Release 2.1,
+reads the layout again in a slow-corner session and routes its clock changes
+again. The gate buffers' selection before any goes in and the two OpenRCX
+runs taken out shortened the ECO stages from 1,205 s in run 14's release run
+to 659 s in run 15's, but that does not make up the last round in full. The
+phase after the GDS took 179 s more (1,255 against 1,076 s), almost all of it
+in the route part (1,145 against 915 s), whose exceptions group ran last; the
+routing group took the same time (1,026 against 1,043 s).
+
+The miss stands. The layout ends at 1,048 s and the routing group, on its 4
+cores, takes about 1,030 s after it, so at this run's host speed CI cannot end
+below about 34.5 minutes with this layout and these cores, whatever the checks
+take (the host's speed itself varies, section Measured run on commit
+50b673c). The next
+cuts are in the layout's ECO stages (the last round's second reading of the
+layout, and the OpenRCX run that the shift ECO ends with) and in the
+exceptions group's place in the phase after the GDS; none was made here,
+since each changes the layout or was not measured.
+
 Measured run on commit 50b673c
 ------------------------------
 
@@ -421,8 +481,23 @@ about 1,000 nets for its lighter leaves, and the ECO stages took 932, 199 and
 183 s in the release run against 587, 134 and 125 s in Release 2.0's. The
 parts after the GDS also each took about half again as long as on commit
 8462a8c (route 1,436 against 915 s, checks 1,505 against 1,006 s, routing
-1,726 against 1,043 s); the cause was not found. The miss stands, and is
-listed in the README.
+1,726 against 1,043 s); the cause was not found then.
+
+The cause is the host, not the layout. In that run the parts that do not
+read the layout slowed by the same factor as those after the GDS (function
+743 against 523 s, early 375 against 233 s). On 2026-12-27, on this
+machine, the routed groups on run 14's own final files (``signoff run
+--only constrained,exceptions,macros,grid,slack -j 6`` and ``--only routing
+-j 4`` side by side, with ``-D flow`` at that build and no checks running)
+ended at 1,048 s and 1,313 s, against 1,436 s and 1,726 s in that CI run;
+run 15's layout took 1,145 s and 1,026 s in the CI run on commit 5c32d27,
+with the checks beside them. And the host's speed moves by that much on its
+own: the fixed 20-million-step loop that ``.ci/run`` now prints took 1.80 s
+at the start of that CI run, and 1.76 to 3.34 s in six runs a few minutes
+apart on the idle machine after it (``vmstat`` showing no other load and no
+stolen time). A CI time measured here can therefore differ by a third or
+more between two runs of the same commit; each run now prints the loop's
+time, so that runs can be compared.
 
 Measured run on commit 8462a8c
 ------------------------------
@@ -487,6 +562,9 @@ e01da8d                             31.1 minutes     Release 1.4: ECO 1 through
                                                      ECO holds the clock tree
                                                      to the skew bound; the
                                                      control port's split test
+5c32d27                             38.5 minutes     Release 2.2: capture
+                                                     clocks, faster ECO stages,
+                                                     setup margin check
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more

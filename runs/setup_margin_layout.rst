@@ -70,6 +70,8 @@ SRAM was tapped 0.25 ns ahead of its earliest capture register.
   took 0.23 to 0.33 ns against the 0.15 ns estimated.
 - The routed ECO then slowed the SRAMs to a floor set by those late capture
   registers before retapping them: node 5's macro ended at 2.233 ns.
+- The paths that the capture registers start kept at least +0.755 ns (node
+  0), and the writes into the macros at least +1.024 ns.
 - ECO stage 839 s (the gate buffers as before).
 
 Trial B: capture buffers off the weakest drivers, SRAMs 0.3 ns ahead
@@ -110,6 +112,8 @@ touch-up report on the router's extraction, without their OpenRCX runs.
 - Skew 0.572 ns (slow), 0.252 ns (fast). Read slacks at slow func +0.44 to
   +0.62 ns, except node 5: +0.2646 ns (macro 2.006 ns, capture registers
   2.036 to 2.300 ns). Setup at slow func +0.2646 ns (0.1.3), margin not met.
+  The paths that the capture registers start kept at least +1.219 ns, and
+  the writes into the macros at least +1.110 ns.
 - ECO stages 443, 141 and 48 s (run 14: 871, 155 and 179 s).
 
 Trial D: a later clock for a short read's capture registers

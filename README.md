@@ -10,68 +10,68 @@ frame, and sends one token a sample to the downlink entropy coder on a
 
 ![Routed layout](runs/routed.png)
 
-Release 2.1 repairs the control port, whose view of the core reset could
-start an access in one register and not another when that reset asserted at
-a cfg_clk edge (a write acknowledged but never done, or an access repeated
-after its acknowledge); now one register reads the core's reset state in each
-state of the port, and neither reset's assertion raises a load
-([runs/control_port_resets.rst](runs/control_port_resets.rst)). The locked
-limits now give the requirements' 112,000 cells as the planned size. The
-block is laid out again, with the routed ECO holding the clock tree to the
-skew bound ([runs/port_layout.rst](runs/port_layout.rst)). Ports, pins,
-outline, macros and cycle timing at the ports are unchanged, except that a
-request still up when a core reset ends is served one core_clk edge later.
+Release 2.2 brings back the setup margins that Release 1.3 set, which
+Release 2.1's layout missed at the SRAM reads. The RTL and constraints are
+Release 2.1's; the clock tree now clocks the registers that capture each
+SRAM's read data late and the SRAM clock pins early, so the skew bound is
+spent on the reads, and the routed ECO stages take about half as long
+([runs/setup_margin_layout.rst](runs/setup_margin_layout.rst)). The project
+checks now fail below those margins on either cell release. The interface
+gives `cfg_rst_n` a minimum length of 4 cfg_clk cycles and 3 core_clk
+cycles. Ports, pins, outline, macros and cycle timing are those of Release
+2.1.
 
-The design is **signed off** (Release 2.1). `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit 5c5e534 with `build/` empty took 100 minutes on
-a machine that other work shared, and ended in SIGNOFF PASS (29 groups, the
-power goal of at most 232.2 mW among them), with every project check passing
-and each bad case refused ([runs/signoff_run14.txt](runs/signoff_run14.txt),
-[runs/checks_run14.txt](runs/checks_run14.txt); final DEF sha256
-66a4ce5ca7f0). The picture is that layout. Each lane's register file is an
+The design is **signed off** (Release 2.2). `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 1a54825 with `build/` empty took 78 minutes on
+a machine that other work shared for about half of the run, and ended in
+SIGNOFF PASS (29 groups, the power goal of at most 232.2 mW among them), with
+every project check passing and each bad case refused
+([runs/signoff_run15.txt](runs/signoff_run15.txt),
+[runs/checks_run15.txt](runs/checks_run15.txt); final DEF sha256
+ced232ce1a30). The picture is that layout. Each lane's register file is an
 L-shaped fence under and beside its row buffer, with the predictor in a
 region against the fence's east edge
 ([runs/lane_floorplan.rst](runs/lane_floorplan.rst)). The RTL is frozen at
 the fold's commit, with the power cut and the control port repair as changes
 after the freeze, and the outline as recorded below. Open, none a sign-off
-check: the setup margins that Release 1.3 set (+0.194 ns against +0.293 ns,
-and +0.164 ns against +0.258 ns on the kit's 0.1.4 cells, both at the read of
-one learner SRAM), CI time, and 25 gcell edges over the global route's
-adjusted capacity (section Open items).
+check: CI time (38.5 minutes against 30, and Release 2.0's 32.7) and 29 gcell
+edges over the global route's adjusted capacity after its first pass
+(section Open items).
 
 ## Targets and results
 
-Figures come from run 14, the Release 2.1 run (2026-12-27, figures in
-[runs/signoff.csv](runs/signoff.csv)), its project checks, `make excerpts`
-and `make kit-timing` on the same layout. Release 2.0's figures are in
+Figures come from run 15, the Release 2.2 run (2026-12-27, figures in
+[runs/signoff.csv](runs/signoff.csv)), its project checks, `make excerpts`,
+`make kit-timing` and `make power-breakdown` on the same layout. Release
+2.1's figures are in [runs/signoff_run14.txt](runs/signoff_run14.txt) and
+[runs/checks_run14.txt](runs/checks_run14.txt), and Release 2.0's in
 [runs/signoff_run12.txt](runs/signoff_run12.txt) and
-[runs/checks_run12.txt](runs/checks_run12.txt), and the first layout of this
-release's RTL (run 13) in [runs/port_layout.rst](runs/port_layout.rst).
+[runs/checks_run12.txt](runs/checks_run12.txt).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Power on `test=workload` | at most 232.2 mW, a tenth below Release 1.4's 258.03 mW, typical corner | 230.01 mW (Release 2.0 230.81; run 13 235.02); clock group 87.20 mW, registers 80.94 | met, by 2.2 mW | sign-off power and goals |
-| Clock, every mode and corner | 155 MHz (6.45 ns), worst setup at least +0.293 ns at slow func (Release 1.3's less 50 ps), hold not negative | setup +0.194 ns (func, slow, the read of learner node 5's histogram SRAM), hold +0.055 ns (func and shift, fast), +0.188 ns (slow) | 155 MHz met; the setup margin not met, by 0.099 ns | sign-off slack |
-| Kit's own cell release (0.1.4) | setup at least +0.258 ns at slow func, hold not negative at both corners and in both modes | setup +0.164 ns (func, slow, the same SRAM read), hold +0.146 ns (slow), +0.030 ns (fast); slew and capacitance within 0.1.4's limits at the slow corner | hold met; the setup margin not met, by 0.094 ns | `make checks` (check-kit-timing) |
+| Power on `test=workload` | at most 232.2 mW, a tenth below Release 1.4's 258.03 mW, typical corner | 229.04 mW (Release 2.1 230.01); clock group 86.08 mW, registers 80.92 ([runs/power_breakdown_run15.txt](runs/power_breakdown_run15.txt)) | met, by 3.2 mW | sign-off power and goals |
+| Clock, every mode and corner | 155 MHz (6.45 ns), worst setup at least +0.293 ns at slow func (Release 1.3's less 50 ps), hold not negative | setup +0.440 ns (func, slow, the read of learner node 3's histogram SRAM; Release 2.1 +0.194), hold +0.055 ns (func and shift, fast), +0.197 ns (slow) | met | sign-off slack; `make checks` (check-setup-margin) |
+| Kit's own cell release (0.1.4) | setup at least +0.258 ns at slow func, hold not negative at both corners and in both modes | setup +0.325 ns (func, slow; Release 2.1 +0.164), hold +0.170 ns (slow), +0.034 ns (fast); slew and capacitance within 0.1.4's limits at the slow corner | met | `make checks` (check-kit-timing) |
 | Throughput | at least 970 samples a lane per 1,000 cycles | 975 | met | bench `test=workload` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 bench items (12 runs), 99.8% lines and 98.7% branches (one exclusion), 28 of 30 and 20 of 20 | met | sign-off bench, coverage, mutants |
 | Control port across resets | every row of the interface's table, with either reset at every edge of an access | 780 cases in both simulators at three clock pairs, each register of the cfg side taking the late side alone; 972 errors on the port before the repair | met | `make unit-port` ([runs/control_port_resets.rst](runs/control_port_resets.rst)) |
 | Planned size | at most 1.5 times the planned 112,000 cells | 99,673 cells, buffers and ties aside (168,000 allowed); 103,891 synthesized | met | sign-off size |
 | Predictor loop | 10 cycles, no exception on it | 2 + 8 register steps in both lanes, no exception ([runs/loop_bound.txt](runs/loop_bound.txt)) | met | `make checks` (check_loop) |
-| Register-file read paths | met with no exception | worst +0.345 ns (lane 0; lane 1 +0.447 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
+| Register-file read paths | met with no exception | worst +0.510 ns (lane 0; lane 1 +0.516 ns), no exception covers them ([runs/regfile_read_paths.txt](runs/regfile_read_paths.txt)) | met | `make excerpts` on sign-off's wires |
 | Register-file regions | one region a lane, bounds recorded | one exclusive fence of two boxes a lane, bounds printed by the floorplan script and in [runs/regfile_fences.txt](runs/regfile_fences.txt) | met | floorplan check |
-| Predictor abutting its register file | at most 50 um from the region's edge | +14 um (lane 0) and +17 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
+| Predictor abutting its register file | at most 50 um from the region's edge | +15 um (lane 0) and +17 um (lane 1) east of the fence, all flops in the band | met | `make checks` (check_abutment) |
 | Die, pins, macros | 5,545,000 to 5,560,000 um2, 1.6:1; pins, pin order and macro places unchanged | 2,979.36 x 1,863.54 um, 5.552 mm2; the floorplan script places pins and macros by the same rules, and the abstract matches the layout | met | floorplan check, sign-off goals, check-views |
-| Insertion delay | 3.0 ns, every register and SRAM pin | 2.397 ns (slow), 1.128 ns (fast) | met | `make checks` (clock_report) |
-| Clock skew | 0.6 ns, every register and SRAM pin | 0.571 ns (slow), 0.294 ns (fast), func and shift; no useful skew spent | met, by 29 ps | `make checks` (clock_report) |
-| Clock slew at registers | 150 ps at the typical corner | 110.5 ps | met | sign-off clocks |
-| Data slew | 0.65 ns | 0.505 ns worst (slow) | met | sign-off electrical |
-| Static IR drop | 3% a rail | 0.194% VDD, 0.155% VSS | met | sign-off ir |
+| Insertion delay | 3.0 ns, every register and SRAM pin | 2.455 ns (slow), 1.132 ns (fast) | met | `make checks` (clock_report) |
+| Clock skew | 0.6 ns, every register and SRAM pin | 0.560 ns (slow), 0.246 ns (fast), func and shift; the bound is spent on the SRAM reads, whose capture registers are clocked late and whose clock pins early | met, by 40 ps | `make checks` (clock_report) |
+| Clock slew at registers | 150 ps at the typical corner | 130.5 ps (Release 2.1 110.5) | met | sign-off clocks |
+| Data slew | 0.65 ns | 0.540 ns worst (slow) | met | sign-off electrical |
+| Static IR drop | 3% a rail | 0.174% VDD, 0.146% VSS | met | sign-off ir |
 | DRC, LVS, antennas | clean | 0, clean, 0 | met | sign-off drc, lvs, antenna |
-| Global route | no gcell edge over its capacity | 25 edges over the adjusted capacity, none short of tracks; detailed route 0 violations, sign-off DRC clean | not met | global route log of run 14, router DRC check |
+| Global route | no gcell edge over its capacity | 29 edges over the adjusted capacity after the first pass, 28 after the repairs, none short of tracks (Release 2.1: 25 and 31); detailed route 0 violations, sign-off DRC clean | not met | global route log of run 15, router DRC check |
 | Equivalence with the RTL | proved | the final netlist proved equal to the RTL directly, registers paired by name; also in two steps through the synthesized netlist; sign-off equiv and rtl pass | met | `make checks` (equiv-final, equiv-chain) |
-| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 4.2 ps and hold within 1.3 ps, fast within 1.6 and 0.8 ps; core_clk's minimum period 6.256 ns in the block and the model | met | `make checks` (check-views) |
-| CI | 30 minutes, time and parts recorded | 58.0 minutes on commit 50b673c (Release 2.0: 32.7): layout to GDS about 1,748 s, then the routed groups (1,436 s), the routing group (1,726 s) and the checks (1,505 s) side by side | not met | [runs/ci.rst](runs/ci.rst) |
+| Hand-off views | models within 25 ps of the block, abstract equal to the layout | abstract equal; slow setup within 4.6 ps and hold within 1.3 ps, fast within 2.8 and 0.9 ps; core_clk's minimum period 6.010 ns in the block and 6.009 ns in the model | met | `make checks` (check-views) |
+| CI | 30 minutes, time and parts recorded | 38.5 minutes on commit 5c32d27 (Release 2.1: 58.0; Release 2.0: 32.7): layout to GDS 1,048 s, then the routed groups (1,145 s), the routing group (1,026 s) and the checks (1,166 s) side by side | not met | [runs/ci.rst](runs/ci.rst) |
 
 ## Releases
 
@@ -84,12 +84,34 @@ release's RTL (run 13) in [runs/port_layout.rst](runs/port_layout.rst).
 | 1.4 | fd144a2 | e01da8d | ECO 1 (`TOKEN_BEATS`) on Release 1.3's layout: SIGNOFF PASS for `wpe` and `wpe_eco1` and every check of `make checks` and `make eco1-checks`: signed off |
 | 2.0 | 57f303f | 8131c15 | ECO 1 folded into the RTL and the power cut to 230.81 mW: SIGNOFF PASS, the power goal included, and every check of `make checks`: signed off |
 | 2.1 | a3212c8 | 5c5e534 | Control port repaired across resets, planned size 112,000, laid out again: SIGNOFF PASS and every check of `make checks`: signed off, with Release 1.3's setup margins missed |
+| 2.2 | 57ab878 | 1a54825 | Release 1.3's setup margins back (+0.440 ns, +0.325 ns on 0.1.4), checked by `make checks`: SIGNOFF PASS and every check of `make checks`: signed off |
 
 Releases 1.3 and 1.4 stay buildable from their commits. A clean checkout of
 2a98552 rebuilds Release 1.3 with `make signoff`, and one of e01da8d rebuilds
 Release 1.3 and then ECO 1 on it, each with its own sign-off run. Later
 commits hold the folded RTL and no longer carry `eco/` or
 `signoff/wpe_eco1.toml`.
+
+Release 2.2 is commit 57ab878, which records run 15; its build inputs are those
+of commit 1a54825, and the commits after it change records and documents only.
+Its RTL and constraints are Release 2.1's. The tree stage gives the registers
+that capture each SRAM's read data a buffer of their own per cluster of
+eight, hung near the latest register's arrival, and aims each SRAM clock pin
+0.29 ns ahead of that arrival, near the skew bound's floor; the routed ECO
+moves a capture cluster whose read is still short onto a later tree net. The
+reads gain what the skew bound allows, which Release 2.1 had spent on
+slowing early SRAM clocks instead: setup at slow func went from +0.194 to
++0.440 ns (0.1.4: +0.164 to +0.325 ns), the skew from 0.571 to 0.560 ns, and
+power from 230.01 to 229.04 mW. The ECO stages took 472, 144 and 44 s in the
+release run against 871, 155 and 179 s in run 14: the clock-gate buffers are
+chosen before any goes in, and two OpenRCX runs that served reports alone are
+gone. Four trial layouts decided it
+([runs/setup_margin_layout.rst](runs/setup_margin_layout.rst)).
+`check-setup-margin` (0.1.3) and `check-kit-timing` (0.1.4) now fail below
++0.293 and +0.258 ns at slow func; on run 14's layout they read +0.1942 and
++0.1642 ns and failed. The interface now gives `cfg_rst_n` a minimum length
+of 4 cfg_clk cycles and 3 core_clk cycles, so that a request cut off by a cfg
+reset is over before the next one (design review case C5); no RTL changed.
 
 Release 2.1 is commit a3212c8, which records run 14; its build inputs are those
 of commit 5c5e534, and the commits after it change records and documents only.
@@ -104,8 +126,8 @@ early SRAM clock pins within their read slack, feeds nine late leaves from
 earlier tree nets, and gives 773 leaves a lighter buffer where the routed
 wires leave room, which also took the power back under the goal
 ([runs/port_layout.rst](runs/port_layout.rst)). The read of learner node 5's
-histogram SRAM stays at +0.194 ns: its tap may move no earlier against the
-skew bound, and the registers that capture its data sit on an early leaf.
+histogram SRAM stayed at +0.194 ns: its tap could move no earlier against the
+skew bound, and the registers that capture its data sat on an early leaf.
 
 Release 2.0 is commit 57f303f, which records run 12; its build inputs are those of
 commit 8131c15, and the commits after it change records and documents only.
@@ -186,23 +208,22 @@ reason from a report, a review or a failing test.
 
 | Item | Figure | Where |
 |---|---|---|
-| Setup margins of Release 1.3 | +0.194 ns against +0.293 ns at slow func, and +0.164 ns against +0.258 ns on the kit's 0.1.4 cells, both on the read of learner node 5's histogram SRAM (a 5.6 ns access): the tree stage found no tree net within 300 um early enough for that macro's read clock, the routed ECO may move it only 0.02 ns earlier against the skew bound, and its capture registers hang on an early leaf. Not mended: a later clock for those capture registers, or the tap with the skew bound's room, would be the next run. Sign-off's slack group passes | [runs/port_layout.rst](runs/port_layout.rst) |
-| Global route | 25 gcell edges end over the adjusted capacity, none short of tracks (Release 2.0: 32). The detailed route has 0 violations and sign-off's DRC is clean | global route log of run 14, [runs/congestion.rst](runs/congestion.rst) |
-| Margins at the release | power 230.01 of 232.2 mW (2.2 mW), skew 0.571 of 0.6 ns (29 ps), hold +0.030 ns at the fast corner on 0.1.4 (+0.055 ns on 0.1.3); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/port_layout.rst](runs/port_layout.rst) |
-| CI time | 58.0 minutes on commit 50b673c, against the 30 aimed at (32.7 on Release 2.0). The routed ECO's new last round doubled the layout part (1,748 against 881 s), and the parts after the GDS each took about half again as long as on commit 8462a8c, for a cause not found | [runs/ci.rst](runs/ci.rst) |
+| Global route | 29 gcell edges end over the adjusted capacity after the first pass and 28 after the repairs, none short of tracks (Release 2.1: 25 and 31). The detailed route has 0 violations and sign-off's DRC is clean | global route log of run 15, [runs/congestion.rst](runs/congestion.rst) |
+| Margins at the release | power 229.04 of 232.2 mW (3.2 mW), skew 0.560 of 0.6 ns (40 ps), clock slew 130.5 of 150 ps, hold +0.034 ns at the fast corner on 0.1.4 (+0.055 ns on 0.1.3); the flow rebuilds the layout byte for byte, so a rebuild gives the same figures, but any change to the RTL or the flow may cross one of them | [runs/setup_margin_layout.rst](runs/setup_margin_layout.rst) |
+| CI time | 38.5 minutes on commit 5c32d27, against the 30 aimed at and Release 2.0's 32.7 (58.0 on Release 2.1). The layout part takes 1,048 s (881 on Release 2.0): the routed ECO's last round, new in Release 2.1, reads the layout again at the slow corner and routes its clock changes; the ECO stages' other cuts do not make that up. After the GDS the routing group alone takes about 1,030 s on its 4 cores, so at that run's host speed CI cannot end below about 34.5 minutes with this layout. Release 2.1's slower parts after the GDS came from that run's host, not its layout: the parts that read no layout slowed as much, the same routed groups on its layout took 1,048 and 1,313 s on this machine against 1,436 and 1,726 s in its CI run, and a fixed loop takes 1.76 to 3.34 s on the idle host from one run to the next (section Measured run on commit 50b673c) | [runs/ci.rst](runs/ci.rst) |
 | Control port, sampling register | the one register that reads the core's reset state in a state can go metastable when the reset falls in its setup window; it has the rest of the cfg_clk cycle to settle, and either value gives one row of the table (review case C4). Not simulated | doc/design_review.rst |
 | Power not cut | the SRAMs' capture registers run on every edge (bound 1.5 mW); power measured on the sustained workload alone, and a flat image may draw more in the head words (review case W3) | [runs/power.rst](runs/power.rst) |
 | Power of the select trees | the select trees draw about 5.4 mW, since a one-hot select moves on every issue | [runs/kit_release_closure.rst](runs/kit_release_closure.rst) |
 | Kit's 0.1.4 cells, untimed parts | the check times the slow and fast corners, and slew and capacitance at the slow corner; the typical corner is not timed on 0.1.4 | run record Kit cell release timing |
 | Mutant survivors | the release draw leaves 2 of 30: `running` in the frame sequencer, equivalent by analysis, and bit 0 of one position's NN sample in the register file's read select (`above2` inverted into `nn_sample`), which the bench does not catch (not traced further); 28 caught. A mutant that loosens a write-data isolation term changes power alone, and only the lane unit test sees it | sign-off mutants, `make unit-lane` |
 | Coverage | three saturation arms need 2^32 events (two counters and `TOKEN_BEATS`), and two cases of the learner's bin and bound are never reached; branches 98.7%. The control unit test reaches `TOKEN_BEATS`' arm by forcing the counter | sign-off coverage |
-| Sign-off rtl check | passes, but 578 of 88,780 compare points rest on 20,000 random cycles rather than a proof in run 14 (302 in run 12); the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
+| Sign-off rtl check | passes, but 581 of 88,780 compare points rest on 20,000 random cycles rather than a proof in run 15 (578 in run 14, 302 in run 12); the project's direct equivalence check proves the final netlist equal to the RTL | sign-off rtl |
 | Equivalence reference | the direct proof's reference is synthesis's own reading of the RTL, as the two-step proof's is; no job compares two independent readings | runs/equivalence.rst |
 | No proof of the isolation against the old RTL | the claim that every register holds the same value in every cycle rests on the bench, the lane unit test, the one-hot and band assertions, and the netlist's proof against the new RTL; a proof of the new RTL against the old was not written (review case W8) | doc/design_review.rst |
 
 ## Using the repository
 
-The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3), 31.1 on commit e01da8d (Release 1.4), 32.7 on commit 8462a8c (Release 2.0) and 58.0 on commit 50b673c (Release 2.1) ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), 108 on commit e01da8d, which signed off the block and ECO 1, 66 on commit 8131c15, and 100 on commit 5c5e534 (shared throughout). You need the sign-off command `signoff`, the
+The block is built with make. CI (`.ci/run`, which runs `make test`) took 29 minutes on commit d01046b, 35 on commit 2733111 after the routed ECO stages came in, 26.6 on commit 7431239, with the view check added, 33.8 on commit 45f0dff (Release 1.3), 31.1 on commit e01da8d (Release 1.4), 32.7 on commit 8462a8c (Release 2.0), 58.0 on commit 50b673c (Release 2.1) and 38.5 on commit 5c32d27 (Release 2.2) ([runs/ci.rst](runs/ci.rst)); a clean `make signoff` took 59 minutes on commit b8cc471, 68 on commit 2a98552 (shared for its first 20), 108 on commit e01da8d, which signed off the block and ECO 1, 66 on commit 8131c15, 100 on commit 5c5e534 (shared throughout), and 78 on commit 1a54825 (shared for about half). You need the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the tools
 listed in [tools/README.rst](tools/README.rst), which says which tool runs
 each step.
@@ -240,7 +261,8 @@ a row of signoff/pending:
 | Final netlist against the RTL, directly, registers paired by name | job `equiv-final` in `tools/tools.mk` |
 | Final netlist against the synthesized netlist, then that against the RTL | jobs `equiv-route` and `equiv` in `tools/tools.mk` |
 | Hand-off views: both timing models against the block's own timing at every port, the abstract against the DEF | `scripts/views.mk`, `scripts/check_view_timing.py`, `scripts/check_lef.py` |
-| Setup and hold on the kit's own cell release (0.1.4) at both corners and in both modes, on the flow's final wires, none negative; slew and capacitance within the limits of 0.1.4 and of the constraints at the slow corner | `scripts/check_kit_timing.py`, `scripts/kit_release_timing.tcl` |
+| Setup and hold on the kit's own cell release (0.1.4) at both corners and in both modes, on the flow's final wires, none negative and setup at slow func at least +0.258 ns; slew and capacitance within the limits of 0.1.4 and of the constraints at the slow corner | `scripts/check_kit_timing.py`, `scripts/kit_release_timing.tcl` |
+| Setup at slow func on the sign-off cells (0.1.3), on the flow's final wires, at least +0.293 ns | `scripts/check_kit_timing.py` (check-setup-margin), `scripts/kit_release_timing.tcl` |
 
 The documents are in [doc/](doc/): the specification, the interface, the
 floorplan, the lane and the design review.
