@@ -15,6 +15,10 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 MEASURE = /usr/bin/time -f '$(notdir $@): %e s wall, %M kB peak' -a -o $(STAGE_TIMES)
 LAYPNR = $(MEASURE) laypnr -no_splash -threads 4 -exit
 LAYPNR_ROUTE = $(MEASURE) laypnr -no_splash -threads 8 -exit
+# Session of the layout tool that the flow's scripts start for an analysis of their own (the ECO's
+# slow-corner session of flow/sram_clock_skew.tcl); the script adds -threads, -exit and its file
+LAYOUT_SUBSESSION ?= laypnr -no_splash
+export LAYOUT_SUBSESSION
 # Layout session for the recipes outside tools/
 LAYOUT_SESSION = $(LAYPNR)
 LAYOUT_ROUTE_SESSION = $(LAYPNR_ROUTE)
