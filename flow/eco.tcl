@@ -247,8 +247,9 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         # A tap chosen at the tree stage for a macro's read data can leave its clock more than the
         # skew bound ahead of the latest register once routed. This runs on OpenRCX's wires, once
         # the gate buffers are routed, since their wires make the latest registers later. The
-        # latencies come from a session of the slow corner alone (flow/sram_clock_skew.tcl), since
-        # this one mixes the corners in each pin's early and late arrival. Each such pin takes the
+        # latencies come from a session of the slow corner alone (flow/sram_clock_skew.tcl, in the
+        # layout tool that LAYOUT_SUBSESSION names), since this one mixes the corners in each pin's
+        # early and late arrival. Each such pin takes the
         # way of slowing its clock that adds least while bringing its latency within clock_max_skew
         # less eco_skew_margin of the latest register's, or else the one that adds most: a lighter
         # cell for its buffer, or a cell of its own in series beside the pin. Every way keeps the
@@ -259,7 +260,7 @@ for {set round 1} {$round <= $limits_round} {incr round} {
         write_def $skew_def
         set ::env(SKEW_DEF) $skew_def
         set ::env(SKEW_SPEF) "[file rootname $eco_dir/openrcx.spef]_[dict get $corner_wires slow].spef"
-        set report [exec openroad -no_init -no_splash -threads $threads -exit flow/sram_clock_skew.tcl 2>@ stderr]
+        set report [exec {*}$::env(LAYOUT_SUBSESSION) -threads $threads -exit flow/sram_clock_skew.tcl 2>@ stderr]
         file delete $skew_def
         set slowed 0
         set series 0
