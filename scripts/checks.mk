@@ -84,9 +84,9 @@ check-abutment-bad: $(ABUTMENT_DEF)
 # Setup and hold on the kit's own release of the standard cells (0.1.4), both corners and modes, and slew
 # and capacitance against its limits at the slow corner
 # The sessions read the flow's final wires, which final_timing.tcl scales per corner as sign-off
-# does, because sign-off's own SPEF is written after make signoff has run the checks. Two sessions
-# run at a time on 2 threads each, so the check keeps to the 4 cores of the others.
-KIT_CHECK_THREADS ?= 2
+# does, because sign-off's own SPEF is written after make signoff has run the checks. The four
+# sessions run side by side on one thread each, so the check keeps to the 4 cores of the others.
+KIT_CHECK_THREADS ?= 1
 KIT_CHECK_INPUTS := $(FINAL_DIR)/wpe.def $(FINAL_DIR)/wpe.v $(FINAL_DIR)/wpe.spef
 # Worst setup at slow func that the final layout must keep on each cell release: Release 1.3's less
 # 50 ps (README, Targets and results)
@@ -94,7 +94,7 @@ SETUP_MARGIN ?= 0.293
 KIT_SETUP_MARGIN ?= 0.258
 KIT_CHECK_SPEF = --spef slow=$(FINAL_DIR)/wpe_slow.spef --spef fast=$(FINAL_DIR)/wpe_fast.spef
 KIT_CHECK = python3 scripts/check_kit_timing.py --layout $(FINAL_DIR) --release 0.1.4 $(KIT_CHECK_SPEF) \
-	--jobs 2 --threads $(KIT_CHECK_THREADS)
+	--jobs 4 --threads $(KIT_CHECK_THREADS)
 
 check-kit-timing: $(KIT_CHECK_INPUTS)
 	mkdir -p $(CHECK_BUILD)

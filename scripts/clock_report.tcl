@@ -135,17 +135,48 @@ if {$estimate} {
 }
 
 # Measure every mode at both corners
+# The four sessions run side by side, each on its share of the threads, and their lines are printed
+# in the order of the loop below. A session that fails, or whose exit status can't be read, counts
+# as a failure.
+set sessions {}
 foreach mode {func shift} {
     foreach corner {slow fast} {
         set ::env(CLOCK_REPORT_MODE) $mode
         set ::env(CLOCK_REPORT_CORNER) $corner
-        if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] \
-                | grep {^clock_report:} >@ stdout 2>@ stderr}]} {
-            incr failures
-        }
+        set session_threads [expr {max(1, $threads / 4)}]
+        lappend sessions [open [list | openroad -no_init -no_splash -threads $session_threads -exit [info script] 2>@ stderr] r]
     }
 }
 unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
+
+# Take each session's output as it comes, so that none waits on a full pipe
+proc collect {session} {
+    global output running failures
+    append output($session) [read $session]
+    if {[eof $session]} {
+        fconfigure $session -blocking 1
+        if {[catch {close $session}]} {
+            incr failures
+        }
+        incr running -1
+    }
+}
+set running [llength $sessions]
+foreach session $sessions {
+    set output($session) ""
+    fconfigure $session -blocking 0
+    fileevent $session readable [list collect $session]
+}
+while {$running > 0} {
+    vwait running
+}
+foreach session $sessions {
+    set lines [lsearch -all -inline -glob [split $output($session) "\n"] "clock_report:*"]
+    if {![llength $lines]} {
+        incr failures
+    }
+    puts [join $lines "\n"]
+}
 
 if {$failures} {
     puts "clock_report: $failures sessions or checks failed"
