@@ -26,7 +26,7 @@ BAD_CASES := clock_tree_bad=clock-report-bad floorplan_bad=check-floorplan-bad r
 	predictor_abutment_bad=check-abutment-bad views_bad=check-views-bad kit_timing_bad=check-kit-timing-bad \
 	setup_margin_bad=check-setup-margin-bad
 
-.PHONY: help test ci ci-function ci-units ci-layout ci-early ci-checks ci-route ci-routing checks unit-lane signoff signoff-checks \
+.PHONY: help test ci ci-function ci-units ci-layout ci-early ci-checks ci-route ci-grid ci-routing checks unit-lane signoff signoff-checks \
 	signoff-run bench units views
 
 help:
@@ -45,23 +45,28 @@ test: ci
 
 # Run the parts side by side, one make slot each, and let every part finish when another fails
 ci:
-	$(MAKE) --no-print-directory -j 7 -k ci-function ci-units ci-layout ci-early ci-route ci-routing
+	$(MAKE) --no-print-directory -j 8 -k ci-function ci-units ci-layout ci-early ci-route ci-grid ci-routing
 	@echo "ci: all parts passed"
 
 # Cores of each part
-# The function groups and the early run share the machine with the layout's 4 or 8 threads. After
-# the layout, the routed groups share it with two checks (4 threads, 5 for the equivalence checker)
-# and the routing group, which gets a part of its own, since its tiles run one after the other. The
-# routed groups were the tail on 3 cores, so they take 6, which puts that phase about 3 cores over
-# the machine for as long as the checks run.
+# The layout and, after it, the routed groups and the routing group are the critical path. The
+# routed groups' constraint audits wait for every timing session, and the sign-off command runs four
+# of those at a time whatever -j allows, so they get a part of their own, without the power grid and
+# macros (ci-grid), and the machine first. The parts off that path (function, units, early, grid and
+# the checks) run at a lower priority (CI_NICE): they take the cores that the critical path leaves,
+# which are many once the audits and the routing tiles, one after the other on 4 threads, are all
+# that remains.
+CI_NICE := nice -n 10
 CI_FUNCTION_CORES := 5
 CI_EARLY_CORES := 2
-CI_ROUTE_CORES := 6
+CI_ROUTE_CORES := 8
+CI_GRID_CORES := 2
 CI_ROUTING_CORES := 4
-CI_CHECK_JOBS := 2
-CI_CHECK_FIRST := kit_timing clock_tree equivalence_steps equivalence views setup_margin clock_tree_bad
+CI_CHECK_JOBS := 3
+CI_CHECK_FIRST := equivalence_steps equivalence kit_timing clock_tree views setup_margin clock_tree_bad
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
-CI_ROUTE_GROUPS := constrained,exceptions,macros,grid,slack
+CI_ROUTE_GROUPS := constrained,exceptions,slack
+CI_GRID_GROUPS := macros,grid
 
 # Run one part into its own log, and print the log's last lines when it fails: NAME, COMMAND
 define ci_part
@@ -78,36 +83,36 @@ endef
 
 # Check the lock, the design description, every bench run, coverage and mutants
 ci-function:
-	$(call ci_part,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_GROUPS) \
+	$(call ci_part,function,$(CI_NICE) signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_GROUPS) \
 		--out $(CI_OUT)/function)
 
 # Run the lane unit test, which watches the write data that the bench cannot see, and the control
 # port's test of both resets at every edge of an access
 ci-units:
-	$(call ci_part,units,$(MAKE) --no-print-directory unit-lane unit-port)
+	$(call ci_part,units,$(CI_NICE) $(MAKE) --no-print-directory unit-lane unit-port)
 
 # Build the full-size layout through detailed routing to GDS and run the project checks
 ci-layout: route ci-checks
 
 # Hold the placed layout's constraints to the limits in every mode
 ci-early: $(FLOW_BUILD)/6_placed.odb
-	$(call ci_part,early,signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $(FLOW_BUILD)/6_placed.def \
+	$(call ci_part,early,$(CI_NICE) signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $(FLOW_BUILD)/6_placed.def \
 		--out $(CI_OUT)/early)
 
-# Run the project checks two at a time, the longest lanes first
-# CI_CHECK_FIRST gives the lanes to start ahead, longest first by the checks' times on run 14 (a
-# release run on a shared machine): the kit cell check with its bad case, now on the slow corner alone
-# (about 540 s), the clock report (520 s), the equivalence steps and the direct equivalence job with
-# their bad cases (490 and 470 s), the view check with its bad case (250 s), the setup margin check
-# with its bad case (about 250 s), and the clock report's bad case in one session (about 150 s).
-# The short checks then fill in behind them.
+# Run the project checks three at a time, the longest lanes first
+# CI_CHECK_FIRST gives the lanes to start ahead, by the checks' times in a run of the parts after the
+# GDS on run 15's final files (commit 4cb23f5, three lanes): the equivalence steps and the direct
+# equivalence job, each with its bad case (about 445 and 425 s), the kit cell check with its bad case
+# (330 s), the clock report (135 s), the view check with its bad case (about 215 s), the setup margin
+# check with its bad case (285 s) and the clock report's bad case (110 s). The short checks then
+# fill in behind them.
 # Each check runs as a make of its own, and -o keeps every one of them from rebuilding the stages
 # that they all read, which two of them could otherwise do at once. The checks wait for the picture
 # as well, to keep its threads out of their share.
 CI_BUILT := $(FLOW_BUILD)/6_placed.odb $(FLOW_NETLIST) $(addprefix $(FLOW_BUILD)/final/wpe.,def v spef gds)
 
 ci-checks: $(CI_BUILT) | $(FLOW_BUILD)/final/wpe.png
-	$(call ci_part,checks,python3 scripts/run_checks.py --jobs $(CI_CHECK_JOBS) $(addprefix --first ,$(CI_CHECK_FIRST)) \
+	$(call ci_part,checks,$(CI_NICE) python3 scripts/run_checks.py --jobs $(CI_CHECK_JOBS) $(addprefix --first ,$(CI_CHECK_FIRST)) \
 		$(addprefix --old ,$(CI_BUILT)) --out $(CHECKS_OUT) $(CHECKS) --bad $(BAD_CASES))
 
 # Hold the routed layout to the sign-off groups that a layout change can break
@@ -115,6 +120,11 @@ ci-checks: $(CI_BUILT) | $(FLOW_BUILD)/final/wpe.png
 ci-route: $(FLOW_BUILD)/final/wpe.gds
 	$(call ci_part,route,signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTE_CORES) --only $(CI_ROUTE_GROUPS) \
 		--out $(CI_OUT)/route)
+
+# Hold the routed layout's power grid and macros to their sign-off groups, in a run of their own so
+# that they take no slot from the timing sessions that the constraint audits wait for
+ci-grid: $(FLOW_BUILD)/final/wpe.gds
+	$(call ci_part,grid,$(CI_NICE) signoff run $(SIGNOFF_CONFIG) -j $(CI_GRID_CORES) --only $(CI_GRID_GROUPS) --out $(CI_OUT)/grid)
 
 # Check the routing with the router's checker, tile after tile
 ci-routing: $(FLOW_BUILD)/final/wpe.gds
