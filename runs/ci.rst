@@ -2,7 +2,7 @@ CI side by side
 ===============
 
 ``make test`` runs CI as parts in one make, with one slot for each part
-(``make -j 7 -k``; ECO 1's part is retired and the lane unit test has one), so that a part starts as soon as the files it reads are
+(``make -j 8 -k``), so that a part starts as soon as the files it reads are
 built and every part runs to its end when another fails. Each part except
 the layout writes its output to ``build/ci/NAME.log`` and its wall time and
 largest process to ``build/ci/NAME.time``. The console gets one line when a
@@ -12,66 +12,67 @@ and prints the last 30 lines of every check that fails. The layout stages
 print to the console as before, each with its own log in ``build/flow`` and
 its time in ``build/flow/stage_times.txt``. ``.ci/run`` samples the memory in
 use every 10 s into ``build/ci/memory.txt`` and prints the highest figure at
-the end.
+the end, and prints the machine and the time of a fixed single-thread loop
+before the parts start, as a measure of the host's speed.
 
-The latest measured run, on commit 5c32d27 (the build inputs of Release 2.2
-with a run record after them), passed in 38 minutes 28 seconds (2,308 s) on
-an idle machine, over the 30 minutes aimed at and over Release 2.0's 32.7
-(section Measured run on commit 5c32d27). The run on commit 50b673c (the
-build inputs of Release 2.1 with documents after them) passed in 57 minutes
-58 seconds (3,478 s). The run on commit 8462a8c (the build inputs of Release 2.0) passed in 32 minutes
-40 seconds (1,960 s) on an idle machine (section Measured run on commit
-8462a8c). The run on commit e01da8d (the build inputs of Release 1.4) passed
-in 31 minutes 5 seconds (1,865 s) (section Measured run on commit e01da8d). Release 1.3's CI,
-on commit 45f0dff, passed in 33 minutes 51 seconds (2,031 s) on an idle
-machine (section Measured run on commit 45f0dff). Release 1.2's CI, on commit 7431239, passed in 26 minutes 37 seconds
-(1,597 s) on an idle machine, against 34 minutes 56 seconds (2,096 s) on
-commit 2733111, with the view check and its bad case added to the project
-checks in between. The layout and every DEF that it writes are the same as
-before, byte for byte. The changes were first measured at 28 minutes 27
-seconds on a loaded machine, on commit 0d01402 of a clone that was later
-placed on top of other work as commit 9e1fa62, with the same changes.
+The latest measured runs, on commits 1f57d33 and aba087b (Release 2.2's
+layout, with the ECO's slow-corner session in the layout tool and the CI
+parts of section Parts and cores), passed in 43 minutes 6 seconds (2,586 s)
+and 40 minutes 5 seconds (2,405 s), on a host that was slow that hour: the
+fixed loop took 1.90 to 3.22 s, and the parts that read no layout took 15
+to 21% longer than on commit 5c32d27 (sections Measured run on commit
+aba087b and Measured run on commit 1f57d33, and Where CI stands). The run on commit
+5c32d27 (the build inputs of Release 2.2 with a run record after them)
+passed in 38 minutes 28 seconds (2,308 s), with the fixed loop at 1.80 s.
+Both are over the 30 minutes aimed at and over Release 2.0's 32.7. The run
+on commit 50b673c (the build inputs of Release 2.1 with documents after
+them) passed in 57 minutes 58 seconds (3,478 s). The run on commit 8462a8c
+(the build inputs of Release 2.0) passed in 32 minutes 40 seconds (1,960 s)
+on an idle machine (section Measured run on commit 8462a8c). Earlier runs
+are in section History.
 
 Parts and cores
 ---------------
 
 Every part is pinned to the cores in the table. The sign-off command takes
 ``-j``, which caps the cores that its own tool runs take together. The
-project checks run in two lanes, each check on the threads that its recipe
-gives.
+project checks run in three lanes, each check on the threads that its recipe
+gives. The parts off the critical path run at nice 10 (``CI_NICE``), so that
+the layout and, after it, the routed groups and the routing group get the
+cores first.
 
 ========= ============================== =============================== ==========================
 Part      Starts after                   Runs                            Cores
 ========= ============================== =============================== ==========================
-function  nothing                        sign-off groups lock, design,   5
+function  nothing                        sign-off groups lock, design,   5, nice 10
                                          bench, coverage, mutants
+units     nothing                        ``make unit-lane unit-port``    4 to build, 1 to run,
+                                                                         nice 10
 layout    nothing                        synthesis, the stages to the    4, or 8 in global route,
                                          final files, final wires, GDS   detailed route and the
                                          merge, picture                  three ECO stages
-early     the placed layout              sign-off ``--early`` on         2
+early     the placed layout              sign-off ``--early`` on         2, nice 10
                                          ``6_placed.def``
-checks    the final files, wires and     ``scripts/run_checks.py``,      4 a check, about 5 for
-          picture                        two lanes                       the equivalence checker
-units     nothing                        ``make unit-lane unit-port``    4 to build, 1 to run
-route     the final GDS                  sign-off groups constrained,    6 (3 up to Release 1.4)
-                                         exceptions, macros, grid, slack
-routing   the final GDS                  sign-off group routing          4
+route     the final GDS                  sign-off groups constrained,    8 (the command runs four
+                                         exceptions, slack               timing sessions at a time)
+grid      the final GDS                  sign-off groups macros, grid    2, nice 10
+routing   the final GDS                  sign-off group routing          4 (each tile on 4 threads)
+checks    the final files, wires and     ``scripts/run_checks.py``,      1 to 4 a check, about 2
+          picture                        three lanes                     for the equivalence
+                                                                         checker; nice 10
 ========= ============================== =============================== ==========================
 
-Up to Release 1.4 the cores added up to at most 15 in each phase. With the
-routed groups on 6 cores, the phases after the GDS hold about 3 more:
-
-=============================== ================================= =====
-Phase                           Parts running                     Cores
-=============================== ================================= =====
-Synthesis                       function, synthesis               9
-Placement to global route       function, early, one stage        15
-ECO                             function (about 2 of the ECO's    13
-                                9 minutes), ECO
-Final wires                     route, routing, final wires (4),  18
-                                picture (4)
-Checks to the end               route, routing, checks            18
-=============================== ================================= =====
+The critical path after the GDS is the route part. Within it the sign-off
+command exports the layout, extracts it (about 2 minutes), runs the six
+timing sessions four at a time (two rounds of 3.5 to 5 minutes), and only
+when all six have ended, the two constraint audits of the constrained and
+exceptions groups (one thread each, about 11 minutes). Runs of these parts on
+run 15's final files (section Parts after the GDS on run 15's files) showed
+that the command ran four timing sessions at a time with ``-j 8`` and with
+``-j 12``, and that with the grid and macro sessions in the same run the slow
+corner's sessions started 3.5 minutes late; those groups now run in a part of
+their own. The routing group checks its tiles one after the other, each on 4
+threads whatever ``-j`` gives, in 1,000 to 1,260 s.
 
 The final files (layout, DEF and netlist) are written ahead of their
 extraction, so the GDS merge, the picture and the route part start while
@@ -84,18 +85,51 @@ checks can never rebuild the same stage at once. The job server of the make
 above is taken off each check, so its recipe runs one step at a time, as in
 ``make checks``.
 
-The lanes start with the longest checks (``CI_CHECK_FIRST``): the kit cell
-check with its bad case right after it, the clock report and its bad case in
-lanes of their own (both only read the final wires), then the view check, the
-equivalence steps and the direct equivalence job, each with its bad case right
-after it, then the short checks in their usual order. The kit cell check took
-184 s and its bad case 181 s on the Release 1.2 layout, on 4 cores each (two
-sessions of 2 threads) on a shared machine. With them the checks part should
-take about 840 s, near the route part's 835 to 891 s. CI has not been
-measured with them yet.
-A bad case otherwise runs in its check's lane right after its check, because
-``scan-shift`` and ``scan-shift-bad`` both write the traced chain list in
-``build/flow/gate``.
+The lanes start with the longest checks (``CI_CHECK_FIRST``): the
+equivalence steps and the direct equivalence job, each with its bad case
+right after it (the two bad cases take 360 to 510 s each: the checker leaves
+the copied clock gates unpaired once the pairing fails, and ends without an
+answer), the kit cell check and its bad case, the clock report, the view
+check, the setup margin check, each with its bad case, and the clock report's
+bad case; then the short checks in their usual order. A bad case otherwise
+runs in its check's lane right after its check, because ``scan-shift`` and
+``scan-shift-bad`` both write the traced chain list in ``build/flow/gate``.
+The clock report runs its four sessions side by side (112 to 166 s, against
+435 s one after the other), and the kit cell check its four (164 to 234 s,
+against 290 to 303 s two at a time).
+
+Parts after the GDS on run 15's files
+-------------------------------------
+
+Two runs of the parts after the GDS (``make ci-route ci-routing ci-checks``,
+then with ``ci-grid``), on copies of run 15's final files in a clone of
+commit 4cb23f5 and then 1f57d33, on the idle machine, with the busy cores
+sampled every 5 s from ``/proc/stat``:
+
+========================= ============================ ============================
+Part                      Route part whole, ``-j 8``;  Route part without macros
+                          two check lanes              and grid, ``-j 8``; grid
+                                                       part; three check lanes
+========================= ============================ ============================
+route                     1,240 s                      1,281 s
+grid                      (in route)                   174 s
+routing                   1,102 s                      1,147 s
+checks                    1,028 s                      673 s (views built already)
+timing sessions, slow     started 3.5 min after the    started with the first
+corner                    first round                  round
+audits                    started at 570 s, 11 min     started at 600 s, 11.3 min
+busy cores                13 to 15 for the first 6 to  13 to 15 for the first 10
+                          10 minutes, then 5 to 10     minutes, then 1 to 6
+========================= ============================ ============================
+
+In the second run the audits waited for the typical corner's two sessions,
+which the command ran in a second round, so the earlier start of the slow
+corner's sessions did not bring the audits forward; the route part's wall
+time is set by the extraction, two rounds of timing sessions and the audits,
+about 1,050 to 1,400 s with this layout on this host. The host's speed
+varied between the two runs (the fixed loop took 2.86 s just after the
+second), so their walls are not a measure of the changes; the order in which
+the sessions started is.
 
 Where the time went on commit 2733111
 -------------------------------------
@@ -396,6 +430,102 @@ about 747 s against about 845 s then. That difference was not traced, and
 is taken as the spread between runs on an idle machine. CI stays over its
 30-minute aim by about one minute, and the README lists it as open.
 
+Measured run on commit aba087b
+------------------------------
+
+``.ci/run`` on a clean clone of commit aba087b (commit 1f57d33 with a page
+of ``tools/`` after it), run as on commit 1f57d33 right after it, passed in
+2,405 s, 11:40 to 12:21 on 2026-12-27. The fixed loop took 1.90 s at the
+start and 3.22 s on the idle machine right after the run. Peak memory in use
+was 26.1 GB. The layout's final DEF is the release run's (sha256
+ced232ce1a30).
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          717 s          1.6 GB
+units       0 s          126 s          1.3 GB
+early       122 s        361 s          1.1 GB
+layout      0 s          about 1,048 s  (to the final GDS)
+route       1,048 s      1,352 s        3.4 GB
+grid        1,048 s      181 s          1.5 GB
+routing     1,048 s      1,192 s        8.6 GB
+checks      1,157 s      805 s          2.6 GB
+=========== ============ ============== ==============================
+
+The layout's stages: floorplan to placement 99 s, clock tree 181 s, shift
+hold 12 s, global route 89 s, detailed route 34 s, the three ECO stages 384,
+149 and 44 s, fill and final files 8 s, GDS 23 s, final wires 133 s.
+
+The route part was the tail again. The sign-off command exported and
+extracted the layout in 128 s, ran the slow and typical corners' timing
+sessions (226 s), then the fast corner's (294 s), and the two constraint
+audits started only when those had ended, at 648 s, and took 703 s. The
+routing group ended 160 s before it and the checks 427 s before it.
+
+Where CI stands
+~~~~~~~~~~~~~~~
+
+On this host, on two runs an hour apart with the same layout, CI took 40.1
+and 43.1 minutes. The layout took 1,048 and 1,190 s, and the route part,
+which no project setting shortens further, 1,352 and 1,390 s: the sign-off
+command's extraction, its six timing sessions four at a time, then its
+constraint audits of 11 to 12 minutes on one thread each. On the fastest
+host seen (the run on commit 5c32d27, fixed loop 1.80 s) the layout with
+this commit's ECO would take about 920 s and the route part about 1,100 s,
+so CI would still take about 34 minutes. The 30 minutes, and Release 2.0's
+32.7, are not within reach with CI's present content: that needs either the
+routed constraint audits out of CI (the early part already audits the
+constraints on the placed layout at every landing, and ``make signoff`` on
+the routed one at a release) or a shorter audit in the sign-off command.
+Neither is done here: the first takes out of CI a check that a layout change
+can break, and the second is the sign-off command's own.
+
+Measured run on commit 1f57d33
+------------------------------
+
+``.ci/run`` on a clean clone of commit 1f57d33, with an empty HOME and
+``env -i`` (PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE kept), on an idle
+machine (15 cores, "Intel(R) Xeon(R) Processor @ 2.60GHz", 49 GB), passed in
+2,586 s, 10:56 to 11:39 on 2026-12-27. The fixed loop took 2.15 s at the
+start, 3.17 s at 11:18 beside the parts and 2.51 s on the idle machine at
+11:40 (1.80 s before the run on commit 5c32d27). Peak memory in use was
+26.4 GB. The layout's final DEF is the release run's (sha256 ced232ce1a30).
+
+=========== ============ ============== ==============================
+Part        Started      Wall           Largest process
+=========== ============ ============== ==============================
+function    0 s          724 s          1.6 GB
+units       0 s          129 s          1.3 GB
+early       119 s        357 s          1.1 GB
+layout      0 s          about 1,190 s  (to the final GDS)
+route       1,190 s      1,390 s        3.4 GB
+grid        1,190 s      189 s          1.5 GB
+routing     1,190 s      1,264 s        8.6 GB
+checks      1,300 s      887 s          2.6 GB
+=========== ============ ============== ==============================
+
+The layout's stages (``build/flow/stage_times.txt``): floorplan to placement
+93 s, clock tree 176 s, shift hold 11 s, global route 85 s, detailed route
+44 s, the three ECO stages 457, 214 and 43 s, fill and final files 10 s, GDS
+31 s, final wires 140 s.
+
+The parts that read no layout took 15 to 21% longer than on commit 5c32d27
+(function 724 against 632 s, units 129 against 108, early 357 against 296),
+and so did the stages that this commit leaves as they were (clock tree 176
+against 163 s, global route 85 against 73, the shift ECO 214 against 133).
+The ECO stage took 457 s against 452: its slow-corner session, 131 s in
+``openroad`` and 11 s in the layout tool on the same inputs, was taken out of
+a stage that otherwise ran about as much slower as the others. After the GDS
+the route part was the tail: extraction 106 s, the first round of timing
+sessions 4.6 minutes and the second 5 minutes, then the audits 11.3 minutes.
+The checks, in three lanes at nice 10, ended 392 s before it, and the
+routing group 125 s before it.
+
+So the changes of this commit are not to be read from this run's wall time,
+and the miss stands; section Parts after the GDS on run 15's files and the
+ECO stage's own runs give their effect on fixed inputs.
+
 Measured run on commit 5c32d27
 ------------------------------
 
@@ -565,6 +695,12 @@ e01da8d                             31.1 minutes     Release 1.4: ECO 1 through
 5c32d27                             38.5 minutes     Release 2.2: capture
                                                      clocks, faster ECO stages,
                                                      setup margin check
+1f57d33                             43.1 minutes     ECO's slow-corner session
+                                                     in the layout tool, check
+                                                     sessions side by side, grid
+                                                     part, nice 10 off the
+                                                     critical path; slow host
+aba087b                             40.1 minutes     the same, an hour later
 =================================== ================ ==========================
 
 Not measured: whether the route part's routing tiles would overlap with more
