@@ -96,7 +96,10 @@ runs in its check's lane right after its check, because ``scan-shift`` and
 ``scan-shift-bad`` both write the traced chain list in ``build/flow/gate``.
 The clock report runs its four sessions side by side (112 to 166 s, against
 435 s one after the other), and the kit cell check its four (164 to 234 s,
-against 290 to 303 s two at a time).
+against 290 to 303 s two at a time). On run 15's final files the report
+printed the same lines as run 15's, and with a skew limit of 10 ps
+(``CLOCK_SKEW_LIMIT=0.01``) all four sessions failed on the skew and the
+report ended with exit 1.
 
 Parts after the GDS on run 15's files
 -------------------------------------
@@ -479,7 +482,10 @@ routed constraint audits out of CI (the early part already audits the
 constraints on the placed layout at every landing, and ``make signoff`` on
 the routed one at a release) or a shorter audit in the sign-off command.
 Neither is done here: the first takes out of CI a check that a layout change
-can break, and the second is the sign-off command's own.
+can break, and the second is the sign-off command's own. A run of the
+constrained and exceptions groups alone (``-j 8``, on run 15's files) also
+started all six timing sessions before its audits, so splitting the route
+part gains nothing.
 
 Measured run on commit 1f57d33
 ------------------------------
